@@ -1,0 +1,178 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements by reading alone, with concrete
+cases worked through it. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. A test
+marked "planned" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A packet at the ingress pins before edge 0 leaves tile 7 at edge 40,
+       whose response is sampled by the top at edge 43. A fifth egress
+       register only adds a cycle, and six-cycle tiles would give 54
+       cycles against 52.
+     - medium
+     - Tiles are exactly five cycles. The egress is three delay registers
+       and a merge register fed straight from the response retiming
+       register, 45 cycles in all.
+     - Array bench, ``workload``: ``array_latency_cycles`` 45; five edges
+       from request to response at the pins.
+   * - DR-2
+     - A write to tile 5, constant 2, broadcast with one ``cfg_we``, loads
+       all eight tiles.
+     - high
+     - The top decodes the tile index into one ``cfg_we`` per tile.
+     - Array bench, ``programs``: different tables and constants in every
+       tile.
+   * - DR-3
+     - An entry is two AHB words, written 13 to 24 core cycles apart, so
+       packets meanwhile use a new match with an old action.
+     - medium
+     - The match word goes to a staging register and the action word
+       commits both at one edge.
+     - Tile bench, ``config``; array bench, ``config``: entries 0 and 15
+       rewritten under full traffic.
+   * - DR-4
+     - A 4-bit destination and one enable cannot place response bits 63:32
+       when the destination is word 15.
+     - medium
+     - A 10-bit tag with a destination and an enable for each half.
+     - Tile bench, ``merge``: halves to words 15 and 0, a half and a result
+       on one word.
+   * - DR-5
+     - Top chains through the west zone, tiles and east zone miss about
+       3,800 band flops.
+     - medium
+     - Chains pick up the band flops between each tile and the next.
+     - Placement check of the top, and the shift simulation's chain
+       lengths (planned).
+   * - DR-6
+     - A packet taken at the first edge after reset has its instruction
+       captured at a reset edge, so it runs with the reset value's effect.
+     - high
+     - The instruction path leaves reset one edge before the context valid
+       bits, and the specification names the first accepted cycle.
+     - Tile bench, ``reset``; array bench, ``core_reset``: a packet in the
+       first cycle after reset and one a cycle earlier.
+   * - DR-7
+     - A write waiting on the handshake when the core reset asserts waits
+       for an acknowledge that the reset cleared, and lands after release
+       with OKAY.
+     - high
+     - A core reset flag in the fabric domain ends the transfer with ERROR
+       and drops the request. The core side accepts a request only after
+       seeing it low, and acknowledges once the write reached its tile.
+     - Array bench, ``reset_sweep``: the core reset at every core cycle of
+       a write, with a bound on HREADYOUT low.
+   * - DR-8
+     - At four slots at least 34 instruction bits are read by nothing, and
+       the top would retime 272 idle flops.
+     - medium
+     - The encoding is given for six slots. The top retimes only the bits
+       in use, and the rest are listed as unread inputs with the reason.
+     - ``signoff`` structure check at both levels (planned, at layout).
+   * - DR-9
+     - In shift mode every clock gate's test enable is 1, so the timer
+       passes no clock edge and a flow timed in shift leaves the gated
+       flops unclocked.
+     - medium
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the
+       sign-off modes set them.
+     - Flow timing reports with no unclocked register; sign-off hold in
+       ``shift`` at the fast corner (planned).
+   * - DR-10
+     - Rails over the west word bands, fed only from straps over the
+       central column, drop about 1.04% against the tile's 0.8%.
+     - high
+     - M5 straps over the whole tile at 5.4 um pitch or less, with M3 added
+       over the crossbar and merge.
+     - ``signoff`` ir on the tile, and the flat analysis in all eight bump
+       phases (planned).
+   * - DR-11
+     - Five egress registers, about 2,630 flops, fill a 10 um east zone to
+       88%.
+     - medium
+     - With DR-1 the delay is about 1,600 flops, and the part that does not
+       fit sits in the bands over tile 7.
+     - Floorplan report of every region at 60% or less after global
+       placement.
+   * - DR-12
+     - Sized at 54% of synthesized area, the tile reaches about 59% at
+       route inside an outline that never grows.
+     - medium
+     - 54% is measured on the routed tile, so the core is 1.07 times the
+       scanned area over 0.54.
+     - Placement check and the final utilization figure.
+   * - DR-13
+     - At the fast corner a tile-to-tile hand-off has about 75 ps of data
+       delay, so more than about 45 ps of adjacent skew fails hold on 521
+       bits at seven hand-offs.
+     - medium
+     - Adjacent boundary registers within 25 ps at the slow corner, and a
+       minimum input delay of 0 on ``ctx_in_`` and ``scan_in`` so the tile
+       pads its own hold.
+     - Flat timing at the fast corner in both modes (planned).
+   * - DR-14
+     - Software loads all 16 entries, then rewrites only entry 3's action.
+       One staging register, committed by any action write, gives entry 3
+       entry 15's match, and packets for entry 15 hit entry 3 first.
+     - high
+     - The staging register holds the entry number and a valid bit. An
+       action write commits the staged match only for the same entry, and
+       otherwise writes the action alone.
+     - Tile bench, ``config``: a lone action write, and the order match 3,
+       match 4, action 3.
+   * - DR-15
+     - Top registers balanced to the tile clock pins are clocked a whole
+       tile insertion (about 300 ps) before the tiles' boundary flops.
+       Both levels pass their own skew checks, and only flat timing shows
+       it.
+     - high
+     - The top's core flops are balanced to the tile pin arrival plus the
+       tile's insertion, and the 25 ps limit applies there.
+     - Flat timing and the insertion and skew script across both levels
+       (planned, with the clock tree).
+   * - DR-16
+     - The core reset flag, set asynchronously, changes inside the setup
+       window of running fabric flops. The request can drop while the
+       state still waits for an acknowledge, and the bus hangs.
+     - high
+     - The flag passes two ``fab_clk`` flops before any fabric logic uses
+       it.
+     - Array bench, ``reset_sweep``; ``signoff`` crossings (planned, at
+       layout).
+   * - DR-17
+     - A fabric reset between the core's request sample and its capture
+       clears the holding registers, so the core writes a torn word. A new
+       request after a short reset can be acknowledged by the old write.
+     - high
+     - The holding registers have no reset. After a fabric reset no
+       request is raised until the synchronized acknowledge and core busy
+       are both 0.
+     - Array bench, ``fab_reset``: a fabric reset during a write.
+   * - DR-18
+     - A master that presents an address in the first cycle after the
+       fabric reset, while the slave's flops are still in reset, has it
+       taken as accepted and loses the write.
+     - medium
+     - HREADYOUT is low from the assertion of the fabric reset until the
+       first edge at which the slave can capture an address.
+     - Array bench, ``fab_reset``: an access in the first cycle after the
+       reset.
+   * - DR-19
+     - After a core reset alone, software cannot know whether the tables
+       survived, and a packet that matches no entry has no defined commit.
+     - medium
+     - A core reset clears tables, constants and staging. A packet that
+       matches no entry commits no ALU or shift-mask result.
+     - Tile bench, ``branch`` and ``reset``; array bench, ``core_reset``.

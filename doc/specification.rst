@@ -1,0 +1,704 @@
+=====================================
+Packet instruction stage array (PIP)
+=====================================
+
+The packet instruction stage array takes one parsed packet header context
+per core clock from the parser, passes it through eight identical stage
+tiles in order, and hands it to the traffic manager exactly 45 cycles later.
+Each tile executes one 256-bit VLIW instruction on the context. There is no
+backpressure anywhere in the array, so the array sustains one packet per
+clock, 1.125 G packets/s at 1.125 GHz.
+
+The design is built in ASAP7 as two levels. The tile (``pip_tile``) is
+hardened once and placed eight times. The top (``pip_array``) holds the row
+of tiles and its own logic in narrow channels around them.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Tile
+     - ``pip_tile``
+     - 8
+     - 26,000
+   * - Top
+     - ``pip_array``
+     - 1
+     - 15,000 of its own
+
+The array holds about 223,000 placed cells and no macro other than the
+tile. The planned cell counts are estimates. The sign-off configuration
+``cells`` setting is twice each estimate, because synthesis settings move
+the count by up to half.
+
+The sizing parameter ``ALU_SLOTS`` gives the number of ALU slots in a tile
+(accepted range 3 to 6). Its value is set in the package ``pip_pkg``, is
+read by both levels, and is never overridden at an instance. The
+instruction encoding always holds six slots, so the parameter never changes
+the instruction width. The chosen value and the synthesis counts that led
+to it are recorded in the README.
+
+Context
+=======
+
+A context is the unit that flows through the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - valid
+     - 1
+     - A packet is present in this cycle
+   * - pointer
+     - 8
+     - Program pointer, carried unchanged through every stage
+   * - data
+     - 512
+     - Sixteen 32-bit words, word ``w`` at bits ``32w+31:32w``
+   * - tag
+     - 10
+     - Response tag, on the tile-to-tile bus only
+
+The pointer is not used by the array. It is delivered with the packet so
+that the program store and the traffic manager can follow it.
+
+Every register that holds context data, pointer or tag is loaded only when
+the valid bit that travels with it is 1, and holds its value otherwise. Its
+clock is gated by that valid bit. The valid bits themselves are loaded in
+every cycle. A port that carries context data therefore shows the last
+valid packet's value while its valid bit is 0.
+
+Tile pipeline
+=============
+
+The tile is exactly five cycles long. Its input register (S0) captures the
+context from the west edge, and its output register (S4) drives the east
+edge. A packet whose ``ctx_in_valid`` is sampled high at clock edge ``k``
+appears on ``ctx_out_`` after edge ``k+4``, so its output is presented in the
+fifth cycle after the cycle in which it was presented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Stage
+     - Register at its end
+     - Work in the cycle that ends there
+   * - S(-1)
+     - instruction
+     - ``instr_valid`` and ``instr_data`` are captured one cycle ahead of
+       their packet.
+   * - S0
+     - input
+     - The context, pointer and incoming tag are captured. The instruction
+       is decoded into operand selects, one-hot destinations and unit
+       controls, which are registered with the packet.
+   * - S1
+     - operand
+     - The operand crossbar selects the ALU, shift-mask and key operands
+       from the sixteen context words or the eight constants. The key
+       register drives the engine request.
+   * - S2
+     - execute
+     - The ALU slots and shift-mask units compute their results. Eight
+       condition bits are formed and registered.
+   * - S3
+     - action
+     - The branch table matches the condition bits and gives the commit
+       predicates. The engine response of the previous stage is captured
+       from the south edge.
+   * - S4
+     - output
+     - The merge writes committed results and the response halves into the
+       context, which drives the east edge.
+
+A sixth cycle in every tile would take the array to 1 + 48 + 4 = 53 cycles,
+past its limit of 52, so no stage may be added. Every path closes within S0 to S4 at 889 ps.
+
+Instruction
+===========
+
+The instruction for a packet is presented at the tile one cycle before the
+packet. It applies to that packet alone. If ``instr_valid`` was 0 in that
+cycle, the packet passes the tile unchanged: no result commits, no engine
+request is made, and the tag it carries out is zero. The incoming response
+is still merged into it as its tag asks, because that response belongs to
+the previous stage's instruction.
+
+Encoding
+--------
+
+The encoding is laid out for six ALU slots. Bits of slots at or above
+``ALU_SLOTS`` and bits 255 to 191 are reserved. Reserved bits are never
+read by the tile, and the top does not retime them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``16s+15 : 16s``
+     - ALU slot ``s`` (``s`` = 0 to 5)
+   * - ``96+4c+3 : 96+4c``
+     - Condition ``c`` (``c`` = 0 to 7)
+   * - ``145 : 128``
+     - Shift-mask unit 0
+   * - ``163 : 146``
+     - Shift-mask unit 1
+   * - ``164+4k+3 : 164+4k``
+     - Key word select ``k`` (``k`` = 0 to 3), a context word index
+   * - ``180``
+     - Engine request enable
+   * - ``185 : 181``
+     - Response low half: enable (185) and destination word (184:181)
+   * - ``190 : 186``
+     - Response high half: enable (190) and destination word (189:186)
+   * - ``255 : 191``
+     - Reserved
+
+An ALU slot field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``2:0``
+     - Operation
+   * - ``6:3``
+     - Operand A, a context word index
+   * - ``11:7``
+     - Operand B select. With bit 11 at 0, bits 10:7 give a context word.
+       With bit 11 at 1, bits 9:7 give a constant and bit 10 is ignored.
+   * - ``15:12``
+     - Destination context word
+
+A shift-mask unit field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``3:0``
+     - Source, a context word index
+   * - ``8:4``
+     - Rotate amount, 0 to 31
+   * - ``13:9``
+     - Mask select, coded as an ALU slot's operand B select
+   * - ``17:14``
+     - Destination context word
+
+A condition field holds a source in bits 2:0 and an invert bit in bit 3.
+
+ALU operations
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Result
+     - Flag
+   * - 0
+     - ADD
+     - A + B, modulo 2\ :sup:`32`
+     - result is not zero
+   * - 1
+     - SUB
+     - A - B, modulo 2\ :sup:`32`
+     - result is not zero
+   * - 2
+     - AND
+     - A & B
+     - result is not zero
+   * - 3
+     - OR
+     - A | B
+     - result is not zero
+   * - 4
+     - XOR
+     - A ^ B
+     - result is not zero
+   * - 5
+     - CEQ
+     - 1 if A equals B, else 0
+     - the result bit
+   * - 6
+     - CLTU
+     - 1 if A < B as unsigned numbers, else 0
+     - the result bit
+   * - 7
+     - CLT
+     - 1 if A < B as two's complement numbers, else 0
+     - the result bit
+
+Not equal, greater-or-equal and the other orders are formed by swapping
+operands or by a condition's invert bit.
+
+Shift-mask units
+----------------
+
+A shift-mask unit rotates its source right by the rotate amount and ANDs
+the result with the mask. A right shift, a left shift and a field extract
+are all one rotate and one mask. Its flag is 1 when the result is not zero.
+
+Conditions
+----------
+
+Each of the eight condition bits is ``flag[source] ^ invert``. Sources 0 to
+5 are the flags of ALU slots 0 to 5, and sources 6 and 7 those of shift-mask
+units 0 and 1. A source that names a slot at or above ``ALU_SLOTS`` reads 0.
+
+Branch table
+============
+
+Each tile holds a 16-entry match and action table and eight 32-bit
+constants in flip-flops, written over the configuration port and never
+read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - Match
+     - ``7:0``
+     - Care mask
+   * - Match
+     - ``15:8``
+     - Value
+   * - Action
+     - ``5:0``
+     - Commit ALU slot 0 to 5
+   * - Action
+     - ``6``
+     - Commit shift-mask unit 0
+   * - Action
+     - ``7``
+     - Commit shift-mask unit 1
+
+Other bits of both words are ignored. Entry ``e`` matches a packet when
+``((cond ^ value) & care) == 0``. The lowest matching entry wins, and its
+action gives the commit predicate of each ALU slot and shift-mask unit. A
+result whose predicate is 0 is dropped. When no entry matches, no ALU or
+shift-mask result commits. The match is made in one cycle, from the
+registered condition bits to the registered predicates.
+
+Writing an entry
+----------------
+
+An entry is written as two words. A match word write goes to a staging
+register, together with the entry number. An action word write to entry
+``e`` then commits the staged match word and the action word to the entry at
+one edge, if the staging register holds a match word for entry ``e``, and
+empties the staging register. Otherwise it writes the action word alone and
+leaves the staging register as it was. A second match word write replaces
+the staged one. A packet therefore sees either the whole old entry or the
+whole new entry, and a lone action write never changes a match.
+
+Reset
+-----
+
+A core reset clears every entry, every constant and the staging register.
+After it, entry 0 has a care mask of zero, matches every packet and
+commits nothing, so every packet passes the tiles with only its engine
+responses merged until software loads the tables again.
+
+Result merge
+============
+
+The merge writes into the S3 copy of the context, in this order, so that a
+later write to the same word replaces an earlier one:
+
+#. ALU slot 0 to ``ALU_SLOTS``-1, each if its predicate is 1
+#. shift-mask unit 0, then 1, each if its predicate is 1
+#. the response low half (bits 31:0), if its tag enable is 1 and the
+   response was valid
+#. the response high half (bits 63:32), likewise
+
+The engine response therefore wins over every result, and its high half
+over its low half. Words that nothing writes pass unchanged. The merged
+context, the packet's pointer and its own instruction's tag drive the east
+edge.
+
+Engine access
+=============
+
+The key register holds four context words picked by the key word selects,
+key word ``k`` at key bits ``32k+31:32k``. It is loaded, and
+``eng_req_valid`` is 1, for a valid packet whose instruction has the engine
+request enable set.
+
+The response to stage ``i``'s key is merged by stage ``i+1``. At the array's
+pins the engine latency is exactly five core clock edges, from the edge
+that launches ``eng_req_`` to the edge that samples ``eng_rsp_``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event for a packet captured by tile ``i``'s S0 at edge ``t``
+   * - ``t+1``
+     - Tile ``i`` loads its key register (S1)
+   * - ``t+2``
+     - The top's request retiming register launches ``eng_req_[i]``
+   * - ``t+7``
+     - The top's response retiming register samples ``eng_rsp_[i]``
+   * - ``t+8``
+     - Tile ``i+1`` captures the response (its S3)
+   * - ``t+9``
+     - Tile ``i+1`` merges it (its S4)
+
+Stage 7's response is merged by the egress logic of the top. The tag that
+travels with the context tells the merging stage where each half goes.
+The tag is ``{hi_en, hi_word, lo_en, lo_word}`` from the instruction, with
+both enables forced to 0 when the engine request enable is 0 or the
+instruction is not valid. Tile 0 receives a zero tag and a tied-off
+response.
+
+Array pipeline
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Registers
+     - Cycles
+   * - Ingress register, west zone
+     - 1
+     - 1
+   * - Tiles 0 to 7
+     - 5 each
+     - 40
+   * - Egress delay (3) and merge (1), east zone and bands over tile 7
+     - 4
+     - 4
+   * - Total
+     -
+     - 45, limit 52
+
+A packet whose ``ctx_in_valid`` is sampled at edge ``k`` is captured by the
+ingress register at ``k``, by tile 0's S0 at ``k+1``, by tile ``i``'s S0 at
+``k+1+5i``, by tile 7's S4 at ``k+40``, and by the egress merge register at
+``k+44``. It is presented at ``ctx_out_`` in the 45th cycle after the one in
+which it was presented.
+
+The egress delays tile 7's context, pointer and tag by three registers.
+Tile 7's key launches at the top's pins at ``k+38`` and its response is
+sampled at ``k+43``. The merge register takes that response straight from
+the response retiming register and merges it with tile 7's tag into the
+delayed context at ``k+44``, by the same rule as a tile's merge.
+
+The instruction for tile ``i`` is sampled at the array's pins at edge
+``k+5i-1``, that is one cycle before its packet at the array pins for tile
+0. The top retimes it once in the north band over the tile, and the tile
+captures it one edge later, one edge before the packet.
+
+Configuration
+=============
+
+The configuration path writes branch tables and constants from a 32-bit
+AHB-Lite slave on the fabric clock. Register and timing details are in the
+interface specification.
+
+#. The AHB slave decodes the address, checks the transfer and holds the
+   tile index, word address and data in holding registers in the fabric
+   domain. The holding registers have no reset.
+#. A four-phase handshake carries the write to the core domain. The fabric
+   side raises a request. The core side synchronizes it through two flops,
+   captures the held address and data, and starts the write.
+#. The write travels the north band in a pipeline of one register for each
+   pair of tiles, with one ``cfg_we`` for each tile decoded from the tile
+   index. Tiles 0 and 1 take it from the first register, tiles 6 and 7 from
+   the fourth.
+#. Four core cycles after the write starts, when it has passed the last
+   pipeline register, the core side raises the acknowledge. The fabric side
+   synchronizes it through two flops, ends the AHB transfer with OKAY and
+   drops the request. The core side drops the acknowledge when it sees the
+   request low.
+
+Inside the tile the configuration port is registered once. A write whose
+``cfg_we`` is sampled at edge ``k`` changes the entry or constant at edge
+``k+1``. A packet whose S1 register loads at ``k+2`` or later uses the new
+constant, and one whose S3 register loads at ``k+2`` or later uses the new
+entry.
+
+Clock domains and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 889 ps
+     - Context path, tiles, configuration pipeline and the core side of the
+       handshake
+   * - ``fab_clk``
+     - 2,000 ps, asynchronous to ``core_clk``
+     - AHB slave and the fabric side of the handshake
+
+Every signal that crosses between the domains passes a two-flop
+synchronizer: request (fabric to core), acknowledge and core busy (core to
+fabric). The held address and data cross as data qualified by the
+synchronized request, and are stable whenever it is high.
+
+Each domain has its own reset synchronizer at the top, with asynchronous
+assertion and release after two edges of its own clock. A third one, on
+``fab_clk`` and driven by ``core_rst_n``, sets the core reset flag. All other
+registers are reset synchronously by the synchronizer outputs. In test mode
+(``test_mode`` at 1) the synchronizers are bypassed and the reset ports act
+directly.
+
+Core reset alone
+----------------
+
+While ``core_rst_n`` is low:
+
+* every valid bit of the context path, the instruction path, the engine
+  request and the configuration pipeline is cleared at the first core edge;
+  packets in flight are dropped and no packet is accepted
+* branch tables, constants and staging registers are cleared
+* context data registers, which have no reset, keep their values
+* a configuration write in the pipeline is dropped
+
+In the fabric domain the core reset flag is set at once by an asynchronous
+set and passes two more ``fab_clk`` flops before any fabric logic uses it.
+While the synchronized flag is 1, a tile access that is waiting on the
+handshake ends with ERROR and drops its request, and a new tile access gets
+ERROR without a request. The flag is released two ``fab_clk`` edges after
+``core_rst_n`` rises and is seen by the fabric logic two edges after that.
+The status register shows it. After its reset the core side accepts a
+request only once it has seen the request low.
+
+The instruction path leaves reset one edge before the context valid bits.
+If ``core_rst_n`` is first sampled high by the synchronizer at core edge
+``a``, the first instruction for tile 0 is accepted at the pins at edge
+``a+2`` and the first packet at edge ``a+3``. A packet presented at edge
+``a+2`` is dropped. For a tile alone, with ``rst_n`` first sampled high at edge
+``r``, the first instruction is accepted at ``r`` and the first packet at
+``r+1``.
+
+Fabric reset alone
+------------------
+
+While ``fab_rst_n`` is low the AHB slave holds HREADYOUT low and accepts no
+transfer, and a transfer in progress is abandoned without a response.
+HREADYOUT goes low at once when ``fab_rst_n`` falls, and rises again after
+the second ``fab_clk`` edge at which ``fab_rst_n`` is sampled high, the first
+edge at which the slave can capture an address. A write already in the
+handshake is either made whole at its tile or not made at all, because the
+holding registers are not reset. After the reset the fabric side raises no
+request until the synchronized acknowledge and core busy are both 0. The
+core domain, its packets and its tables are not affected.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 889 ps, ``fab_clk`` 2,000 ps
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 10 ns
+
+Every flip-flop is a scan flip-flop except the flops of the reset
+synchronizers. The tile has 16 chains from ``scan_in[15:0]`` on the west
+edge to ``scan_out[15:0]`` on the east edge, stitched by location. In the
+top, core chain ``c`` runs from ``scan_in[c]`` through the west zone, tiles 0
+to 7 in order, picking up the band flops over and under each tile between
+that tile and the next, and the east zone to ``scan_out[c]``. The fabric
+clock flops form chain 16 of their own. No chain mixes clocks. The chains
+use ASAP7's SDFH cells, whose output is inverted, so the data at
+``scan_out`` is the shifted pattern inverted once for every flop in the
+chain.
+
+Clock gates are ASAP7 ICG cells behind the wrapper ``pip_clock_gate``. Their
+test enable is ``scan_en``, so every register shifts in ``shift`` mode.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is a rectangle 1.6 times as tall as it is wide, sized for 54%
+utilization of the routed tile (cells and taps over the core area; fill and
+decap excluded). Port buffers, taps, timing repair and the clock tree add
+about 7% to the synthesized and scanned cell area, so the core area is
+1.07 times the scanned area divided by 0.54. At the planned 26,000 cells
+the scanned area is about 3,700 um\ :sup:`2`, the core about
+7,300 um\ :sup:`2`, and the tile about 67.5 um by 108 um. The outline is
+fixed at RTL freeze from the measured scanned area and is never enlarged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``ctx_in_``, ``scan_in``
+   * - East
+     - ``ctx_out_``, ``scan_out``
+   * - North
+     - ``instr_``, ``cfg_``, ``core_clk`` (at the centre), ``rst_n``,
+       ``scan_en``
+   * - South
+     - ``eng_req_``, ``eng_rsp_``
+
+Context pins of bit ``b`` lie at the same height on the west and east
+edges, so tile-to-tile wires run straight across a channel. The sixteen
+context words run as horizontal bands from the west pins to the east pins,
+with the input and output registers at the edges. The crossbar, execution
+units and branch table sit in a central column, the instruction register
+along the north edge and the key and response registers along the south
+edge.
+
+Signals use M1 to M6. The supply grid has M1 and M2 rails, M5 straps over
+the whole tile at a pitch of 5.4 um or less, M3 straps added over the
+crossbar and merge, and M6 straps, which are the tile's supply pins.
+
+Top
+---
+
+The eight tiles stand in one row, unflipped, on a pitch of the tile width
+plus one channel. Every region of the top is at most 10 um wide: the
+west zone, the seven channels, the east zone, and the north and south
+bands. With the tile above the top is about 640 um by 128 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West zone
+     - Ingress register, AHB slave, handshake and reset synchronizers
+   * - North band
+     - Instruction retiming over each tile, configuration pipeline
+   * - South band
+     - Engine request and response retiming under each tile
+   * - East zone, and the bands over and under tile 7
+     - Egress delay and merge
+
+The floorplan script reports the utilization of each region. No region may
+exceed 60% after global placement. Top signals use M1 to M7. M8 and M9
+carry power only, in a mesh fed from the flip-chip bumps.
+
+Clocking
+========
+
+``core_clk`` enters at the centre of the north edge of the top, over the
+channel between tiles 3 and 4. A balanced trunk feeds the eight tile clock
+pins, each at the centre of its tile's north edge, and the top's own
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+   * - Top clock port to any flop
+     - 595 ps
+   * - Tile clock pin to any flop
+     - 350 ps
+   * - Top trunk, port to tile clock pin
+     - 595 - 350 = 245 ps at most
+   * - Skew across the array
+     - 100 ps
+   * - Adjacent tiles' boundary registers, ingress and egress registers
+     - 25 ps at the slow corner
+
+The top's core flops are balanced to the arrival at the tiles' boundary
+flops, which is the tile pin arrival plus the tile's own insertion, and not
+to the tile pins. The 25 ps limit applies between the ingress register and
+tile 0's S0, between each tile's S4 and the next tile's S0, and between
+tile 7's S4 and the egress registers. Between tiles the pin arrivals are
+matched, because the tiles are identical.
+
+Port budgets
+============
+
+The top's budgets are the specification's limits, counted from the mean
+clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``ctx_in_``
+     - input 400 ps
+   * - ``ctx_out_``
+     - output 445 ps
+   * - ``instr_``
+     - input 355 ps
+   * - ``eng_req_``, ``eng_rsp_``
+     - output and input 480 ps
+   * - ``ahb_``
+     - input and output 800 ps on ``fab_clk``
+
+Every tile port is registered on both sides, so a tile-to-tile path is a
+flop, a port buffer, a channel of at most 10 um, a port buffer and a flop.
+With 27 ps of setup uncertainty, 862 ps remain for both tiles' parts and
+the channel. The tile's input delay ``Di`` and output delay ``Do`` must
+therefore satisfy ``Di + Do >= 862 + c``, where ``c`` is the channel wire of
+about 20 ps. The tile uses ``Di`` = 420 ps on every input and ``Do`` = 470 ps
+on every output, which leaves 442 ps inside the tile on each input path and
+392 ps on each output path. Each minimum delay is 0, so the tile pads its
+own hold at every input against data that arrives with the clock. The
+same budgets serve the paths to and from the top's retiming registers.
+In ``shift`` mode every port has 4 ns in and out at 10 ns.
+
+Power
+=====
+
+The static IR drop limit is 3% of the supply on each rail at 1.25 times the
+peak workload power. The drops of the two levels add, so the limit is
+shared as 1.0% inside the tile and 2.0% in the top. At the workload's own
+power, which is what the sign-off analysis uses, these are 0.8% and 1.6%.
+
+The peak workload is the array testbench's sustained run: back-to-back
+minimum packets on random headers with every slot, the engine port and the
+merge active.
+
+The top's M7 to M9 mesh is fed from a flip-chip bump array at 50 um pitch,
+VDD and VSS alternating. The tile pitch is not a multiple of 50 um, so the
+tile's grid is checked in all eight bump phases by a flat analysis.
+
+Verification
+============
+
+A SystemVerilog reference model of one stage and of the array is the
+reference for both testbenches. The tile and array testbenches compare
+every output in every cycle against the model. The array's sustained run
+prints ``FIGURE packets_per_cycle`` and ``FIGURE array_latency_cycles``, and
+gives the activity for power. The tile's prints ``FIGURE packets_per_cycle``
+and ``FIGURE tile_latency_cycles``.

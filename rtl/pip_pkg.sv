@@ -1,6 +1,6 @@
 package pip_pkg;
 
-  localparam int ALU_SLOTS = 4;
+  localparam int ALU_SLOTS = 5;
 
   // context
   localparam int WORDS = 16;

@@ -6,6 +6,13 @@ synth = "build/pip_array/synth/synth.v"
 odb = "build/pip_array/final/final.odb"
 gds = "build/pip_array/final/final.gds"
 
+# scan chains 0 to 15 run beside the context, and chain 16 beside the AHB port
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pip_array_func.sdc"]

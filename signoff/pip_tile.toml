@@ -13,3 +13,21 @@ sdc = ["constraints/pip_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pip_tile_shift.sdc"]
+
+# tile port budgets, derived from the top's in the specification (port budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

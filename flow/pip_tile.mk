@@ -1,0 +1,34 @@
+export DESIGN_NAME = pip_tile
+export DESIGN_JSON = designs/pip_tile.json
+
+# libraries and routing layers
+export FLOW_VT = LVT RVT SLVT
+include flow/asap7.mk
+export FLOW_SIGNAL_LAYERS = M2-M6
+export FLOW_CLOCK_LAYERS = M4-M6
+export FLOW_LAYER_ADJUSTMENT = 0.25
+
+# synthesis
+# ABC's target covers only the gates between flops. 500 ps leaves room in the 889 ps period for
+# clock-to-output, setup, uncertainty, derates and wires; tighter targets gain nothing.
+export SYNTH_ABC_DELAY = 500
+export SYNTH_SLVT_MAX_PCT = 32
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_GROWTH = 1.07
+export FLOORPLAN_ASPECT = 1.6
+# The core stands 1.08 um inside the die, so that the M5 straps end short of the north and south pins.
+export FLOORPLAN_MARGIN = 1.08
+export FLOORPLAN_TAP_DISTANCE = 25
+export FLOORPLAN_PINS = flow/pip_tile_pins.tcl
+
+# power grid
+export GRID_STRATEGY = flow/pip_tile_grid.tcl
+export GRID_STRAP_PITCH = 5.4
+export GRID_COLUMN = 0.3 0.7
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_SCAN_CHAINS = 16
+export PLACE_SCAN_COLUMN = 2.7

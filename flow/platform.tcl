@@ -1,0 +1,39 @@
+# corners
+# The kit's slow and fast views differ in a few arcs of XOR and half-adder cells, and give timing
+# groups from output ports; both only warn.
+suppress_message STA 1111
+suppress_message STA 1212
+define_corners ss ff
+foreach lib $::env(FLOW_LIB_SS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FLOW_LIB_FF) {
+  read_liberty -corner ff $lib
+}
+
+# Barred cells, wire parasitics and routing layers, once the design is loaded. The kit's clock
+# estimate is an average wire at 51 ohm/um; the tree runs on M5 at 19, so clock nets take that
+# layer's values.
+proc setup_design {} {
+  foreach pattern $::env(FLOW_DONT_USE) {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+  source $::env(FLOW_RC)
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(FLOW_LAYER_ADJUSTMENT)
+}
+
+# Reads the constraints and stops on any warning, so that a name that matches nothing is an error.
+proc read_constraints {file} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $file} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error $message
+  }
+  if {[regexp -line {^\[WARNING STA-.*$} $log warning]} {
+    error "$file: $warning"
+  }
+}

@@ -1,0 +1,1244 @@
+module tb_pip_array;
+
+  import pip_model_pkg::*;
+  import pip_tb_pkg::*;
+
+  localparam int STYLE_RANDOM = 0;
+  localparam int STYLE_BUSY = 1;
+  localparam int STYLE_CONSTANT = 2;
+
+  localparam int ERROR_LIMIT = 20;
+  localparam real FAB_PERIOD = 2.0;
+  localparam int WRITE_LOW_LIMIT = 20;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic fab_clk;
+  logic fab_rst_n;
+  logic ctx_in_valid;
+  logic [7:0] ctx_in_ptr;
+  logic [511:0] ctx_in_data;
+  logic ctx_out_valid;
+  logic [7:0] ctx_out_ptr;
+  logic [511:0] ctx_out_data;
+  logic [7:0] instr_valid;
+  logic [2047:0] instr_data;
+  logic [7:0] eng_req_valid;
+  logic [1023:0] eng_req_key;
+  logic [7:0] eng_rsp_valid;
+  logic [511:0] eng_rsp_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en;
+  logic test_mode;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+
+  // another slave's wait states pull the bus ready low
+  logic other_slave_wait;
+  assign ahb_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
+
+  pip_array dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .ctx_in_valid(ctx_in_valid),
+    .ctx_in_ptr(ctx_in_ptr),
+    .ctx_in_data(ctx_in_data),
+    .ctx_out_valid(ctx_out_valid),
+    .ctx_out_ptr(ctx_out_ptr),
+    .ctx_out_data(ctx_out_data),
+    .instr_valid(instr_valid),
+    .instr_data(instr_data),
+    .eng_req_valid(eng_req_valid),
+    .eng_req_key(eng_req_key),
+    .eng_rsp_valid(eng_rsp_valid),
+    .eng_rsp_data(eng_rsp_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name;
+  int seed;
+  longint generator_seed;
+  real period_ns;
+  real clock_high;
+  real core_settle;
+  real fab_settle;
+  real fab_phase;
+  pip_random random;
+  pip_array_model model;
+  int errors;
+  bit verbose;
+
+  // core side
+  longint core_cycle;
+  bit core_compare;
+  bit traffic_on;
+  int style;
+  int packet_percent;
+  int instr_percent;
+  int request_percent;
+  int drop_percent;
+  int noise_percent;
+  int packet_number;
+  logic plan_valid[64];
+  logic [7:0] plan_pointer[64];
+  logic [511:0] plan_data[64];
+  logic [7:0] plan_instr_valid[64];
+  logic [2047:0] plan_instr[64];
+  logic [7:0] response_planned[8];
+  logic [511:0] response_plan[8];
+
+  // core reset history, for the flag that the fabric side sees
+  real reset_fall[$];
+  real reset_rise[$];
+  real fab_reset_rise;
+
+  // fabric side
+  longint fab_cycle;
+  int fab_high;
+  ahb_transfer ahb_queue[$];
+  ahb_transfer address_phase;
+  ahb_transfer data_phase;
+  int next_transfer;
+  logic seen_hreadyout;
+  logic seen_hresp;
+  logic seen_hready;
+  logic [31:0] ahb_hrdata_seen;
+  bit write_okay_now;
+  real last_write_end;
+  int write_low_max;
+  int writes_okay;
+  int writes_error;
+
+  // measurement and coverage
+  bit measuring;
+  longint entry_cycle[$];
+  int packets_out;
+  longint first_out;
+  longint last_out;
+  int latency_min;
+  int latency_max;
+  int covered[string];
+
+  // checks
+
+  function automatic void mismatch(input string domain, input string port, input string expected, input string got);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("MISMATCH %s cycle %0d time %0.3f port %s expected %s got %s", domain,
+               domain == "core" ? core_cycle : fab_cycle, $realtime, port, expected, got);
+  endfunction
+
+  function automatic string word_differences(input logic [511:0] expected, input logic [511:0] got);
+    string text;
+    text = "";
+    for (int w = 0; w < 16; w++)
+      if (expected[32*w +: 32] !== got[32*w +: 32])
+        text = {text, $sformatf(" w%0d:%h/%h", w, expected[32*w +: 32], got[32*w +: 32])};
+    return text;
+  endfunction
+
+  function automatic void count(input string name);
+    if (covered.exists(name))
+      covered[name]++;
+    else
+      covered[name] = 1;
+  endfunction
+
+  function automatic int covered_count(input string name);
+    return covered.exists(name) ? covered[name] : 0;
+  endfunction
+
+  function automatic void require(input string name, input int minimum);
+    if (covered_count(name) < minimum) begin
+      errors++;
+      $display("COVERAGE %s reached %0d times, %0d needed", name, covered_count(name), minimum);
+    end
+  endfunction
+
+  // core reset flag as seen by the fabric logic: 1 set, 0 clear, 2 either
+  function automatic int core_flag(input real time_ns);
+    bit clear;
+    clear = 1'b1;
+    foreach (reset_fall[i]) begin
+      real rise;
+      rise = i < reset_rise.size() ? reset_rise[i] : 1.0e12;
+      if (time_ns >= reset_fall[i] + 4 * FAB_PERIOD && time_ns <= rise + 2 * FAB_PERIOD)
+        return 1;
+      if (time_ns >= reset_fall[i] && time_ns <= rise + 6 * FAB_PERIOD)
+        clear = 1'b0;
+    end
+    return clear ? 0 : 2;
+  endfunction
+
+  function automatic bit core_reset_near(input real from_ns, input real to_ns);
+    foreach (reset_fall[i]) begin
+      real rise;
+      rise = i < reset_rise.size() ? reset_rise[i] : 1.0e12;
+      if (reset_fall[i] <= to_ns && rise + 6 * FAB_PERIOD >= from_ns)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // core clock edges
+
+  function automatic void compare_core();
+    if (ctx_out_valid !== model.out_valid)
+      mismatch("core", "ctx_out_valid", $sformatf("%b", model.out_valid), $sformatf("%b", ctx_out_valid));
+    if (!model.check_output(ctx_out_ptr, ctx_out_data)) begin
+      pip_output_t expected;
+      expected = model.out_expected[0];
+      if (expected.pointer !== ctx_out_ptr)
+        mismatch("core", "ctx_out_ptr", $sformatf("%h", expected.pointer), $sformatf("%h", ctx_out_ptr));
+      if (expected.data !== ctx_out_data)
+        mismatch("core", "ctx_out_data", "(expected/got)", word_differences(expected.data, ctx_out_data));
+      if (model.out_expected.size() > 1)
+        $display("  %0d values were acceptable", model.out_expected.size());
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic [127:0] key;
+      key = eng_req_key[128*i +: 128];
+      if (eng_req_valid[i] !== model.request_valid[i])
+        mismatch("core", $sformatf("eng_req_valid[%0d]", i), $sformatf("%b", model.request_valid[i]),
+                 $sformatf("%b", eng_req_valid[i]));
+      if (!model.check_key(i, key, model.request_valid[i] && eng_req_valid[i]))
+        mismatch("core", $sformatf("eng_req_key[%0d]", i), $sformatf("%h", model.tile[i].key_expected[0]),
+                 $sformatf("%h", key));
+    end
+  endfunction
+
+  function automatic void measure();
+    if (measuring && ctx_in_valid && model.high_edges >= ARRAY_CONTEXT_RELEASE)
+      entry_cycle.push_back(core_cycle);
+    if (measuring && ctx_out_valid && model.out_valid) begin
+      if (entry_cycle.size() == 0) begin
+        mismatch("core", "ctx_out_valid", "no packet in flight", "1");
+      end else begin
+        int latency;
+        latency = int'(core_cycle + 1 - entry_cycle.pop_front());
+        if (packets_out == 0)
+          first_out = core_cycle;
+        last_out = core_cycle;
+        packets_out++;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+    end
+    if (model.out_valid)
+      count("packet");
+    for (int i = 0; i < 8; i++)
+      if (model.request_valid[i])
+        count($sformatf("request%0d", i));
+  endfunction
+
+  function automatic logic [255:0] make_instruction(input int tile);
+    logic [255:0] instr;
+    case (style)
+      STYLE_BUSY: instr = busy_instruction(random);
+      STYLE_CONSTANT: begin
+        instr = random_instruction(random, request_percent);
+        for (int s = 0; s < 6; s++)
+          if (random.chance(80))
+            instr[16*s + 11] = 1'b1;
+        for (int u = 0; u < 2; u++)
+          if (random.chance(60))
+            instr[128 + 18*u + 13] = 1'b1;
+      end
+      default: instr = random_instruction(random, request_percent);
+    endcase
+    return instr;
+  endfunction
+
+  // the engine answers five edges after the launch; in between it may drive noise that must not be taken
+  function automatic void engine();
+    for (int i = 0; i < 8; i++)
+      if (eng_req_valid[i] === 1'b1 && core_compare) begin
+        int slot;
+        slot = int'((core_cycle + 5) % 8);
+        response_planned[slot][i] = 1'b1;
+        response_plan[slot][64*i +: 64] = pip_engine_response(eng_req_key[128*i +: 128], i);
+      end
+  endfunction
+
+  function automatic void drive_core();
+    int slot;
+    int next;
+
+    slot = int'((core_cycle + 1) % 64);
+    ctx_in_valid = plan_valid[slot];
+    ctx_in_ptr = plan_pointer[slot];
+    ctx_in_data = plan_data[slot];
+
+    next = int'((core_cycle + 2) % 64);
+    plan_valid[next] = traffic_on && random.chance(packet_percent);
+    plan_data[next] = random.header();
+    plan_pointer[next] = 8'(packet_number);
+    if (plan_valid[next])
+      packet_number++;
+    for (int i = 0; i < 8; i++) begin
+      plan_instr_valid[next][i] = random.chance(instr_percent);
+      plan_instr[next][256*i +: 256] = make_instruction(i);
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      int source;
+      source = int'((core_cycle + 2 + 64 - 5 * i) % 64);
+      if (plan_valid[source]) begin
+        instr_valid[i] = plan_instr_valid[source][i];
+        instr_data[256*i +: 256] = plan_instr[source][256*i +: 256];
+      end else begin
+        instr_valid[i] = random.chance(50);
+        instr_data[256*i +: 256] = random_instruction(random, 50);
+      end
+    end
+
+    slot = int'((core_cycle + 1) % 8);
+    for (int i = 0; i < 8; i++) begin
+      if (response_planned[slot][i]) begin
+        eng_rsp_valid[i] = !random.chance(drop_percent);
+        eng_rsp_data[64*i +: 64] = response_plan[slot][64*i +: 64];
+      end else begin
+        eng_rsp_valid[i] = random.chance(noise_percent);
+        eng_rsp_data[64*i +: 64] = {random.word(), random.word()};
+      end
+    end
+    response_planned[slot] = '0;
+  endfunction
+
+  task automatic core_loop();
+    forever begin
+      @(posedge core_clk);
+      #(core_settle);
+      core_cycle++;
+      model.clock(core_rst_n, ctx_in_valid, ctx_in_ptr, ctx_in_data, instr_valid, instr_data,
+                  eng_rsp_valid, eng_rsp_data);
+      if (core_cycle >= 2)
+        core_compare = 1'b1;
+      if (core_compare) begin
+        compare_core();
+        measure();
+      end
+      engine();
+      drive_core();
+    end
+  endtask
+
+  // AHB master and monitor
+
+  // handle tests stand alone: the simulator has evaluated "handle == null && flag" wrongly
+  function automatic bit absent(input ahb_transfer t);
+    bit result;
+    result = t == null;
+    return result;
+  endfunction
+
+  function automatic bit status_phase();
+    bit result;
+    result = 1'b0;
+    if (!absent(data_phase))
+      result = data_phase.kind == KIND_STATUS_READ;
+    return result;
+  endfunction
+
+  function automatic void classify(input ahb_transfer t);
+    int flag;
+    if (verbose)
+      $display("%0.3f ns transfer %0d taken, flag %0d", $realtime, t.id, core_flag($realtime));
+    t.taken = 1'b1;
+    t.taken_time = $realtime;
+    t.taken_edge = model.edge_count;
+    flag = core_flag($realtime);
+    if (t.size != 3'b010 || t.address[1:0] != 2'b00)
+      t.kind = KIND_ERROR;
+    else if (t.address[11])
+      t.kind = t.address == 12'h800 && !t.write ? KIND_STATUS_READ : KIND_ERROR;
+    else if (t.address[7:2] >= 6'd40)
+      t.kind = KIND_ERROR;
+    else
+      t.kind = t.write ? KIND_TILE_WRITE : KIND_TILE_READ;
+
+    case (t.kind)
+      KIND_ERROR: t.expected = RESPONSE_ERROR;
+      KIND_STATUS_READ: begin
+        int later;
+        t.expected = RESPONSE_OKAY;
+        t.checked_bits = 32'hFFFF_FFFC;
+        t.expected_data = '0;
+        later = core_flag($realtime + FAB_PERIOD);
+        if (flag != 2 && later == flag) begin
+          t.checked_bits[0] = 1'b1;
+          t.expected_data[0] = flag == 1;
+        end
+        if (write_okay_now) begin
+          t.checked_bits[1] = 1'b1;
+          t.expected_data[1] = 1'b1;
+        end else if (absent(data_phase) && $realtime - last_write_end >= 16 * FAB_PERIOD
+                     && $realtime - fab_reset_rise >= 16 * FAB_PERIOD
+                     && !core_reset_near($realtime - 16 * FAB_PERIOD, $realtime)) begin
+          t.checked_bits[1] = 1'b1;
+          t.expected_data[1] = 1'b0;
+        end
+      end
+      KIND_TILE_READ: begin
+        t.expected = flag == 1 ? RESPONSE_ERROR : flag == 0 ? RESPONSE_OKAY : RESPONSE_EITHER;
+        t.checked_bits = 32'hFFFF_FFFF;
+      end
+      default: begin
+        t.expected = flag == 1 ? RESPONSE_ERROR : flag == 0 ? RESPONSE_OKAY : RESPONSE_EITHER;
+        t.version_id = model.write_start(int'(t.address[10:8]), t.address[7:2], t.data);
+        count("write_taken");
+      end
+    endcase
+  endfunction
+
+  function automatic void complete(input ahb_transfer t, input logic response, input logic [31:0] read_data);
+    string name;
+    name = $sformatf("transfer %0d at %h", t.id, t.address);
+    if (verbose)
+      $display("%0.3f ns transfer %0d %s %h size %0d kind %0d expected %0d got %s data %h after %0d cycles", $realtime,
+               t.id, t.write ? "write" : "read", t.address, t.size, t.kind, t.expected, response ? "ERROR" : "OKAY",
+               read_data, t.cycles);
+    t.done = 1'b1;
+    t.response = response ? RESPONSE_ERROR : RESPONSE_OKAY;
+    t.read_data = read_data;
+
+    if (t.kind == KIND_TILE_WRITE) begin
+      bit okay_required;
+      okay_required = t.expected == RESPONSE_OKAY && !core_reset_near(t.taken_time, $realtime);
+      last_write_end = $realtime;
+      if (t.low_cycles > write_low_max)
+        write_low_max = t.low_cycles;
+      if (!response) begin
+        writes_okay++;
+        write_okay_now = 1'b1;
+        if (t.expected == RESPONSE_ERROR)
+          mismatch("fab", "ahb_hresp", $sformatf("ERROR for %s", name), "OKAY");
+        if (t.low_cycles < 1)
+          mismatch("fab", "ahb_hreadyout", $sformatf("wait states for %s", name), "none");
+        if (t.error_started)
+          mismatch("fab", "ahb_hresp", $sformatf("OKAY after the first ERROR cycle for %s", name), "OKAY");
+        model.write_done(t.version_id, 1'b1);
+      end else begin
+        writes_error++;
+        if (okay_required)
+          mismatch("fab", "ahb_hresp", $sformatf("OKAY for %s", name), "ERROR");
+        if (t.expected == RESPONSE_ERROR && t.cycles != 2)
+          mismatch("fab", "ahb_hreadyout", $sformatf("a two-cycle ERROR for %s", name),
+                   $sformatf("%0d cycles", t.cycles));
+        model.write_done(t.version_id, 1'b0);
+      end
+      return;
+    end
+
+    if (t.expected == RESPONSE_OKAY && response)
+      mismatch("fab", "ahb_hresp", $sformatf("OKAY for %s", name), "ERROR");
+    if (t.expected == RESPONSE_ERROR && !response)
+      mismatch("fab", "ahb_hresp", $sformatf("ERROR for %s", name), "OKAY");
+    if (!response && t.cycles != 1)
+      mismatch("fab", "ahb_hreadyout", $sformatf("no wait state for %s", name), $sformatf("%0d", t.cycles - 1));
+    if (response && t.cycles != 2)
+      mismatch("fab", "ahb_hreadyout", $sformatf("a two-cycle ERROR for %s", name),
+               $sformatf("%0d cycles", t.cycles));
+    if (!response && ((read_data ^ t.expected_data) & t.checked_bits) != 0)
+      mismatch("fab", "ahb_hrdata", $sformatf("%h (bits %h) for %s", t.expected_data, t.checked_bits, name),
+               $sformatf("%h", read_data));
+    if (t.kind == KIND_STATUS_READ)
+      count($sformatf("status_%0d", read_data[1:0]));
+  endfunction
+
+  function automatic void abandon();
+    if (!absent(data_phase)) begin
+      data_phase.done = 1'b1;
+      data_phase.response = RESPONSE_ABANDONED;
+      last_write_end = $realtime;
+      data_phase = null;
+    end
+    if (!absent(address_phase)) begin
+      address_phase.done = 1'b1;
+      address_phase.response = RESPONSE_ABANDONED;
+      address_phase = null;
+    end
+    while (ahb_queue.size() > 0) begin
+      ahb_transfer t;
+      t = ahb_queue.pop_front();
+      t.done = 1'b1;
+      t.response = RESPONSE_ABANDONED;
+    end
+  endfunction
+
+  function automatic void drive_address();
+    if (absent(address_phase) && ahb_queue.size() > 0 && fab_rst_n) begin
+      address_phase = ahb_queue.pop_front();
+      address_phase.presented_time = $realtime;
+    end
+    if (!absent(address_phase)) begin
+      ahb_hsel = address_phase.select;
+      ahb_htrans = address_phase.trans;
+      ahb_hwrite = address_phase.write;
+      ahb_haddr = address_phase.address;
+      ahb_hsize = address_phase.size;
+      other_slave_wait = absent(data_phase) && address_phase.other_wait > 0;
+      if (other_slave_wait)
+        address_phase.other_wait--;
+    end else begin
+      ahb_hsel = random.chance(20);
+      ahb_htrans = random.chance(50) ? 2'b00 : 2'b01;
+      ahb_hwrite = random.chance(50);
+      ahb_haddr = 12'(random.word());
+      ahb_hsize = 3'(random.word());
+      other_slave_wait = 1'b0;
+    end
+    ahb_hwdata = random.word();
+    if (!absent(data_phase))
+      if (data_phase.write && (data_phase.cycles <= 1 || !data_phase.scramble))
+        ahb_hwdata = data_phase.data;
+  endfunction
+
+  function automatic void fab_edge();
+    fab_cycle++;
+    fab_high = fab_rst_n ? (fab_high < 8 ? fab_high + 1 : fab_high) : 0;
+    write_okay_now = 1'b0;
+
+    // the edge just taken
+    if (fab_high == 0) begin
+      abandon();
+    end else begin
+      if (!absent(data_phase) && seen_hreadyout) begin
+        complete(data_phase, seen_hresp, ahb_hrdata_seen);
+        data_phase = null;
+      end
+      if (!absent(address_phase)) begin
+        bit sampled;
+        sampled = seen_hready && address_phase.presented_time < $realtime - fab_settle;
+        if (sampled && address_phase.select && address_phase.trans[1]) begin
+          classify(address_phase);
+          data_phase = address_phase;
+          address_phase = null;
+        end else if (sampled) begin
+          address_phase.done = 1'b1;
+          address_phase = null;
+        end
+      end
+    end
+
+    // the data phase cycle now running
+    seen_hreadyout = ahb_hreadyout;
+    seen_hresp = ahb_hresp;
+    ahb_hrdata_seen = ahb_hrdata;
+    if (fab_high < 2) begin
+      if (ahb_hreadyout !== 1'b0)
+        mismatch("fab", "ahb_hreadyout", "0 in reset", $sformatf("%b", ahb_hreadyout));
+    end else if (absent(data_phase)) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        mismatch("fab", "ahb_hreadyout/ahb_hresp", "1/0 with no transfer",
+                 $sformatf("%b/%b", ahb_hreadyout, ahb_hresp));
+    end else begin
+      data_phase.cycles++;
+      if (data_phase.error_started && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+        mismatch("fab", "ahb_hreadyout/ahb_hresp", "1/1 in the second ERROR cycle",
+                 $sformatf("%b/%b", ahb_hreadyout, ahb_hresp));
+      if (!data_phase.error_started && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
+        mismatch("fab", "ahb_hreadyout/ahb_hresp", "0/1 in the first ERROR cycle", "1/1");
+      if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)
+        data_phase.error_started = 1'b1;
+      if (ahb_hreadyout === 1'b0) begin
+        data_phase.low_cycles++;
+        if (data_phase.low_cycles == WRITE_LOW_LIMIT + 1)
+          mismatch("fab", "ahb_hreadyout", $sformatf("high within %0d cycles", WRITE_LOW_LIMIT), "still low");
+      end
+    end
+    if (fab_high >= 2 && !(!absent(data_phase) && status_phase()) && ahb_hrdata !== '0)
+      mismatch("fab", "ahb_hrdata", "0 outside a status read", $sformatf("%h", ahb_hrdata));
+
+    // the next cycle's address phase
+    drive_address();
+    seen_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
+  endfunction
+
+  task automatic fab_loop();
+    forever begin
+      @(posedge fab_clk);
+      #(fab_settle);
+      fab_edge();
+    end
+  endtask
+
+  // sequencing helpers
+
+  function automatic ahb_transfer issue(input logic write, input logic [11:0] address, input logic [31:0] data);
+    ahb_transfer t;
+    t = new_transfer(1'b1, 2'b10, write, address, 3'b010, data);
+    t.id = next_transfer;
+    next_transfer++;
+    ahb_queue.push_back(t);
+    return t;
+  endfunction
+
+  function automatic ahb_transfer issue_raw(input logic select, input logic [1:0] trans, input logic write,
+                                            input logic [11:0] address, input logic [2:0] size);
+    ahb_transfer t;
+    t = new_transfer(select, trans, write, address, size, random.word());
+    t.id = next_transfer;
+    next_transfer++;
+    ahb_queue.push_back(t);
+    return t;
+  endfunction
+
+  task automatic wait_transfer(input ahb_transfer t);
+    while (!t.done)
+      @(posedge fab_clk);
+  endtask
+
+  task automatic wait_bus_idle();
+    while (ahb_queue.size() > 0 || !absent(address_phase) || !absent(data_phase))
+      @(posedge fab_clk);
+    @(posedge fab_clk);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_fab(input int cycles);
+    repeat (cycles)
+      @(posedge fab_clk);
+  endtask
+
+  task automatic write_entry(input int tile, input int entry, input logic [31:0] match, input logic [31:0] action);
+    void'(issue(1'b1, match_address(tile, entry), match));
+    void'(issue(1'b1, action_address(tile, entry), action));
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(period_ns / 2.0);
+    core_rst_n = 1'b0;
+    reset_fall.push_back($realtime);
+    if (verbose)
+      $display("%0.3f ns core_rst_n falls", $realtime);
+  endtask
+
+  task automatic core_reset_release(input ahb_transfer first);
+    @(posedge core_clk);
+    #(period_ns / 2.0);
+    core_rst_n = 1'b1;
+    reset_rise.push_back($realtime);
+    if (verbose)
+      $display("%0.3f ns core_rst_n rises", $realtime);
+    if (!absent(first)) begin
+      first.id = next_transfer;
+      next_transfer++;
+      ahb_queue.push_front(first);
+      drive_address();
+      seen_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
+    end
+  endtask
+
+  // fab_rst_n falls and rises between fabric edges
+  task automatic fab_reset_assert();
+    @(posedge fab_clk);
+    #(FAB_PERIOD / 2.0);
+    fab_reset_fall();
+  endtask
+
+  task automatic fab_reset_fall();
+    fab_rst_n = 1'b0;
+    abandon();
+    #(fab_settle);
+    if (ahb_hreadyout !== 1'b0)
+      mismatch("fab", "ahb_hreadyout", "0 at once when fab_rst_n falls", $sformatf("%b", ahb_hreadyout));
+    count("fab_reset");
+  endtask
+
+  task automatic fab_reset_release(input ahb_transfer first);
+    @(posedge fab_clk);
+    #(FAB_PERIOD / 2.0);
+    fab_rst_n = 1'b1;
+    fab_reset_rise = $realtime;
+    if (!absent(first)) begin
+      first.id = next_transfer;
+      next_transfer++;
+      ahb_queue.push_front(first);
+      drive_address();
+      seen_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
+    end
+  endtask
+
+  task automatic traffic(input int selected_style, input int packets, input int instrs, input int requests,
+                         input int drops, input int noise);
+    style = selected_style;
+    packet_percent = packets;
+    instr_percent = instrs;
+    request_percent = requests;
+    drop_percent = drops;
+    noise_percent = noise;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic drain();
+    traffic_on = 1'b0;
+    wait_core(ARRAY_LATENCY + 8);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    for (int t = 0; t < 8; t++) begin
+      write_entry(t, 0, 32'h0000_0000, 32'h0000_00FF);
+      void'(issue(1'b1, constant_address(t, random.below(8)), random.word()));
+    end
+    wait_bus_idle();
+    measuring = 1'b1;
+    traffic(STYLE_BUSY, 100, 100, 100, 0, 0);
+    wait_core(1500);
+    traffic_on = 1'b0;
+    wait_core(ARRAY_LATENCY + 8);
+    measuring = 1'b0;
+    if (packets_out < 1000)
+      mismatch("core", "ctx_out_valid", "1000 packets or more", $sformatf("%0d", packets_out));
+    if (latency_min != latency_max)
+      mismatch("core", "ctx_out_valid", "one latency", $sformatf("%0d to %0d", latency_min, latency_max));
+    $display("FIGURE packets_per_cycle %0.4f", real'(packets_out) / real'(last_out - first_out + 1));
+    $display("FIGURE array_latency_cycles %0d", latency_max);
+    for (int i = 0; i < 8; i++)
+      require($sformatf("request%0d", i), 1000);
+  endtask
+
+  // every entry of every tile is loaded, with care masks wide enough that high entries also win
+  task automatic test_random();
+    logic [7:0] action[8][16];
+    traffic(STYLE_RANDOM, 70, 85, 60, 15, 20);
+    for (int t = 0; t < 8; t++) begin
+      for (int e = 0; e < 16; e++) begin
+        action[t][e] = 8'(random.word());
+        write_entry(t, e, random_match(random, 4 + random.below(3)), random.word() & 32'hFFFF_FF00 | 32'(action[t][e]));
+      end
+      for (int n = 0; n < 8; n++) begin
+        ahb_transfer w;
+        w = issue(1'b1, constant_address(t, n), random.word());
+        w.scramble = 1'b1;
+      end
+    end
+    wait_bus_idle();
+    traffic(STYLE_RANDOM, 100, 90, 60, 15, 20);
+    wait_core(1000);
+
+    // every commit bit of every entry both ways
+    for (int t = 0; t < 8; t++)
+      for (int e = 0; e < 16; e++)
+        void'(issue(1'b1, action_address(t, e), random.word() & 32'hFFFF_FF00 | 32'(~action[t][e])));
+    wait_bus_idle();
+    wait_core(1000);
+    drain();
+    require("packet", 3000);
+    if (verbose)
+      for (int t = 0; t < 8; t++) begin
+        string line;
+        line = "";
+        for (int e = 0; e <= 16; e++)
+          line = {line, $sformatf(" %0d", model.winner_count[t][e])};
+        $display("tile %0d winners%s", t, line);
+      end
+    for (int t = 0; t < 8; t++)
+      for (int e = 0; e <= 16; e++)
+        if (model.winner_count[t][e] < 1) begin
+          errors++;
+          $display("COVERAGE tile %0d entry %0d won %0d times", t, e, model.winner_count[t][e]);
+        end
+  endtask
+
+  task automatic test_config();
+    int tiles[2];
+    tiles[0] = 0;
+    tiles[1] = 7;
+    traffic(STYLE_RANDOM, 100, 100, 50, 10, 10);
+    for (int t = 1; t < 7; t++)
+      void'(issue(1'b1, action_address(t, 0), 32'hFF));
+    foreach (tiles[n]) begin
+      for (int e = 1; e < 15; e++)
+        write_entry(tiles[n], e, random.word() | 32'hFF, random.word());
+      write_entry(tiles[n], 0, random_match(random, 1), random.word());
+      write_entry(tiles[n], 15, random.word() & 32'hFFFF_FF00, random.word());
+    end
+    wait_bus_idle();
+    for (int n = 0; n < 40; n++) begin
+      int t;
+      t = tiles[random.below(2)];
+      case (random.below(3))
+        0: write_entry(t, 0, random_match(random, 1), random.word());
+        1: write_entry(t, 15, random.word() & 32'hFFFF_FF00, random.word());
+        default: void'(issue(1'b1, action_address(t, random.chance(50) ? 0 : 15), random.word()));
+      endcase
+      wait_bus_idle();
+      wait_core(random.below(20));
+    end
+    wait_core(60);
+    drain();
+    require("write_taken", 120);
+  endtask
+
+  task automatic test_core_reset();
+    traffic(STYLE_RANDOM, 100, 100, 60, 10, 10);
+    for (int n = 0; n < 4; n++) begin
+      ahb_transfer probe;
+      int polls;
+      for (int t = 0; t < 8; t++)
+        void'(issue(1'b1, action_address(t, 0), 32'hFF));
+      void'(issue(1'b1, constant_address(random.below(8), random.below(8)), random.word()));
+      wait_bus_idle();
+      packet_percent = n % 2 == 0 ? 100 : 70;
+      wait_core(40 + random.below(30));
+      core_reset_assert();
+      if (n % 2 == 1) begin
+        wait_core(1 + random.below(6));
+      end else begin
+        wait_fab(5);
+        probe = issue(1'b0, 12'h800, 0);
+        wait_transfer(probe);
+        probe = issue(1'b1, constant_address(random.below(8), random.below(8)), random.word());
+        wait_transfer(probe);
+        probe = issue(1'b0, 12'(256 * random.below(8) + 4 * random.below(40)), 0);
+        wait_transfer(probe);
+      end
+      // a tile access in the first fabric cycle after the reset
+      probe = new_transfer(1'b1, 2'b10, random.chance(50), 12'(256 * random.below(8) + 4 * random.below(40)), 3'b010,
+                  random.word());
+      core_reset_release(probe);
+      wait_transfer(probe);
+      count(probe.response == RESPONSE_ERROR ? "first_access_error" : "first_access_okay");
+      polls = 0;
+      do begin
+        probe = issue(1'b0, 12'h800, 0);
+        wait_transfer(probe);
+        polls++;
+      end while (probe.read_data[0] && polls < 20);
+      if (probe.read_data[0])
+        mismatch("fab", "ahb_hrdata", "core_reset clear", "still set");
+      wait_core(50);
+    end
+    drain();
+
+    // in test mode the reset port acts directly; no packet is near the release, as its edges differ
+    test_mode = 1'b1;
+    wait_core(4);
+    core_reset_assert();
+    wait_core(3);
+    core_reset_release(null);
+    wait_fab(8);
+    for (int t = 0; t < 8; t++)
+      void'(issue(1'b1, action_address(t, 0), 32'hFF));
+    wait_bus_idle();
+    traffic(STYLE_RANDOM, 100, 100, 60, 10, 10);
+    wait_core(100);
+    drain();
+    test_mode = 1'b0;
+
+    require("status_1", 1);
+    require("status_0", 1);
+    require("first_access_error", 2);
+  endtask
+
+  task automatic test_fab_reset();
+    traffic(STYLE_RANDOM, 100, 100, 60, 10, 10);
+    for (int t = 0; t < 8; t++)
+      write_entry(t, 0, 32'h0, 32'hFF);
+    wait_bus_idle();
+    for (int n = 0; n < 6; n++) begin
+      ahb_transfer first;
+      wait_fab(3 + random.below(6));
+      fab_reset_assert();
+      wait_fab(random.below(3));
+      case (n % 3)
+        0: first = new_transfer(1'b1, 2'b10, 1'b0, 12'h800, 3'b010, 0);
+        1: first = new_transfer(1'b1, 2'b10, 1'b1, constant_address(random.below(8), random.below(8)), 3'b010,
+                       random.word());
+        default: first = new_transfer(1'b1, 2'b10, 1'b1, action_address(random.below(8), random.below(16)), 3'b010,
+                             random.word());
+      endcase
+      fab_reset_release(first);
+      wait_transfer(first);
+      if (first.response != RESPONSE_OKAY)
+        mismatch("fab", "ahb_hresp", "OKAY for the first access after a fabric reset", "ERROR");
+      wait_bus_idle();
+      wait_core(30);
+    end
+    drain();
+    require("fab_reset", 6);
+  endtask
+
+  task automatic test_reset_sweep();
+    traffic(STYLE_CONSTANT, 100, 100, 50, 10, 10);
+    for (int t = 0; t < 8; t++) begin
+      void'(issue(1'b1, action_address(t, 0), 32'hFF));
+      for (int n = 0; n < 8; n++)
+        void'(issue(1'b1, constant_address(t, n), random.word()));
+    end
+    wait_bus_idle();
+    for (int offset = 0; offset < 26; offset++) begin
+      int tile;
+      int index;
+      ahb_transfer first;
+      ahb_transfer probe;
+      int polls;
+      tile = offset % 8;
+      index = random.below(8);
+      first = issue(1'b1, constant_address(tile, index), random.word());
+      while (!first.taken)
+        @(posedge core_clk);
+      while (model.edge_count < first.taken_edge + offset)
+        @(posedge core_clk);
+      core_reset_assert();
+      wait_core(16 + random.below(4));
+      wait_transfer(first);
+      count(first.response == RESPONSE_OKAY ? "sweep_okay" : "sweep_error");
+
+      // a write in the first fabric cycle after the reset
+      probe = new_transfer(1'b1, 2'b10, 1'b1, action_address(tile, 0), 3'b010, 32'h0F);
+      core_reset_release(probe);
+      wait_transfer(probe);
+      if (probe.response != RESPONSE_ERROR)
+        mismatch("fab", "ahb_hresp", "ERROR in the first fabric cycle after a core reset", "OKAY");
+      if (probe.taken_time - reset_rise[$] > FAB_PERIOD + fab_settle)
+        mismatch("fab", "ahb_hreadyout", "the access taken at the first fabric edge after the reset",
+                 $sformatf("taken %0.3f ns after", probe.taken_time - reset_rise[$]));
+
+      polls = 0;
+      do begin
+        probe = issue(1'b0, 12'h800, 0);
+        wait_transfer(probe);
+        polls++;
+      end while (probe.read_data[0] && polls < 20);
+      void'(issue(1'b1, action_address(tile, 0), 32'hFF));
+      void'(issue(1'b1, constant_address(tile, index), random.word()));
+      wait_bus_idle();
+      wait_core(20);
+    end
+    drain();
+    require("sweep_okay", 1);
+    require("sweep_error", 1);
+  endtask
+
+  task automatic test_ahb();
+    ahb_transfer t;
+    traffic(STYLE_RANDOM, 80, 90, 50, 10, 10);
+
+    // status and tile reads
+    void'(issue(1'b0, 12'h800, 0));
+    void'(issue(1'b0, 12'h000, 0));
+    void'(issue(1'b0, 12'h79C, 0));
+    void'(issue(1'b0, constant_address(3, 7), 0));
+
+    // errors
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        void'(issue_raw(1'b1, 2'b10, 1'b1, constant_address(random.below(8), random.below(8)), 3'(size)));
+        void'(issue_raw(1'b1, 2'b10, 1'b0, 12'h800, 3'(size)));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      void'(issue(1'b1, 12'(constant_address(random.below(8), random.below(8)) + offset), random.word()));
+      void'(issue(1'b0, 12'(12'h800 + offset), 0));
+    end
+    for (int word = 40; word < 64; word += 3) begin
+      void'(issue(1'b1, 12'(256 * random.below(8) + 4 * word), random.word()));
+      void'(issue(1'b0, 12'(256 * random.below(8) + 4 * word), 0));
+    end
+    void'(issue(1'b1, 12'h800, random.word()));
+    void'(issue(1'b0, 12'h804, 0));
+    void'(issue(1'b1, 12'h804, random.word()));
+    void'(issue(1'b0, 12'hFFC, 0));
+    void'(issue(1'b1, 12'h9A0, random.word()));
+    wait_bus_idle();
+
+    // IDLE, BUSY, unselected and SEQ transfers, and another slave's wait states
+    void'(issue_raw(1'b1, 2'b00, 1'b1, constant_address(0, 0), 3'b010));
+    void'(issue_raw(1'b1, 2'b01, 1'b1, constant_address(0, 1), 3'b010));
+    void'(issue_raw(1'b0, 2'b10, 1'b1, constant_address(0, 2), 3'b010));
+    void'(issue_raw(1'b0, 2'b11, 1'b0, 12'h800, 3'b010));
+    t = issue(1'b0, 12'h800, 0);
+    t.other_wait = 3;
+    t = issue_raw(1'b1, 2'b11, 1'b1, constant_address(1, 3), 3'b010);
+    t.other_wait = 2;
+    t = issue(1'b1, constant_address(2, 4), random.word());
+    t.other_wait = 1;
+    t.scramble = 1'b1;
+    void'(issue(1'b0, 12'h800, 0));
+    wait_bus_idle();
+
+    // back-to-back writes to every tile, the status read right behind
+    for (int n = 0; n < 16; n++) begin
+      t = issue(1'b1, random.chance(50) ? constant_address(n % 8, random.below(8))
+                                        : 12'(256 * (n % 8) + 4 * random.below(32)), random.word());
+      t.scramble = random.chance(50);
+      if (n % 4 == 3)
+        void'(issue(1'b0, 12'h800, 0));
+    end
+    wait_bus_idle();
+    wait_fab(20);
+    void'(issue(1'b0, 12'h800, 0));
+    void'(issue(1'b0, 12'h804, 0));
+    void'(issue(1'b0, 12'h800, 0));
+    wait_bus_idle();
+    wait_core(60);
+    drain();
+    require("status_0", 2);
+    require("status_2", 3);
+  endtask
+
+  task automatic test_engine();
+    for (int t = 0; t < 8; t++)
+      write_entry(t, 0, 32'h0, 32'hFF);
+    traffic(STYLE_RANDOM, 100, 95, 80, 10, 100);
+    wait_bus_idle();
+    wait_core(1000);
+    drain();
+    for (int i = 0; i < 8; i++)
+      require($sformatf("request%0d", i), 400);
+  endtask
+
+  // a fabric reset while a write is in the handshake lands the write whole or not at all
+  task automatic test_fab_write_reset();
+    traffic(STYLE_CONSTANT, 100, 100, 50, 10, 10);
+    for (int t = 0; t < 8; t++)
+      void'(issue(1'b1, action_address(t, 0), 32'hFF));
+    wait_bus_idle();
+    for (int n = 0; n < 10; n++) begin
+      ahb_transfer w;
+      ahb_transfer again;
+      int tile;
+      int index;
+      logic [31:0] value;
+      tile = random.below(8);
+      index = random.below(8);
+      value = random.word();
+      w = issue(1'b1, constant_address(tile, index), value);
+      while (!w.taken)
+        @(posedge fab_clk);
+      wait_fab(n % 8);
+      fab_reset_assert();
+      if (w.response == RESPONSE_ABANDONED)
+        count("write_abandoned");
+      wait_fab(1 + random.below(2));
+      fab_reset_release(null);
+      wait_core(80);
+      again = issue(1'b0, 12'h800, 0);
+      wait_transfer(again);
+      if (again.read_data[1] !== 1'b0)
+        mismatch("fab", "ahb_hrdata", "write_pending clear after the fabric reset", "set");
+
+      // the same write again settles the table whichever way the first went
+      again = issue(1'b1, constant_address(tile, index), value);
+      wait_transfer(again);
+      if (again.response != RESPONSE_OKAY)
+        mismatch("fab", "ahb_hresp", "OKAY for a write after a fabric reset", "ERROR");
+
+      // the handshake is idle again
+      wait_fab(18);
+      again = issue(1'b0, 12'h800, 0);
+      wait_transfer(again);
+      if (again.read_data[1] !== 1'b0)
+        mismatch("fab", "ahb_hrdata", "write_pending clear", "set");
+      wait_core(30);
+    end
+
+    // a fabric reset before the write data is captured, behind an earlier write: no request was raised, so
+    // the write is not made
+    for (int n = 0; n < 4; n++) begin
+      ahb_transfer first;
+      ahb_transfer second;
+      first = issue(1'b1, constant_address(n, random.below(8)), random.word());
+      second = issue(1'b1, constant_address(7 - n, random.below(8)), random.word());
+      while (!second.taken)
+        #(fab_settle / 4.0);
+      #(FAB_PERIOD / 2.0 - fab_settle);
+      fab_reset_fall();
+      if (first.response != RESPONSE_OKAY)
+        mismatch("fab", "ahb_hresp", "OKAY for the write before the fabric reset", "none");
+      if (second.response == RESPONSE_ABANDONED) begin
+        count("write_dropped");
+        model.write_done(second.version_id, 1'b0);
+      end
+      wait_fab(1 + random.below(2));
+      fab_reset_release(null);
+      wait_core(150);
+    end
+    drain();
+    require("write_abandoned", 5);
+    require("write_dropped", 4);
+  endtask
+
+  // power-up
+
+  initial begin
+    errors = 0;
+    core_cycle = 0;
+    core_compare = 1'b0;
+    traffic_on = 1'b0;
+    style = STYLE_RANDOM;
+    packet_percent = 0;
+    instr_percent = 0;
+    request_percent = 0;
+    drop_percent = 0;
+    noise_percent = 0;
+    packet_number = 0;
+    fab_cycle = 0;
+    fab_high = 0;
+    address_phase = null;
+    data_phase = null;
+    next_transfer = 1;
+    seen_hreadyout = 1'b0;
+    seen_hresp = 1'b0;
+    seen_hready = 1'b0;
+    ahb_hrdata_seen = '0;
+    write_okay_now = 1'b0;
+    last_write_end = 0.0;
+    fab_reset_rise = 0.0;
+    write_low_max = 0;
+    writes_okay = 0;
+    writes_error = 0;
+    measuring = 1'b0;
+    packets_out = 0;
+    first_out = 0;
+    last_out = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    for (int s = 0; s < 64; s++) begin
+      plan_valid[s] = 1'b0;
+      plan_pointer[s] = '0;
+      plan_data[s] = '0;
+      plan_instr_valid[s] = '0;
+      plan_instr[s] = '0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      response_planned[s] = '0;
+      response_plan[s] = '0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    clock_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_settle = period_ns / 8.0;
+    fab_settle = FAB_PERIOD / 8.0;
+    generator_seed = seed + 1000 * test_name.len();
+    random = new(generator_seed);
+    model = new();
+    fab_phase = 0.3 + real'(random.below(1000)) / 1000.0;
+
+    core_clk = 1'b0;
+    fab_clk = 1'b0;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    ctx_in_valid = 1'b0;
+    ctx_in_ptr = '0;
+    ctx_in_data = '0;
+    instr_valid = '0;
+    instr_data = '0;
+    eng_rsp_valid = '0;
+    eng_rsp_data = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    other_slave_wait = 1'b0;
+
+    $display("test %s seed %0d period %0.3f ns fabric phase %0.3f ns", test_name, seed, period_ns, fab_phase);
+
+    // both resets fall before the first edges
+    #(0.1);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    reset_fall.push_back($realtime);
+
+    fork
+      forever begin
+        #(period_ns - clock_high);
+        core_clk = 1'b1;
+        #(clock_high);
+        core_clk = 1'b0;
+      end
+      begin
+        #(fab_phase);
+        forever begin
+          fab_clk = 1'b1;
+          #(FAB_PERIOD / 2.0);
+          fab_clk = 1'b0;
+          #(FAB_PERIOD / 2.0);
+        end
+      end
+      core_loop();
+      fab_loop();
+    join_none
+
+    wait_core(10);
+    core_reset_release(null);
+    fab_reset_release(null);
+    wait_fab(12);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "reset_sweep": test_reset_sweep();
+      "ahb": test_ahb();
+      "engine": test_engine();
+      "fab_write_reset": test_fab_write_reset();
+      default: begin
+        errors++;
+        $display("unknown test %s", test_name);
+      end
+    endcase
+
+    $display("writes %0d OKAY %0d ERROR, longest HREADYOUT low %0d fabric cycles, largest candidate set %0d",
+             writes_okay, writes_error, write_low_max, model.largest_candidate_set);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(40000.0);
+    $display("BENCH FAIL watchdog at %0t", $time);
+    $finish;
+  end
+
+endmodule

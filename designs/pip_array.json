@@ -20,7 +20,7 @@
                          "+test=fab_write_reset"]},
   "spec": "doc/specification.rst",
   "model": "model/pip_model_pkg.sv",
-  "macros": [],
+  "macros": ["pip_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/pip_array.mk", "sdc": ["constraints/pip_array_func.sdc"]},
   "goal": {"figure": "bench_array_latency_cycles", "claimed": null},

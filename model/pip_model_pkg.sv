@@ -44,6 +44,34 @@ package pip_model_pkg;
     logic [9:0] tag;
   } pip_output_t;
 
+  // acceptable values, each kept once
+  class pip_choices #(type T = logic);
+    static function void add(ref T values[$], input T value);
+      foreach (values[i])
+        if (values[i] == value)
+          return;
+      values.push_back(value);
+    endfunction
+
+    // keep only the observed value if it is one of them
+    static function bit narrow(ref T values[$], input T observed);
+      foreach (values[i])
+        if (values[i] == observed) begin
+          values.delete();
+          values.push_back(observed);
+          return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+  endclass
+
+  // edges with the reset released, counted up to 8
+  function automatic int pip_released_edges(input logic rst_n, input int edges);
+    if (!rst_n)
+      return 0;
+    return edges < 8 ? edges + 1 : edges;
+  endfunction
+
   // one stage
 
   function automatic logic [31:0] pip_word(input logic [511:0] data, input logic [3:0] index);
@@ -311,7 +339,7 @@ package pip_model_pkg;
       logic request;
       logic [127:0] key;
 
-      high_edges = rst_n ? (high_edges < 8 ? high_edges + 1 : high_edges) : 0;
+      high_edges = pip_released_edges(rst_n, high_edges);
 
       if (slot[3].valid)
         leaving = pip_stage(slot[3].data, slot[3].tag, slot[3].instr_valid, slot[3].instr, slot[3].constant,
@@ -395,25 +423,13 @@ package pip_model_pkg;
     function bit check_output(input pip_output_t observed);
       if (!out_known)
         return 1'b1;
-      foreach (out_expected[i])
-        if (out_expected[i] == observed) begin
-          out_expected.delete();
-          out_expected.push_back(observed);
-          return 1'b1;
-        end
-      return 1'b0;
+      return pip_choices#(pip_output_t)::narrow(out_expected, observed);
     endfunction
 
     function bit check_key(input logic [127:0] observed);
       if (!key_known)
         return 1'b1;
-      foreach (key_expected[i])
-        if (key_expected[i] == observed) begin
-          key_expected.delete();
-          key_expected.push_back(observed);
-          return 1'b1;
-        end
-      return 1'b0;
+      return pip_choices#(logic [127:0])::narrow(key_expected, observed);
     endfunction
   endclass
 
@@ -570,21 +586,27 @@ package pip_model_pkg;
           tile[t].version.delete(0);
     endfunction
 
+    // tile stage's instruction for a packet that entered at entry_edge
+    function void instruction(input longint entry_edge, input int stage, output logic instr_valid,
+                              output logic [255:0] instr);
+      longint instr_edge;
+      instr_edge = entry_edge + 5 * stage - 1;
+      instr_valid = instr_valid_history[instr_edge % HISTORY][stage];
+      instr = instr_history[instr_edge % HISTORY][256*stage +: 256];
+    endfunction
+
     // one stage of one packet, over every candidate and version
     function void evaluate_stage(input pip_array_packet p, input int stage);
       pip_candidate_t next[$];
       pip_version_t constant_version[$];
       pip_version_t entry_version[$];
-      longint instr_edge;
       longint response_edge;
       logic instr_valid;
       logic [255:0] instr;
       logic response_valid;
       logic [63:0] response;
 
-      instr_edge = p.entry_edge + 5 * stage - 1;
-      instr_valid = instr_valid_history[instr_edge % HISTORY][stage];
-      instr = instr_history[instr_edge % HISTORY][256*stage +: 256];
+      instruction(p.entry_edge, stage, instr_valid, instr);
       response_edge = p.entry_edge + 5 * stage + 3;
       if (stage == 0) begin
         response_valid = 1'b0;
@@ -601,7 +623,6 @@ package pip_model_pkg;
           foreach (entry_version[j]) begin
             pip_stage_result_t r;
             pip_candidate_t n;
-            bit seen;
             r = pip_stage(p.candidate[c].data, p.candidate[c].tag, instr_valid, instr,
                           constant_version[i].tables.constant, entry_version[j].tables.match_word,
                           entry_version[j].tables.action, response_valid, response);
@@ -609,12 +630,8 @@ package pip_model_pkg;
             n.tag = r.tag;
             if (c == 0 && i == 0 && j == 0 && instr_valid)
               winner_count[stage][r.winner]++;
-            seen = 1'b0;
-            foreach (next[k])
-              if (next[k] == n)
-                seen = 1'b1;
-            if (!seen && next.size() < candidate_limit)
-              next.push_back(n);
+            if (next.size() < candidate_limit)
+              pip_choices#(pip_candidate_t)::add(next, n);
           end
       p.candidate = next;
       if (next.size() > largest_candidate_set)
@@ -623,15 +640,12 @@ package pip_model_pkg;
 
     // the key launch of stage i, the output of stage i-1 first
     function void launch(input pip_array_packet p, input int stage, input bit in_reset);
-      longint instr_edge;
       logic instr_valid;
       logic [255:0] instr;
 
       if (stage > 0)
         evaluate_stage(p, stage - 1);
-      instr_edge = p.entry_edge + 5 * stage - 1;
-      instr_valid = instr_valid_history[instr_edge % HISTORY][stage];
-      instr = instr_history[instr_edge % HISTORY][256*stage +: 256];
+      instruction(p.entry_edge, stage, instr_valid, instr);
       if (!pip_request(instr_valid, instr))
         return;
 
@@ -646,17 +660,8 @@ package pip_model_pkg;
       tile[stage].key_packet = p;
       tile[stage].key_instr = instr;
       tile[stage].key_expected.delete();
-      foreach (p.candidate[c]) begin
-        logic [127:0] key;
-        bit seen;
-        key = pip_key(p.candidate[c].data, instr);
-        seen = 1'b0;
-        foreach (tile[stage].key_expected[k])
-          if (tile[stage].key_expected[k] == key)
-            seen = 1'b1;
-        if (!seen)
-          tile[stage].key_expected.push_back(key);
-      end
+      foreach (p.candidate[c])
+        pip_choices#(logic [127:0])::add(tile[stage].key_expected, pip_key(p.candidate[c].data, instr));
     endfunction
 
     function void egress(input pip_array_packet p, input bit in_reset);
@@ -677,16 +682,10 @@ package pip_model_pkg;
       end
       foreach (p.candidate[c]) begin
         pip_output_t o;
-        bit seen;
         o.pointer = p.pointer;
         o.data = pip_merge_response(p.candidate[c].data, p.candidate[c].tag, response_valid, response);
         o.tag = '0;
-        seen = 1'b0;
-        foreach (out_expected[k])
-          if (out_expected[k] == o)
-            seen = 1'b1;
-        if (!seen)
-          out_expected.push_back(o);
+        pip_choices#(pip_output_t)::add(out_expected, o);
       end
     endfunction
 
@@ -711,7 +710,7 @@ package pip_model_pkg;
 
       if (!core_rst_n && high_edges != 0)
         core_reset();
-      high_edges = core_rst_n ? (high_edges < 8 ? high_edges + 1 : high_edges) : 0;
+      high_edges = pip_released_edges(core_rst_n, high_edges);
       in_reset = high_edges < ARRAY_INSTR_RELEASE;
 
       out_valid = 1'b0;
@@ -751,28 +750,15 @@ package pip_model_pkg;
       observed.pointer = pointer;
       observed.data = data;
       observed.tag = '0;
-      foreach (out_expected[i])
-        if (out_expected[i] == observed) begin
-          out_expected.delete();
-          out_expected.push_back(observed);
-          return 1'b1;
-        end
-      return 1'b0;
+      return pip_choices#(pip_output_t)::narrow(out_expected, observed);
     endfunction
 
     // a key seen at the pins also narrows its packet's candidates
     function bit check_key(input int stage, input logic [127:0] observed, input bit launched);
-      bit found;
       if (!tile[stage].key_known)
         return 1'b1;
-      found = 1'b0;
-      foreach (tile[stage].key_expected[i])
-        if (tile[stage].key_expected[i] == observed)
-          found = 1'b1;
-      if (!found)
+      if (!pip_choices#(logic [127:0])::narrow(tile[stage].key_expected, observed))
         return 1'b0;
-      tile[stage].key_expected.delete();
-      tile[stage].key_expected.push_back(observed);
       if (launched && present(tile[stage].key_packet)) begin
         pip_candidate_t kept[$];
         foreach (tile[stage].key_packet.candidate[c])

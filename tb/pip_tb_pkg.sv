@@ -110,6 +110,20 @@ package pip_tb_pkg;
     return instr;
   endfunction
 
+  // operand B and mask selects turned to constants
+  function automatic logic [255:0] constant_selects(input logic [255:0] instr, input pip_random random,
+                                                    input int alu_percent, input int mask_percent);
+    logic [255:0] result;
+    result = instr;
+    for (int s = 0; s < 6; s++)
+      if (random.chance(alu_percent))
+        result[16*s + 11] = 1'b1;
+    for (int u = 0; u < 2; u++)
+      if (random.chance(mask_percent))
+        result[128 + 18*u + 13] = 1'b1;
+    return result;
+  endfunction
+
   // every slot, both shift-mask units and the engine port in use
   function automatic logic [255:0] busy_instruction(input pip_random random);
     logic [255:0] instr;
@@ -224,6 +238,122 @@ package pip_tb_pkg;
 
   function automatic logic [11:0] constant_address(input int tile, input int index);
     return 12'(256 * tile + 128 + 4 * index);
+  endfunction
+
+  // run settings
+
+  function automatic void read_plusargs(output string test_name, output int seed, output real period_ns,
+                                        output real clock_high);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    clock_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // rises first at first_rise, then once a period
+  task automatic clock_wave(ref logic clock, input real first_rise, input real period_ns, input real high_ns);
+    #(first_rise);
+    forever begin
+      clock = 1'b1;
+      #(high_ns);
+      clock = 1'b0;
+      #(period_ns - high_ns);
+    end
+  endtask
+
+  // checks and measures
+
+  localparam int ERROR_LIMIT = 20;
+
+  function automatic string word_differences(input logic [511:0] expected, input logic [511:0] got);
+    string text;
+    text = "";
+    for (int w = 0; w < 16; w++)
+      if (expected[32*w +: 32] !== got[32*w +: 32])
+        text = {text, $sformatf(" w%0d:%h/%h", w, expected[32*w +: 32], got[32*w +: 32])};
+    return text;
+  endfunction
+
+  class pip_coverage;
+    int covered[string];
+    int missed;
+
+    function new();
+      missed = 0;
+    endfunction
+
+    function void count(input string name);
+      if (covered.exists(name))
+        covered[name]++;
+      else
+        covered[name] = 1;
+    endfunction
+
+    function int reached(input string name);
+      return covered.exists(name) ? covered[name] : 0;
+    endfunction
+
+    function void require(input string name, input int minimum);
+      if (reached(name) < minimum) begin
+        missed++;
+        $display("COVERAGE %s reached %0d times, %0d needed", name, reached(name), minimum);
+      end
+    endfunction
+  endclass
+
+  // packets of the sustained run, in and out
+  class pip_throughput;
+    longint entry_cycle[$];
+    int packets;
+    longint first_out;
+    longint last_out;
+    int latency_min;
+    int latency_max;
+
+    function new();
+      packets = 0;
+      first_out = 0;
+      last_out = 0;
+      latency_min = 1 << 30;
+      latency_max = 0;
+    endfunction
+
+    function void enter(input longint cycle);
+      entry_cycle.push_back(cycle);
+    endfunction
+
+    // a packet out after edge cycle; 0 when none was in flight
+    function bit leave(input longint cycle);
+      int latency;
+      if (entry_cycle.size() == 0)
+        return 1'b0;
+      latency = int'(cycle + 1 - entry_cycle.pop_front());
+      if (packets == 0)
+        first_out = cycle;
+      last_out = cycle;
+      packets++;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+      return 1'b1;
+    endfunction
+
+    function void figures(input string latency_figure);
+      $display("FIGURE packets_per_cycle %0.4f", real'(packets) / real'(last_out - first_out + 1));
+      $display("FIGURE %s %0d", latency_figure, latency_max);
+    endfunction
+  endclass
+
+  function automatic void finish_run(input int errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
   endfunction
 
 endpackage

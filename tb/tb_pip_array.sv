@@ -7,7 +7,6 @@ module tb_pip_array;
   localparam int STYLE_BUSY = 1;
   localparam int STYLE_CONSTANT = 2;
 
-  localparam int ERROR_LIMIT = 20;
   localparam real FAB_PERIOD = 2.0;
   localparam int WRITE_LOW_LIMIT = 20;
 
@@ -135,13 +134,8 @@ module tb_pip_array;
 
   // measurement and coverage
   bit measuring;
-  longint entry_cycle[$];
-  int packets_out;
-  longint first_out;
-  longint last_out;
-  int latency_min;
-  int latency_max;
-  int covered[string];
+  pip_throughput throughput;
+  pip_coverage coverage;
 
   // checks
 
@@ -150,33 +144,6 @@ module tb_pip_array;
     if (errors <= ERROR_LIMIT)
       $display("MISMATCH %s cycle %0d time %0.3f port %s expected %s got %s", domain,
                domain == "core" ? core_cycle : fab_cycle, $realtime, port, expected, got);
-  endfunction
-
-  function automatic string word_differences(input logic [511:0] expected, input logic [511:0] got);
-    string text;
-    text = "";
-    for (int w = 0; w < 16; w++)
-      if (expected[32*w +: 32] !== got[32*w +: 32])
-        text = {text, $sformatf(" w%0d:%h/%h", w, expected[32*w +: 32], got[32*w +: 32])};
-    return text;
-  endfunction
-
-  function automatic void count(input string name);
-    if (covered.exists(name))
-      covered[name]++;
-    else
-      covered[name] = 1;
-  endfunction
-
-  function automatic int covered_count(input string name);
-    return covered.exists(name) ? covered[name] : 0;
-  endfunction
-
-  function automatic void require(input string name, input int minimum);
-    if (covered_count(name) < minimum) begin
-      errors++;
-      $display("COVERAGE %s reached %0d times, %0d needed", name, covered_count(name), minimum);
-    end
   endfunction
 
   // core reset flag as seen by the fabric logic: 1 set, 0 clear, 2 either
@@ -233,43 +200,22 @@ module tb_pip_array;
 
   function automatic void measure();
     if (measuring && ctx_in_valid && model.high_edges >= ARRAY_CONTEXT_RELEASE)
-      entry_cycle.push_back(core_cycle);
-    if (measuring && ctx_out_valid && model.out_valid) begin
-      if (entry_cycle.size() == 0) begin
+      throughput.enter(core_cycle);
+    if (measuring && ctx_out_valid && model.out_valid)
+      if (!throughput.leave(core_cycle))
         mismatch("core", "ctx_out_valid", "no packet in flight", "1");
-      end else begin
-        int latency;
-        latency = int'(core_cycle + 1 - entry_cycle.pop_front());
-        if (packets_out == 0)
-          first_out = core_cycle;
-        last_out = core_cycle;
-        packets_out++;
-        if (latency < latency_min)
-          latency_min = latency;
-        if (latency > latency_max)
-          latency_max = latency;
-      end
-    end
     if (model.out_valid)
-      count("packet");
+      coverage.count("packet");
     for (int i = 0; i < 8; i++)
       if (model.request_valid[i])
-        count($sformatf("request%0d", i));
+        coverage.count($sformatf("request%0d", i));
   endfunction
 
   function automatic logic [255:0] make_instruction(input int tile);
     logic [255:0] instr;
     case (style)
       STYLE_BUSY: instr = busy_instruction(random);
-      STYLE_CONSTANT: begin
-        instr = random_instruction(random, request_percent);
-        for (int s = 0; s < 6; s++)
-          if (random.chance(80))
-            instr[16*s + 11] = 1'b1;
-        for (int u = 0; u < 2; u++)
-          if (random.chance(60))
-            instr[128 + 18*u + 13] = 1'b1;
-      end
+      STYLE_CONSTANT: instr = constant_selects(random_instruction(random, request_percent), random, 80, 60);
       default: instr = random_instruction(random, request_percent);
     endcase
     return instr;
@@ -412,7 +358,7 @@ module tb_pip_array;
       default: begin
         t.expected = flag == 1 ? RESPONSE_ERROR : flag == 0 ? RESPONSE_OKAY : RESPONSE_EITHER;
         t.version_id = model.write_start(int'(t.address[10:8]), t.address[7:2], t.data);
-        count("write_taken");
+        coverage.count("write_taken");
       end
     endcase
   endfunction
@@ -469,7 +415,7 @@ module tb_pip_array;
       mismatch("fab", "ahb_hrdata", $sformatf("%h (bits %h) for %s", t.expected_data, t.checked_bits, name),
                $sformatf("%h", read_data));
     if (t.kind == KIND_STATUS_READ)
-      count($sformatf("status_%0d", read_data[1:0]));
+      coverage.count($sformatf("status_%0d", read_data[1:0]));
   endfunction
 
   function automatic void abandon();
@@ -518,11 +464,12 @@ module tb_pip_array;
     if (!absent(data_phase))
       if (data_phase.write && (data_phase.cycles <= 1 || !data_phase.scramble))
         ahb_hwdata = data_phase.data;
+    seen_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
   endfunction
 
   function automatic void fab_edge();
     fab_cycle++;
-    fab_high = fab_rst_n ? (fab_high < 8 ? fab_high + 1 : fab_high) : 0;
+    fab_high = pip_released_edges(fab_rst_n, fab_high);
     write_okay_now = 1'b0;
 
     // the edge just taken
@@ -578,7 +525,6 @@ module tb_pip_array;
 
     // the next cycle's address phase
     drive_address();
-    seen_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
   endfunction
 
   task automatic fab_loop();
@@ -591,24 +537,48 @@ module tb_pip_array;
 
   // sequencing helpers
 
-  function automatic ahb_transfer issue(input logic write, input logic [11:0] address, input logic [31:0] data);
-    ahb_transfer t;
-    t = new_transfer(1'b1, 2'b10, write, address, 3'b010, data);
+  function automatic void number(input ahb_transfer t);
     t.id = next_transfer;
     next_transfer++;
+  endfunction
+
+  function automatic ahb_transfer queued(input ahb_transfer t);
+    number(t);
     ahb_queue.push_back(t);
     return t;
   endfunction
 
+  function automatic ahb_transfer issue(input logic write, input logic [11:0] address, input logic [31:0] data);
+    return queued(new_transfer(1'b1, 2'b10, write, address, 3'b010, data));
+  endfunction
+
   function automatic ahb_transfer issue_raw(input logic select, input logic [1:0] trans, input logic write,
                                             input logic [11:0] address, input logic [2:0] size);
-    ahb_transfer t;
-    t = new_transfer(select, trans, write, address, size, random.word());
-    t.id = next_transfer;
-    next_transfer++;
-    ahb_queue.push_back(t);
-    return t;
+    return queued(new_transfer(select, trans, write, address, size, random.word()));
   endfunction
+
+  // a transfer presented at the edge right after a reset release
+  function automatic void present_first(input ahb_transfer first);
+    if (absent(first))
+      return;
+    number(first);
+    ahb_queue.push_front(first);
+    drive_address();
+  endfunction
+
+  // status reads until the core reset flag is seen clear
+  task automatic wait_flag_clear();
+    ahb_transfer probe;
+    int polls;
+    polls = 0;
+    do begin
+      probe = issue(1'b0, 12'h800, 0);
+      wait_transfer(probe);
+      polls++;
+    end while (probe.read_data[0] && polls < 20);
+    if (probe.read_data[0])
+      mismatch("fab", "ahb_hrdata", "core_reset clear", "still set");
+  endtask
 
   task automatic wait_transfer(input ahb_transfer t);
     while (!t.done)
@@ -652,13 +622,7 @@ module tb_pip_array;
     reset_rise.push_back($realtime);
     if (verbose)
       $display("%0.3f ns core_rst_n rises", $realtime);
-    if (!absent(first)) begin
-      first.id = next_transfer;
-      next_transfer++;
-      ahb_queue.push_front(first);
-      drive_address();
-      seen_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
-    end
+    present_first(first);
   endtask
 
   // fab_rst_n falls and rises between fabric edges
@@ -674,7 +638,7 @@ module tb_pip_array;
     #(fab_settle);
     if (ahb_hreadyout !== 1'b0)
       mismatch("fab", "ahb_hreadyout", "0 at once when fab_rst_n falls", $sformatf("%b", ahb_hreadyout));
-    count("fab_reset");
+    coverage.count("fab_reset");
   endtask
 
   task automatic fab_reset_release(input ahb_transfer first);
@@ -682,13 +646,7 @@ module tb_pip_array;
     #(FAB_PERIOD / 2.0);
     fab_rst_n = 1'b1;
     fab_reset_rise = $realtime;
-    if (!absent(first)) begin
-      first.id = next_transfer;
-      next_transfer++;
-      ahb_queue.push_front(first);
-      drive_address();
-      seen_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
-    end
+    present_first(first);
   endtask
 
   task automatic traffic(input int selected_style, input int packets, input int instrs, input int requests,
@@ -718,17 +676,16 @@ module tb_pip_array;
     measuring = 1'b1;
     traffic(STYLE_BUSY, 100, 100, 100, 0, 0);
     wait_core(1500);
-    traffic_on = 1'b0;
-    wait_core(ARRAY_LATENCY + 8);
+    drain();
     measuring = 1'b0;
-    if (packets_out < 1000)
-      mismatch("core", "ctx_out_valid", "1000 packets or more", $sformatf("%0d", packets_out));
-    if (latency_min != latency_max)
-      mismatch("core", "ctx_out_valid", "one latency", $sformatf("%0d to %0d", latency_min, latency_max));
-    $display("FIGURE packets_per_cycle %0.4f", real'(packets_out) / real'(last_out - first_out + 1));
-    $display("FIGURE array_latency_cycles %0d", latency_max);
+    if (throughput.packets < 1000)
+      mismatch("core", "ctx_out_valid", "1000 packets or more", $sformatf("%0d", throughput.packets));
+    if (throughput.latency_min != throughput.latency_max)
+      mismatch("core", "ctx_out_valid", "one latency",
+               $sformatf("%0d to %0d", throughput.latency_min, throughput.latency_max));
+    throughput.figures("array_latency_cycles");
     for (int i = 0; i < 8; i++)
-      require($sformatf("request%0d", i), 1000);
+      coverage.require($sformatf("request%0d", i), 1000);
   endtask
 
   // every entry of every tile is loaded, with care masks wide enough that high entries also win
@@ -757,7 +714,7 @@ module tb_pip_array;
     wait_bus_idle();
     wait_core(1000);
     drain();
-    require("packet", 3000);
+    coverage.require("packet", 3000);
     if (verbose)
       for (int t = 0; t < 8; t++) begin
         string line;
@@ -801,14 +758,13 @@ module tb_pip_array;
     end
     wait_core(60);
     drain();
-    require("write_taken", 120);
+    coverage.require("write_taken", 120);
   endtask
 
   task automatic test_core_reset();
     traffic(STYLE_RANDOM, 100, 100, 60, 10, 10);
     for (int n = 0; n < 4; n++) begin
       ahb_transfer probe;
-      int polls;
       for (int t = 0; t < 8; t++)
         void'(issue(1'b1, action_address(t, 0), 32'hFF));
       void'(issue(1'b1, constant_address(random.below(8), random.below(8)), random.word()));
@@ -832,15 +788,8 @@ module tb_pip_array;
                   random.word());
       core_reset_release(probe);
       wait_transfer(probe);
-      count(probe.response == RESPONSE_ERROR ? "first_access_error" : "first_access_okay");
-      polls = 0;
-      do begin
-        probe = issue(1'b0, 12'h800, 0);
-        wait_transfer(probe);
-        polls++;
-      end while (probe.read_data[0] && polls < 20);
-      if (probe.read_data[0])
-        mismatch("fab", "ahb_hrdata", "core_reset clear", "still set");
+      coverage.count(probe.response == RESPONSE_ERROR ? "first_access_error" : "first_access_okay");
+      wait_flag_clear();
       wait_core(50);
     end
     drain();
@@ -860,9 +809,9 @@ module tb_pip_array;
     drain();
     test_mode = 1'b0;
 
-    require("status_1", 1);
-    require("status_0", 1);
-    require("first_access_error", 2);
+    coverage.require("status_1", 1);
+    coverage.require("status_0", 1);
+    coverage.require("first_access_error", 2);
   endtask
 
   task automatic test_fab_reset();
@@ -890,7 +839,7 @@ module tb_pip_array;
       wait_core(30);
     end
     drain();
-    require("fab_reset", 6);
+    coverage.require("fab_reset", 6);
   endtask
 
   task automatic test_reset_sweep();
@@ -906,7 +855,6 @@ module tb_pip_array;
       int index;
       ahb_transfer first;
       ahb_transfer probe;
-      int polls;
       tile = offset % 8;
       index = random.below(8);
       first = issue(1'b1, constant_address(tile, index), random.word());
@@ -917,7 +865,7 @@ module tb_pip_array;
       core_reset_assert();
       wait_core(16 + random.below(4));
       wait_transfer(first);
-      count(first.response == RESPONSE_OKAY ? "sweep_okay" : "sweep_error");
+      coverage.count(first.response == RESPONSE_OKAY ? "sweep_okay" : "sweep_error");
 
       // a write in the first fabric cycle after the reset
       probe = new_transfer(1'b1, 2'b10, 1'b1, action_address(tile, 0), 3'b010, 32'h0F);
@@ -929,20 +877,15 @@ module tb_pip_array;
         mismatch("fab", "ahb_hreadyout", "the access taken at the first fabric edge after the reset",
                  $sformatf("taken %0.3f ns after", probe.taken_time - reset_rise[$]));
 
-      polls = 0;
-      do begin
-        probe = issue(1'b0, 12'h800, 0);
-        wait_transfer(probe);
-        polls++;
-      end while (probe.read_data[0] && polls < 20);
+      wait_flag_clear();
       void'(issue(1'b1, action_address(tile, 0), 32'hFF));
       void'(issue(1'b1, constant_address(tile, index), random.word()));
       wait_bus_idle();
       wait_core(20);
     end
     drain();
-    require("sweep_okay", 1);
-    require("sweep_error", 1);
+    coverage.require("sweep_okay", 1);
+    coverage.require("sweep_error", 1);
   endtask
 
   task automatic test_ahb();
@@ -1007,8 +950,8 @@ module tb_pip_array;
     wait_bus_idle();
     wait_core(60);
     drain();
-    require("status_0", 2);
-    require("status_2", 3);
+    coverage.require("status_0", 2);
+    coverage.require("status_2", 3);
   endtask
 
   task automatic test_engine();
@@ -1019,7 +962,7 @@ module tb_pip_array;
     wait_core(1000);
     drain();
     for (int i = 0; i < 8; i++)
-      require($sformatf("request%0d", i), 400);
+      coverage.require($sformatf("request%0d", i), 400);
   endtask
 
   // a fabric reset while a write is in the handshake lands the write whole or not at all
@@ -1043,7 +986,7 @@ module tb_pip_array;
       wait_fab(n % 8);
       fab_reset_assert();
       if (w.response == RESPONSE_ABANDONED)
-        count("write_abandoned");
+        coverage.count("write_abandoned");
       wait_fab(1 + random.below(2));
       fab_reset_release(null);
       wait_core(80);
@@ -1081,7 +1024,7 @@ module tb_pip_array;
       if (first.response != RESPONSE_OKAY)
         mismatch("fab", "ahb_hresp", "OKAY for the write before the fabric reset", "none");
       if (second.response == RESPONSE_ABANDONED) begin
-        count("write_dropped");
+        coverage.count("write_dropped");
         model.write_done(second.version_id, 1'b0);
       end
       wait_fab(1 + random.below(2));
@@ -1089,8 +1032,8 @@ module tb_pip_array;
       wait_core(150);
     end
     drain();
-    require("write_abandoned", 5);
-    require("write_dropped", 4);
+    coverage.require("write_abandoned", 5);
+    coverage.require("write_dropped", 4);
   endtask
 
   // power-up
@@ -1123,11 +1066,6 @@ module tb_pip_array;
     writes_okay = 0;
     writes_error = 0;
     measuring = 1'b0;
-    packets_out = 0;
-    first_out = 0;
-    last_out = 0;
-    latency_min = 1 << 30;
-    latency_max = 0;
     for (int s = 0; s < 64; s++) begin
       plan_valid[s] = 1'b0;
       plan_pointer[s] = '0;
@@ -1140,19 +1078,15 @@ module tb_pip_array;
       response_plan[s] = '0;
     end
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    read_plusargs(test_name, seed, period_ns, clock_high);
     verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.889;
-    clock_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     core_settle = period_ns / 8.0;
     fab_settle = FAB_PERIOD / 8.0;
     generator_seed = seed + 1000 * test_name.len();
     random = new(generator_seed);
     model = new();
+    throughput = new();
+    coverage = new();
     fab_phase = 0.3 + real'(random.below(1000)) / 1000.0;
 
     core_clk = 1'b0;
@@ -1186,21 +1120,8 @@ module tb_pip_array;
     reset_fall.push_back($realtime);
 
     fork
-      forever begin
-        #(period_ns - clock_high);
-        core_clk = 1'b1;
-        #(clock_high);
-        core_clk = 1'b0;
-      end
-      begin
-        #(fab_phase);
-        forever begin
-          fab_clk = 1'b1;
-          #(FAB_PERIOD / 2.0);
-          fab_clk = 1'b0;
-          #(FAB_PERIOD / 2.0);
-        end
-      end
+      clock_wave(core_clk, period_ns - clock_high, period_ns, clock_high);
+      clock_wave(fab_clk, fab_phase, FAB_PERIOD, FAB_PERIOD / 2.0);
       core_loop();
       fab_loop();
     join_none
@@ -1228,11 +1149,7 @@ module tb_pip_array;
 
     $display("writes %0d OKAY %0d ERROR, longest HREADYOUT low %0d fabric cycles, largest candidate set %0d",
              writes_okay, writes_error, write_low_max, model.largest_candidate_set);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
+    finish_run(errors + coverage.missed);
   end
 
   initial begin

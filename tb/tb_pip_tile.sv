@@ -9,8 +9,6 @@ module tb_pip_tile;
   localparam int STYLE_MERGE = 3;
   localparam int STYLE_CROSSBAR = 4;
 
-  localparam int ERROR_LIMIT = 20;
-
   logic core_clk;
   logic rst_n;
   logic ctx_in_valid;
@@ -84,6 +82,11 @@ module tb_pip_tile;
   logic rst_n_twice_before;
   int packet_number;
 
+  // the constant of the last write, if it wrote a non-zero constant, and that constant after a reset until it
+  // is written again
+  int port_constant;
+  int cleared_constant;
+
   // the packet after the one on the pins, whose instruction is on the pins
   logic next_valid;
   logic [7:0] next_pointer;
@@ -96,24 +99,10 @@ module tb_pip_tile;
 
   // measurement and coverage
   bit measuring;
-  longint entry_cycle[$];
-  int packets_out;
-  longint first_out;
-  longint last_out;
-  int latency_min;
-  int latency_max;
-  int covered[string];
+  pip_throughput throughput;
+  pip_coverage coverage;
 
   // checks
-
-  function automatic string word_differences(input logic [511:0] expected, input logic [511:0] got);
-    string text;
-    text = "";
-    for (int w = 0; w < 16; w++)
-      if (expected[32*w +: 32] !== got[32*w +: 32])
-        text = {text, $sformatf(" w%0d:%h/%h", w, expected[32*w +: 32], got[32*w +: 32])};
-    return text;
-  endfunction
 
   function automatic void mismatch(input string port, input string expected, input string got);
     errors++;
@@ -144,24 +133,6 @@ module tb_pip_tile;
       mismatch("eng_req_key", $sformatf("%h", model.key_expected[0]), $sformatf("%h", eng_req_key));
   endfunction
 
-  function automatic void count(input string name);
-    if (covered.exists(name))
-      covered[name]++;
-    else
-      covered[name] = 1;
-  endfunction
-
-  function automatic int covered_count(input string name);
-    return covered.exists(name) ? covered[name] : 0;
-  endfunction
-
-  function automatic void require(input string name, input int minimum);
-    if (covered_count(name) < minimum) begin
-      errors++;
-      $display("COVERAGE %s reached %0d times, %0d needed", name, covered_count(name), minimum);
-    end
-  endfunction
-
   // what the packet that left did, for coverage
   function automatic void account();
     pip_stage_result_t r;
@@ -171,40 +142,25 @@ module tb_pip_tile;
     logic response_low;
     logic response_high;
 
-    if (ctx_out_valid && model.out_valid && measuring) begin
-      longint entry;
-      int latency;
-      if (entry_cycle.size() == 0) begin
+    if (ctx_out_valid && model.out_valid && measuring)
+      if (!throughput.leave(cycle_count))
         mismatch("ctx_out_valid", "no packet in flight", "1");
-      end else begin
-        entry = entry_cycle.pop_front();
-        latency = int'(cycle_count + 1 - entry);
-        if (packets_out == 0)
-          first_out = cycle_count;
-        last_out = cycle_count;
-        packets_out++;
-        if (latency < latency_min)
-          latency_min = latency;
-        if (latency > latency_max)
-          latency_max = latency;
-      end
-    end
 
     if (!model.result_valid)
       return;
     r = model.result;
     s = model.result_slot;
-    count("packet");
+    coverage.count("packet");
     if (!s.instr_valid)
-      count("instr_invalid");
+      coverage.count("instr_invalid");
     if (r.winner == 5'd16)
-      count("no_match");
+      coverage.count("no_match");
     else
-      count($sformatf("winner_%0d", r.winner));
+      coverage.count($sformatf("winner_%0d", r.winner));
     if (r.match_count > 1)
-      count("several_match");
+      coverage.count("several_match");
     if (r.match_count > 1 && r.winner != 0)
-      count("several_match_lowest_above_zero");
+      coverage.count("several_match_lowest_above_zero");
 
     for (int s_index = 0; s_index < 6; s_index++)
       destination[s_index] = s.instr[16*s_index + 12 +: 4];
@@ -215,27 +171,27 @@ module tb_pip_tile;
       if (!r.commit[u])
         continue;
       if (written[destination[u]])
-        count("result_on_result");
+        coverage.count("result_on_result");
       if (u == 7 && r.commit[6] && destination[6] == destination[7])
-        count("shift_mask_on_shift_mask");
+        coverage.count("shift_mask_on_shift_mask");
       written[destination[u]] = 1'b1;
     end
     response_low = s.response_valid & s.tag[4];
     response_high = s.response_valid & s.tag[9];
     if (response_low && written[s.tag[3:0]])
-      count("response_on_result");
+      coverage.count("response_on_result");
     if (response_high && written[s.tag[8:5]])
-      count("response_on_result");
+      coverage.count("response_on_result");
     if (response_low && response_high && s.tag[3:0] == s.tag[8:5])
-      count("response_halves_one_word");
+      coverage.count("response_halves_one_word");
     if (response_low && s.tag[3:0] == 4'd15 || response_high && s.tag[8:5] == 4'd15)
-      count("response_word_15");
+      coverage.count("response_word_15");
     if (response_low && s.tag[3:0] == 4'd0 || response_high && s.tag[8:5] == 4'd0)
-      count("response_word_0");
+      coverage.count("response_word_0");
     if (!s.response_valid && (s.tag[4] || s.tag[9]))
-      count("tag_without_response");
+      coverage.count("tag_without_response");
     if (s.response_valid && !s.tag[4] && !s.tag[9])
-      count("response_without_tag");
+      coverage.count("response_without_tag");
 
     if (r.commit != 0) begin
       for (int slot = 0; slot < ALU_SLOTS; slot++) begin
@@ -243,28 +199,32 @@ module tb_pip_tile;
         field = s.instr[16*slot +: 16];
         if (!r.commit[slot])
           continue;
-        count($sformatf("alu%0d_a%0d", slot, field[6:3]));
+        coverage.count($sformatf("alu%0d_a%0d", slot, field[6:3]));
+        if (field[11] && int'(field[9:7]) == cleared_constant)
+          coverage.count($sformatf("cleared_constant%0d_operand", cleared_constant));
         if (field[11])
-          count($sformatf("alu%0d_constant%0d", slot, field[9:7]));
+          coverage.count($sformatf("alu%0d_constant%0d", slot, field[9:7]));
         else
-          count($sformatf("alu%0d_word%0d", slot, field[10:7]));
-        count($sformatf("operation%0d", field[2:0]));
+          coverage.count($sformatf("alu%0d_word%0d", slot, field[10:7]));
+        coverage.count($sformatf("operation%0d", field[2:0]));
       end
       for (int u = 0; u < 2; u++) begin
         logic [17:0] field;
         field = s.instr[128 + 18*u +: 18];
         if (!r.commit[6+u])
           continue;
-        count($sformatf("shift_mask%0d_source%0d", u, field[3:0]));
+        coverage.count($sformatf("shift_mask%0d_source%0d", u, field[3:0]));
+        if (field[13] && int'(field[11:9]) == cleared_constant)
+          coverage.count($sformatf("cleared_constant%0d_mask", cleared_constant));
         if (field[13])
-          count($sformatf("shift_mask%0d_constant%0d", u, field[11:9]));
+          coverage.count($sformatf("shift_mask%0d_constant%0d", u, field[11:9]));
         else
-          count($sformatf("shift_mask%0d_word%0d", u, field[12:9]));
+          coverage.count($sformatf("shift_mask%0d_word%0d", u, field[12:9]));
       end
     end
     if (r.request)
       for (int k = 0; k < 4; k++)
-        count($sformatf("key%0d_word%0d", k, s.instr[164 + 4*k +: 4]));
+        coverage.count($sformatf("key%0d_word%0d", k, s.instr[164 + 4*k +: 4]));
   endfunction
 
   // clock edges
@@ -276,11 +236,18 @@ module tb_pip_tile;
     model.clock(rst_n, ctx_in_valid, ctx_in_ptr, ctx_in_data, ctx_in_tag, instr_valid, instr_data,
                 cfg_we, cfg_addr, cfg_wdata, eng_rsp_valid, eng_rsp_data);
     if (measuring && ctx_in_valid && rst_n)
-      entry_cycle.push_back(cycle_count);
+      throughput.enter(cycle_count);
     if (rst_n && !rst_n_before && ctx_in_valid)
-      count("packet_at_release");
+      coverage.count("packet_at_release");
     if (rst_n && rst_n_before && !rst_n_twice_before && ctx_in_valid)
-      count("packet_after_release");
+      coverage.count("packet_after_release");
+    if (!rst_n && rst_n_before)
+      cleared_constant = port_constant;
+    if (rst_n && cfg_we) begin
+      port_constant = cfg_addr >= 6'd32 && cfg_addr < 6'd40 && cfg_wdata != 0 ? int'(cfg_addr) - 32 : -1;
+      if (cleared_constant >= 0 && cfg_addr == 6'(32 + cleared_constant))
+        cleared_constant = -1;
+    end
     rst_n_twice_before = rst_n_before;
     rst_n_before = rst_n;
     compare();
@@ -343,15 +310,8 @@ module tb_pip_tile;
         for (int k = 0; k < 4; k++)
           instr[164 + 4*k +: 4] = 4'((n + 4 * k + n / 16) % 16);
       end
-      default: begin
-        instr = random_instruction(random, request_percent);
-        for (int s = 0; s < 6; s++)
-          if (random.chance(constant_percent))
-            instr[16*s + 11] = 1'b1;
-        for (int u = 0; u < 2; u++)
-          if (random.chance(constant_percent))
-            instr[128 + 18*u + 13] = 1'b1;
-      end
+      default: instr = constant_selects(random_instruction(random, request_percent), random, constant_percent,
+                                        constant_percent);
     endcase
     return instr;
   endfunction
@@ -428,6 +388,11 @@ module tb_pip_tile;
     end
   endtask
 
+  task automatic drain();
+    traffic_on = 1'b0;
+    run(8);
+  endtask
+
   task automatic run_until_config_done();
     while (config_queue.size() > 0)
       run(1);
@@ -480,12 +445,12 @@ module tb_pip_tile;
     traffic_on = 1'b0;
     run(12);
     measuring = 1'b0;
-    if (packets_out < 1000)
-      mismatch("ctx_out_valid", "1000 packets or more", $sformatf("%0d", packets_out));
-    if (latency_min != latency_max)
-      mismatch("ctx_out_valid", "one latency", $sformatf("%0d to %0d", latency_min, latency_max));
-    $display("FIGURE packets_per_cycle %0.4f", real'(packets_out) / real'(last_out - first_out + 1));
-    $display("FIGURE tile_latency_cycles %0d", latency_max);
+    if (throughput.packets < 1000)
+      mismatch("ctx_out_valid", "1000 packets or more", $sformatf("%0d", throughput.packets));
+    if (throughput.latency_min != throughput.latency_max)
+      mismatch("ctx_out_valid", "one latency",
+               $sformatf("%0d to %0d", throughput.latency_min, throughput.latency_max));
+    throughput.figures("tile_latency_cycles");
   endtask
 
   task automatic test_random();
@@ -498,10 +463,9 @@ module tb_pip_tile;
     config_percent = 0;
     traffic(STYLE_RANDOM, 100, 100, 100, 100, 100);
     run(500);
-    traffic_on = 1'b0;
-    run(8);
-    require("packet", 2000);
-    require("instr_invalid", 20);
+    drain();
+    coverage.require("packet", 2000);
+    coverage.require("instr_invalid", 20);
   endtask
 
   task automatic test_branch();
@@ -540,16 +504,15 @@ module tb_pip_tile;
       write_entry(e, random.word() | 32'hFF, random.word());
     end
     run(20);
-    traffic_on = 1'b0;
-    run(8);
+    drain();
 
-    require("no_match", 50);
-    require("several_match", 50);
-    require("several_match_lowest_above_zero", 10);
-    require("winner_0", 10);
-    require("winner_15", 1);
+    coverage.require("no_match", 50);
+    coverage.require("several_match", 50);
+    coverage.require("several_match_lowest_above_zero", 10);
+    coverage.require("winner_0", 10);
+    coverage.require("winner_15", 1);
     for (int op = 0; op < 8; op++)
-      require($sformatf("operation%0d", op), 5);
+      coverage.require($sformatf("operation%0d", op), 5);
   endtask
 
   task automatic test_merge();
@@ -559,16 +522,15 @@ module tb_pip_tile;
     run_until_config_done();
     traffic(STYLE_MERGE, 100, 95, 60, 75, 70);
     run(1500);
-    traffic_on = 1'b0;
-    run(8);
-    require("result_on_result", 50);
-    require("shift_mask_on_shift_mask", 10);
-    require("response_on_result", 50);
-    require("response_halves_one_word", 20);
-    require("response_word_15", 20);
-    require("response_word_0", 20);
-    require("tag_without_response", 20);
-    require("response_without_tag", 20);
+    drain();
+    coverage.require("result_on_result", 50);
+    coverage.require("shift_mask_on_shift_mask", 10);
+    coverage.require("response_on_result", 50);
+    coverage.require("response_halves_one_word", 20);
+    coverage.require("response_word_15", 20);
+    coverage.require("response_word_0", 20);
+    coverage.require("tag_without_response", 20);
+    coverage.require("response_without_tag", 20);
   endtask
 
   task automatic test_config();
@@ -624,10 +586,9 @@ module tb_pip_tile;
     for (int n = 0; n < 24; n++)
       write_word(6'(40 + n), random.word());
     run(60);
-    traffic_on = 1'b0;
-    run(8);
-    require("winner_0", 100);
-    require("winner_15", 100);
+    drain();
+    coverage.require("winner_0", 100);
+    coverage.require("winner_15", 100);
   endtask
 
   task automatic test_constants();
@@ -640,59 +601,66 @@ module tb_pip_tile;
       write_word(6'(32 + random.below(8)), random.word());
     end
     run(200);
-    traffic_on = 1'b0;
-    run(8);
+    drain();
     for (int s = 0; s < ALU_SLOTS; s++)
       for (int w = 0; w < 16; w++) begin
-        require($sformatf("alu%0d_a%0d", s, w), 1);
-        require($sformatf("alu%0d_word%0d", s, w), 1);
+        coverage.require($sformatf("alu%0d_a%0d", s, w), 1);
+        coverage.require($sformatf("alu%0d_word%0d", s, w), 1);
         if (w < 8)
-          require($sformatf("alu%0d_constant%0d", s, w), 1);
+          coverage.require($sformatf("alu%0d_constant%0d", s, w), 1);
       end
     for (int u = 0; u < 2; u++)
       for (int w = 0; w < 16; w++) begin
-        require($sformatf("shift_mask%0d_source%0d", u, w), 1);
-        require($sformatf("shift_mask%0d_word%0d", u, w), 1);
+        coverage.require($sformatf("shift_mask%0d_source%0d", u, w), 1);
+        coverage.require($sformatf("shift_mask%0d_word%0d", u, w), 1);
         if (w < 8)
-          require($sformatf("shift_mask%0d_constant%0d", u, w), 1);
+          coverage.require($sformatf("shift_mask%0d_constant%0d", u, w), 1);
       end
     for (int k = 0; k < 4; k++)
       for (int w = 0; w < 16; w++)
-        require($sformatf("key%0d_word%0d", k, w), 1);
+        coverage.require($sformatf("key%0d_word%0d", k, w), 1);
   endtask
 
   task automatic test_reset();
     int hold;
     constant_percent = 60;
-    for (int n = 0; n < 10; n++) begin
+    for (int n = 0; n < 16; n++) begin
       write_entry(1 + random.below(15), random_match(random, 2), random.word());
       write_entry(0, 32'h0000_0000, 32'hFF);
       write_constants();
+
+      // the last write before the reset sets a constant to a non-zero value
+      write_word(6'(32 + n % 8), random.word() | 32'h1);
       run_until_config_done();
       traffic(STYLE_RANDOM, n % 3 == 0 ? 60 : 100, 100, 60, 70, 70);
       run(20 + random.below(20));
 
-      // rst_n is synchronous: low for one to four edges, with writes while it is low, which are dropped
+      // rst_n is synchronous: low for one to four edges, in the second pass with writes while it is low, which
+      // are dropped
       hold = 1 + random.below(4);
       rst_n = 1'b0;
-      for (int w = 1; w < hold; w++)
-        write_word(6'(32 + random.below(8)), random.word());
+      if (n >= 8)
+        for (int w = 1; w < hold; w++)
+          write_word(6'(32 + random.below(8)), random.word());
       run(hold);
       rst_n = 1'b1;
-      count("reset");
+      coverage.count("reset");
 
       // the tables are clear: entry 0 matches every packet and commits nothing
       run(20);
 
-      // the constants are clear too
+      // the constants are clear too, the one last written included
       write_word(6'd1, 32'hFF);
-      run(30);
+      run(40);
     end
-    traffic_on = 1'b0;
-    run(8);
-    require("reset", 10);
-    require("packet_at_release", 5);
-    require("packet_after_release", 5);
+    drain();
+    coverage.require("reset", 16);
+    coverage.require("packet_at_release", 5);
+    coverage.require("packet_after_release", 5);
+    for (int k = 0; k < 8; k++) begin
+      coverage.require($sformatf("cleared_constant%0d_operand", k), 10);
+      coverage.require($sformatf("cleared_constant%0d_mask", k), 4);
+    end
   endtask
 
   // power-up
@@ -712,12 +680,9 @@ module tb_pip_tile;
     rst_n_before = 1'b0;
     rst_n_twice_before = 1'b0;
     packet_number = 0;
+    port_constant = -1;
+    cleared_constant = -1;
     measuring = 1'b0;
-    packets_out = 0;
-    first_out = 0;
-    last_out = 0;
-    latency_min = 1 << 30;
-    latency_max = 0;
     next_valid = 1'b0;
     next_pointer = '0;
     next_data = '0;
@@ -725,17 +690,13 @@ module tb_pip_tile;
     next_instr_valid = 1'b0;
     next_instr = '0;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.889;
-    clock_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    read_plusargs(test_name, seed, period_ns, clock_high);
     settle = period_ns / 8.0;
     generator_seed = seed + 1000 * test_name.len();
     random = new(generator_seed);
     model = new();
+    throughput = new();
+    coverage = new();
 
     core_clk = 1'b0;
     rst_n = 1'b0;
@@ -754,12 +715,7 @@ module tb_pip_tile;
     eng_rsp_data = '0;
 
     fork
-      forever begin
-        #(period_ns - clock_high);
-        core_clk = 1'b1;
-        #(clock_high);
-        core_clk = 1'b0;
-      end
+      clock_wave(core_clk, period_ns - clock_high, period_ns, clock_high);
     join_none
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -781,11 +737,7 @@ module tb_pip_tile;
       end
     endcase
 
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
+    finish_run(errors + coverage.missed);
   end
 
   initial begin

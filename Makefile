@@ -16,8 +16,9 @@ SDC_FILES := $(sort $(FLOW_SDC) $(wildcard constraints/$(DESIGN)_*.sdc))
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 PLATFORM_TCL = flow/platform.tcl
+MACRO_VIEWS = $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF)
 
-.PHONY: synth floorplan grid global_place place ci early clean FORCE
+.PHONY: synth floorplan grid global_place place abstract image ci early check check-cases clean FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -36,10 +37,23 @@ $(FLOW_BUILD)/$(1)/$(1).sha256: $(2) FORCE
 endef
 
 $(eval $(call fingerprint,synth,flow/synth.tcl $(FLOW_RTL),FLOW_% DESIGN_% SYNTH_%))
-$(eval $(call fingerprint,floorplan,flow/floorplan.tcl $(PLATFORM_TCL) $(FLOORPLAN_PINS) $(FLOW_BUILD)/synth/synth.v,FLOW_% DESIGN_% FLOORPLAN_%))
+$(eval $(call fingerprint,floorplan,flow/floorplan.tcl $(PLATFORM_TCL) $(FLOORPLAN_OUTLINE) $(FLOORPLAN_PINS) $(MACRO_VIEWS) $(FLOW_BUILD)/synth/synth.v,FLOW_% DESIGN_% FLOORPLAN_%))
 $(eval $(call fingerprint,grid,flow/grid.tcl $(GRID_STRATEGY) $(FLOW_BUILD)/floorplan/floorplan.odb,FLOW_% DESIGN_% GRID_%))
-$(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/grid/grid.odb,FLOW_% DESIGN_% PLACE_%))
-$(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/global_place/global_place.odb,FLOW_% DESIGN_% PLACE_%))
+$(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_swap.tcl $(PLACE_SCAN_STITCH) $(PLACE_REPORT) $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/grid/grid.odb,FLOW_% DESIGN_% PLACE_%))
+$(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/global_place/global_place.odb,FLOW_% DESIGN_% PLACE_%))
+
+# views of hardened blocks
+# Each block's flow runs in a make of its own, rid of this level's settings, which would otherwise
+# reach it through the environment.
+ifneq ($(MACRO_VIEWS),)
+LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPLAN_% GRID_% PLACE_% CHECK_%,$(.VARIABLES)))
+.PHONY: views
+views:
+	@for block in $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view))))); do \
+	  env $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block abstract; \
+	done
+$(MACRO_VIEWS): views ;
+endif
 
 # stages
 $(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/synth.sha256
@@ -48,13 +62,58 @@ $(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/synth.sha256
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.sha256
 	$(OPENROAD) flow/$(notdir $*).tcl 2>&1 | tee $(@D)/$(notdir $*).log
 
+# views for the level above: an abstract, and a timing model for each corner in a session of its own
+ABSTRACT = $(FLOW_BUILD)/abstract
+abstract: $(ABSTRACT)/$(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(ABSTRACT)/$(DESIGN_NAME)_$(corner).lib)
+
+$(eval $(call fingerprint,abstract,flow/abstract.tcl flow/timing_model.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_%))
+
+$(ABSTRACT)/$(DESIGN_NAME).lef: $(ABSTRACT)/abstract.sha256
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract.log
+
+$(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(ABSTRACT)/$(DESIGN_NAME).lef
+	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(@D)/timing_model_$*.log
+
+# floorplan and scan targets, on the placed database and the flow's settings
+CHECK_ODB ?= $(FLOW_BUILD)/place/place.odb
+export CHECK_ODB
+check: $(CHECK_ODB)
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(basename $(CHECK_ODB))_check.log
+
+# Bad inputs: each tests/cases/floorplan_DESIGN_CASE.tcl edits the database as the check loads it,
+# and the check must fail with the line in the .expected file of that name.
+CASES = $(wildcard tests/cases/floorplan_$(DESIGN)_*.tcl)
+check-cases: $(CHECK_ODB)
+	$(if $(CASES),,$(error no bad floorplan cases for $(DESIGN) in tests/cases))
+	@mkdir -p $(FLOW_BUILD)/cases
+	@for case in $(CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  log=$(FLOW_BUILD)/cases/$$name.log; \
+	  expected=$$(cat tests/cases/$$name.expected); \
+	  if CHECK_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl >$$log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  if ! grep -qF -- "$$expected" $$log; then \
+	    echo "$$name: the check failed, but not with: $$expected"; exit 1; \
+	  fi; \
+	  echo "$$name: failed as expected: $$(grep -F -- "$$expected" $$log)"; \
+	done
+
+# picture of the placed design
+image: $(FLOW_BUILD)/place/place.png
+$(FLOW_BUILD)/place/place.png: $(FLOW_BUILD)/place/place.odb flow/image.tcl
+	xvfb-run -a openroad -no_init -no_splash -gui flow/image.tcl 2>&1 | tee $(@D)/image.log
+
 # continuous integration: through global placement, then the checks on that database
 ci: $(FLOW_BUILD)/global_place/global_place.odb
 	$(OPENROAD) flow/check.tcl 2>&1 | tee $(FLOW_BUILD)/global_place/check.log
+	$(MAKE) --no-print-directory check check-cases CHECK_ODB=$(FLOW_BUILD)/global_place/global_place.odb
 
 EARLY_ODB ?= $(FLOW_BUILD)/global_place/global_place.odb
-early: $(EARLY_ODB)
+early: $(EARLY_ODB) $(MACRO_VIEWS)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_ODB)
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+include flow/backend.mk

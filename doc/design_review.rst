@@ -25,15 +25,15 @@ marked "planned" does not exist yet.
      - Tiles are exactly five cycles. The egress is three delay registers
        and a merge register fed straight from the response retiming
        register, 45 cycles in all.
-     - Array bench, ``workload``: ``array_latency_cycles`` 45; five edges
-       from request to response at the pins.
+     - Array bench, ``workload``: ``array_latency_cycles`` 45; ``engine``:
+       only a response sampled exactly five edges after its request passes.
    * - DR-2
      - A write to tile 5, constant 2, broadcast with one ``cfg_we``, loads
        all eight tiles.
      - high
      - The top decodes the tile index into one ``cfg_we`` per tile.
-     - Array bench, ``programs``: different tables and constants in every
-       tile.
+     - Array bench, ``random``: different tables and constants in every
+       tile, and every entry of every tile wins at least once.
    * - DR-3
      - An entry is two AHB words, written 13 to 24 core cycles apart, so
        packets meanwhile use a new match with an old action.
@@ -159,7 +159,8 @@ marked "planned" does not exist yet.
      - The holding registers have no reset. After a fabric reset no
        request is raised until the synchronized acknowledge and core busy
        are both 0.
-     - Array bench, ``fab_reset``: a fabric reset during a write.
+     - Array bench, ``fab_write_reset``: a fabric reset during a write
+       lands it whole or not at all.
    * - DR-18
      - A master that presents an address in the first cycle after the
        fabric reset, while the slave's flops are still in reset, has it

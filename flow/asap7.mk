@@ -16,6 +16,8 @@ export FLOW_TECH_LEF = $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export FLOW_CELL_LEFS = $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 export FLOW_LIB_SS = $(strip $(call liberty,SS))
 export FLOW_LIB_FF = $(strip $(call liberty,FF))
+# The flow times ss and ff alone; the typical corner serves the timing views that sign-off reads.
+KIT_LIB_TT = $(strip $(call liberty,TT))
 export FLOW_DFF_LIB = $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(FLOW_VT))_SS_nldm_220123.lib
 export FLOW_SITE = asap7sc7p5t
 export FLOW_TRACKS = $(FLOW_PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -13,11 +13,23 @@ repair_design
 global_connect
 
 detailed_placement
+
+# Legalization moves cells up to a few tens of microns where a block stands in the way, which can
+# stretch a net past the slew limit again: repair once more and place what that adds.
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement
+
+if {[info exists ::env(PLACE_REPORT)]} {
+  source $::env(PLACE_REPORT)
+}
 
 write_db $out/place.odb
 write_sdc -no_timestamp $out/place.sdc
@@ -45,4 +57,8 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew capa
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
 # routability
-global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
+set rounds {}
+if {[info exists ::env(PLACE_ROUTE_ITERATIONS)]} {
+  set rounds [list -congestion_iterations $::env(PLACE_ROUTE_ITERATIONS)]
+}
+global_route -allow_congestion -verbose {*}$rounds -congestion_report_file $out/congestion.rpt

@@ -3,12 +3,20 @@
 # groups from output ports; both only warn.
 suppress_message STA 1111
 suppress_message STA 1212
-define_corners ss ff
-foreach lib $::env(FLOW_LIB_SS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(FLOW_LIB_FF) {
-  read_liberty -corner ff $lib
+
+# A session may load one corner alone (FLOW_CORNERS), as a block's timing views need. The views of
+# hardened blocks (FLOW_MACRO_LIBS_SS and _FF) follow the kit's.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [string toupper $corner]
+  set libs $::env(FLOW_LIB_$suffix)
+  if {[info exists ::env(FLOW_MACRO_LIBS_$suffix)]} {
+    lappend libs {*}$::env(FLOW_MACRO_LIBS_$suffix)
+  }
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Barred cells, wire parasitics and routing layers, once the design is loaded. The kit's clock

@@ -70,12 +70,21 @@ proc count {selection} {
   return [lindex [tee -q -s result.string select -count $selection] 0]
 }
 tee -q -o $out/stat.rpt stat {*}$liberty
-set cells [count t:*]
+set blocks 0
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    incr blocks [count t:$module]
+  }
+}
+set cells [expr {[count t:*] - $blocks}]
 set slvt [count t:*_ASAP7_75t_SL]
 set flops [count t:DFF*]
 set gates [count t:ICG*]
 set share [expr {100.0 * $slvt / $cells}]
 puts [format "synth: %d cells, %d flip-flops, %d clock gates, SLVT %.1f%% of cells" $cells $flops $gates $share]
+if {$blocks} {
+  puts "synth: $blocks hardened blocks besides"
+}
 if {$share > $::env(SYNTH_SLVT_MAX_PCT)} {
   error [format "SLVT share %.1f%% is over %s%%" $share $::env(SYNTH_SLVT_MAX_PCT)]
 }

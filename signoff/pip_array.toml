@@ -20,3 +20,9 @@ sdc = ["constraints/pip_array_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pip_array_shift.sdc"]
+
+# the tile, by its placement views until its routed ones stand in
+[[macro]]
+name = "pip_tile"
+lef = "build/pip_tile/abstract/pip_tile.lef"
+lib = { slow = "build/pip_tile/abstract/pip_tile_ss.lib", typical = "build/pip_tile/abstract/pip_tile_tt.lib", fast = "build/pip_tile/abstract/pip_tile_ff.lib" }

@@ -1,0 +1,39 @@
+.PHONY: cts global_route route final gds
+
+cts: $(FLOW_BUILD)/cts/cts.odb
+global_route: $(FLOW_BUILD)/global_route/global_route.odb
+route: $(FLOW_BUILD)/route/route.odb
+final: $(FLOW_BUILD)/final/final.odb
+gds: $(FLOW_BUILD)/final/final.gds
+
+# stage fingerprints
+$(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
+$(eval $(call fingerprint,global_route,flow/global_route.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
+$(eval $(call fingerprint,route,flow/route.tcl $(PLATFORM_TCL) $(MACRO_VIEWS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
+$(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% FINAL_%))
+
+# stream, from the DEF that the final stage writes beside its database
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd design=$(DESIGN_NAME) -rd tech=$(STREAM_TECH) \
+	  -rd lefs="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" -rd cell_gds="$(STREAM_CELL_GDS)" \
+	  -rd def_file=$(@D)/final.def -rd gds=$@ 2>&1 | tee $(@D)/stream.log
+
+# views for the level above, from the routed block: an abstract and a netlist, and a timing model
+# for each corner in a session of its own
+VIEWS = $(FLOW_BUILD)/views
+
+$(eval $(call fingerprint,views,flow/views.tcl flow/views_timing.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/final/final.odb,FLOW_% DESIGN_% FINAL_%))
+
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/views.sha256
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views.log
+
+$(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME).lef ;
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).lef
+	FLOW_CORNERS=$* $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(@D)/views_timing_$*.log
+
+# At a level with blocks, views builds theirs instead.
+ifeq ($(MACRO_VIEWS),)
+.PHONY: views
+views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_ss.lib $(VIEWS)/$(DESIGN_NAME)_ff.lib
+endif

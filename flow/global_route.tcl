@@ -1,0 +1,39 @@
+source flow/platform.tcl
+source flow/clock_report.tcl
+
+set out $::env(FLOW_BUILD)/global_route
+
+read_db $::env(FLOW_BUILD)/cts/cts.odb
+setup_design
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+
+# global route
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tree global_route "before repair"
+
+# electrical and timing repair on the routed estimates
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_db $out/global_route.odb
+write_sdc -no_timestamp $out/global_route.sdc
+
+# reports
+report_design_area
+report_tree global_route "after repair"
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout input_pin} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew capacitance fanout input_pin} -digits 1 > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

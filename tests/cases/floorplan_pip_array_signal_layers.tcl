@@ -1,0 +1,1 @@
+set ::env(FLOW_SIGNAL_LAYERS) M2-M8

@@ -18,7 +18,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 PLATFORM_TCL = flow/platform.tcl
 MACRO_VIEWS = $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF)
 
-.PHONY: synth floorplan grid global_place place abstract image ci early check check-cases clean FORCE
+.PHONY: synth floorplan grid global_place place abstract ci ci-flow early check check-cases pictures clean FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -99,13 +99,11 @@ check-cases: $(CHECK_ODB)
 	  echo "$$name: failed as expected: $$(grep -F -- "$$expected" $$log)"; \
 	done
 
-# picture of the placed design
-image: $(FLOW_BUILD)/place/place.png
-$(FLOW_BUILD)/place/place.png: $(FLOW_BUILD)/place/place.odb flow/image.tcl
-	xvfb-run -a openroad -no_init -no_splash -gui flow/image.tcl 2>&1 | tee $(@D)/image.log
+# continuous integration: every step in scripts/ci.sh, which runs this flow through global placement
+ci:
+	scripts/ci.sh
 
-# continuous integration: through global placement, then the checks on that database
-ci: $(FLOW_BUILD)/global_place/global_place.odb
+ci-flow: $(FLOW_BUILD)/global_place/global_place.odb
 	$(OPENROAD) flow/check.tcl 2>&1 | tee $(FLOW_BUILD)/global_place/check.log
 	$(MAKE) --no-print-directory check check-cases CHECK_ODB=$(FLOW_BUILD)/global_place/global_place.odb
 
@@ -117,3 +115,10 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 include flow/backend.mk
+
+# layout pictures for the documents, registers coloured by the unit whose wire they drive
+PICTURE_STAGE ?= place
+pictures: $(FLOW_BUILD)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb scripts/layout_dump.tcl scripts/layout_picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=$(FLOW_BUILD)/$(PICTURE_STAGE)/picture.boxes $(OPENROAD) scripts/layout_dump.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes_file=$(FLOW_BUILD)/$(PICTURE_STAGE)/picture.boxes \
+	  -rd png=runs/pictures/$(DESIGN)_$(PICTURE_STAGE).png -rd width=$(PICTURE_WIDTH)

@@ -59,3 +59,6 @@ export PLACE_REPORT = flow/pip_array_regions.tcl
 
 # early sign-off, before the top is placed
 EARLY_ODB = $(FLOW_BUILD)/synth/synth.v
+
+# pictures
+export PICTURE_WIDTH = 900

@@ -56,3 +56,6 @@ export FINAL_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_$(FLOW_PRIMARY_TAG) $(FINAL_FILL
 export FINAL_RC_RULES = $(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 export STREAM_TECH = $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt
 export STREAM_CELL_GDS = $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+# pictures
+export PICTURE_WIDTH = 420

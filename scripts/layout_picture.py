@@ -56,6 +56,5 @@ view.zoom_box(pya.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
 size = int(width)
 view.save_image(png, size, int(size * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))
 
-with open(png.rsplit(".", 1)[0] + ".legend.txt", "w") as legend:
-    for index, name, colour, frame in layers[1:]:
-        legend.write(f"{colour} {name}\n")
+for index, name, colour, frame in layers[1:]:
+    print(f"legend: {colour} {name}")

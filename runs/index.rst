@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Slack is in ps at the stage
+reached, setup at SS and hold at FF with the flow's constraints. Overflow
+is global-route overflow. Area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - T1
+     - tile
+     - ``df99fad``
+     - synthesis, 4 to 6 slots
+     -
+     -
+     -
+     -
+     -
+     - 3,407 / 3,735 / 4,051
+     - :doc:`t1-tile-sizing`
+   * - T2
+     - tile
+     - ``535dc61`` RTL, flow of ``df99fad``
+     - placement, 4 slots
+     - +59.0
+     - 0
+     - -0.2
+     - 0
+     - not run
+     - 3,775 scanned
+     - :doc:`t2-tile-placement`
+   * - T3
+     - tile
+     - ``df99fad``
+     - placement, 5 slots
+     - +25.2
+     - 0
+     - -0.4
+     - 0
+     - not run
+     - 4,284
+     - :doc:`t2-tile-placement`
+
+   * - A1
+     - top
+     - ``5525b9a``
+     - placement
+     - +59.3
+     - 0
+     - -0.4
+     - 19,169
+     - not run
+     - about 3,240 with taps
+     - :doc:`a1-top-placement`
+
+Hold is not repaired before the clock tree, so the small hold misses at
+placement are expected and are not a result.

@@ -115,6 +115,7 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 include flow/backend.mk
+include flow/checks.mk
 
 # layout pictures for the documents, registers coloured by the unit whose wire they drive
 PICTURE_STAGE ?= place

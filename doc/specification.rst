@@ -559,6 +559,12 @@ the scanned area is about 3,700 um\ :sup:`2`, the core about
 7,300 um\ :sup:`2`, and the tile about 67.5 um by 108 um. The outline is
 fixed at RTL freeze from the measured scanned area and is never enlarged.
 
+With five ALU slots the flow measures 4,121 um\ :sup:`2` after scan, which
+gives a core of 71.442 um by 114.480 um. The core is snapped to the site
+(0.054 um) and row (0.27 um) grid. A margin of 1.08 um on every side keeps
+the M5 straps clear of the north and south pins, so the die is 73.602 um
+by 116.640 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -592,7 +598,14 @@ Top
 The eight tiles stand in one row, unflipped, on a pitch of the tile width
 plus one channel. Every region of the top is at most 10 um wide: the
 west zone, the seven channels, the east zone, and the north and south
-bands. With the tile above the top is about 640 um by 128 um.
+bands. With the planned tile the top is about 640 um by 128 um.
+
+The placed top uses a west and an east zone of 9.99 um, channels of
+4.32 um and north and south bands of 6.75 um. With the five-slot tile the
+pitch is 77.922 um and the die 639.0 um by 130.1 um. The channels take
+only buffers, so that no register sits west of a tile whose data it
+takes from the east. Bands of 6.75 um rather than the smallest that fits
+bring the east zone under 60%.
 
 .. list-table::
    :header-rows: 1

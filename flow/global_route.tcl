@@ -14,8 +14,10 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_tree global_route "before repair"
 
-# electrical and timing repair on the routed estimates
-repair_design
+# repair on the routed estimates
+# Extraction after detailed routing reads slews about a tenth above these estimates, so the
+# electrical repair keeps a margin.
+repair_design -slew_margin $::env(GLOBAL_ROUTE_SLEW_MARGIN) -cap_margin $::env(GLOBAL_ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
@@ -25,6 +27,20 @@ repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPA
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# Legalization and rerouting lengthen some nets again. The second electrical repair splits their
+# loads, which can speed up a short path behind it, so hold is repaired once more.
+repair_design -slew_margin $::env(GLOBAL_ROUTE_SLEW_MARGIN) -cap_margin $::env(GLOBAL_ROUTE_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+estimate_parasitics -global_routing
+
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 

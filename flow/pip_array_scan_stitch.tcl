@@ -97,10 +97,10 @@ proc not_last {order} {
 # The chain's scan input net, made if the port has none.
 proc input_net {chain} {
   global block
-  set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+  set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\\\[$chain\\\]"]
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $port connect $net
   }
   return $net
@@ -109,7 +109,7 @@ proc input_net {chain} {
 # Moves the chain's scan output port onto a net, dropping the tie cell that held it.
 proc output_to {chain net} {
   global block
-  set port [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
   set held [$port getNet]
   $port disconnect
   if {$held ne "NULL" && $held ne $net && [llength [$held getBTerms]] == 0} {
@@ -124,6 +124,10 @@ proc output_to {chain net} {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $held
+    } else {
+      # The net that still links tile 7 to the east zone would keep the port's name, and a netlist
+      # written later would drive that name twice.
+      $held rename "scan_east_link\[$chain\]"
     }
   }
   $port connect $net

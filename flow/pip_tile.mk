@@ -39,15 +39,22 @@ export PLACE_SCAN_STITCH = flow/scan_stitch.tcl
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx12_ASAP7_75t_SL
 export CTS_GATE = ICGx1_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+# Routed leaves read up to half again the slew of the placement's estimate, so clusters stay small
+# enough for 40 ps here against the limit of 60 at the typical corner.
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 50
 
 # timing repair after the tree
 # Flat timing at the top reads hold inside the tile 4 to 6 ps worse than the tile alone, and the
-# tile-to-tile paths rest on the tile's own hold, so the repair leaves 10 ps of it.
-export REPAIR_SETUP_MARGIN = 5
-export REPAIR_HOLD_MARGIN = 10
+# tile-to-tile paths rest on the tile's own hold. Detailed routing takes about 6 ps of the 15 left
+# here.
+export REPAIR_SETUP_MARGIN = 10
+export REPAIR_HOLD_MARGIN = 15
 export REPAIR_HOLD_CELLS = */HB*_ASAP7_75t_R
+
+# global route
+export GLOBAL_ROUTE_SLEW_MARGIN = 20
+export GLOBAL_ROUTE_CAP_MARGIN = 20
 
 # fill, parasitics and stream
 # Fill comes in every flavour, so that each gap takes the implant of its neighbours.

@@ -43,10 +43,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # scan input
-  set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+  set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\\\[$chain\\\]"]
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $port connect $net
   }
 
@@ -62,7 +62,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # scan output, taken from the tie cell that held it
-  set port [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
   set held [$port getNet]
   $port disconnect
   if {$held ne "NULL" && [llength [$held getBTerms]] == 0} {

@@ -55,7 +55,7 @@ close $constraints
 abc -D $::env(SYNTH_ABC_DELAY) -constr $out/abc.constr {*}$liberty {*}$dont_use
 
 # netlist clean-up
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_$::env(FLOW_PRIMARY_TAG) H -locell TIELOx1_ASAP7_75t_$::env(FLOW_PRIMARY_TAG) L
 

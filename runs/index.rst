@@ -54,6 +54,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - 4,284
      - :doc:`t2-tile-placement`
 
+   * - T4
+     - tile
+     - ``5525b9a``
+     - routed, full sign-off
+     - +3.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 4,609
+     - :doc:`t4-tile-first-route`
    * - A1
      - top
      - ``5525b9a``

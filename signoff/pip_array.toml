@@ -1,4 +1,4 @@
-include = "signoff/pip_array.limits.toml"
+include = ["signoff/pip_array.limits.toml", "signoff/pip_array.unread.toml"]
 design = "designs/pip_array.json"
 
 [files]
@@ -26,3 +26,20 @@ sdc = ["constraints/pip_array_shift.sdc"]
 name = "pip_tile"
 lef = "build/pip_tile/abstract/pip_tile.lef"
 lib = { slow = "build/pip_tile/abstract/pip_tile_ss.lib", typical = "build/pip_tile/abstract/pip_tile_tt.lib", fast = "build/pip_tile/abstract/pip_tile_ff.lib" }
+
+# scan chains are stitched at placement, and functional mode holds the scan enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow at placement"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[2]", "ahb_hrdata[3]", "ahb_hrdata[4]", "ahb_hrdata[5]", "ahb_hrdata[6]", "ahb_hrdata[7]", "ahb_hrdata[8]", "ahb_hrdata[9]", "ahb_hrdata[10]", "ahb_hrdata[11]", "ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "status bits 31 to 2 read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike"

@@ -1,4 +1,4 @@
-include = "signoff/pip_tile.limits.toml"
+include = ["signoff/pip_tile.limits.toml", "signoff/pip_tile.unread.toml"]
 design = "designs/pip_tile.json"
 
 [files]
@@ -31,3 +31,10 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# scan chains are stitched at placement, and functional mode holds the scan enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow at placement"

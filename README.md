@@ -13,43 +13,66 @@ slave on its own clock that writes the tables and constants.
 It is built in ASAP7 at 1.125 GHz as two levels: `pip_tile`, hardened once and
 placed eight times, and `pip_array`.
 
-![Placed tile, registers coloured by stage](runs/pictures/pip_tile_place.png)
+![Placed array, registers coloured by unit](runs/pictures/pip_array_place.png)
 
-The placed tile (run T3), 73.6 um by 116.6 um. Registers are coloured by the
-unit they feed: input register (blue, west edge), operand registers (red),
-execute (purple), the merge's inputs (orange), output register (green, east
-edge), branch table (brown), constants and configuration port (cyan), ALU
-result registers (olive) and the key register (dark green, south edge).
-Logic is grey.
+The placed array (run A1), 639.0 um by 130.1 um: eight tiles (grey frames)
+in one row, the ingress register in the west zone, instruction retiming in
+the north band, engine retiming in the south band, and the egress delay and
+merge in the east zone and the bands over and under tile 7 (orange and
+red). Logic is light grey. The placed tile, coloured the same way, is in
+`runs/pictures/pip_tile_place.png`.
 
 ## Status
 
-Not signed off. Both levels are synthesized and placed at full size on their
-floorplans, and the functional checks of `signoff` pass at both levels. Clock
-trees, routing, GDS and the full sign-off run are not done yet. Every miss is
-listed in `signoff/pending`.
+Not signed off. Both levels are synthesized and placed at full size on
+their floorplans. The tile is routed and streamed to GDS, and its first full
+`signoff` run failed on the items in `runs/t4-tile-first-route.rst`, whose
+fixes are committed. The top is not routed: its global-route estimate
+overflows at the east end (run A1). Every open item is listed in
+`signoff/pending`.
 
-Figures are from commit `df99fad` (tile, run T3 in `runs/index.rst`).
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1 packet per cycle | 1.0 | array bench, workload |
-| Tile latency | 6 cycles at most | 5 | tile bench, workload |
-| Array latency | 52 cycles at most | 45 | array bench, workload |
-| Tile cells | about 26,000 | 26,072 synthesized, 26,595 placed | T1, T3 |
-| Top cells | about 15,000 | | |
-| Core clock, setup at SS | 889 ps | +25.2 ps at tile placement | T3 |
-| SLVT share | 32% of cells at most | 6.8% (tile, placed) | T3 |
-| Tile utilization | 54% routed | 52% placed | T3 |
-| Tile outline | height 1.6 times width | core 71.442 x 114.480 um | T3 |
-| Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` |
-| Mutants caught | 85% and 70% | tile 30/30 and 19/20, array 30/30 and 20/20 | `signoff --only mutants` |
-| Insertion delay, skew | 595 ps, 350 ps, 100 ps | not built yet | |
-| Static IR drop | 0.8% tile, 1.6% top | not built yet | |
-| Hold at FF | no violation | not built yet | |
+| Throughput | 1 packet per cycle | 1.0 | array bench, workload; `52dcb1a` |
+| Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
+| Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
+| Tile cells | about 26,000 | 26,056 synthesized, 29,607 routed | T4, `5525b9a` |
+| Top cells | about 15,000 of its own | 13,383 synthesized, 18,069 placed | A1, `5525b9a` |
+| Core clock, tile setup at SS | 889 ps | +3.2 ps routed, extracted | T4 |
+| Tile hold at FF | no violation | +4.8 ps routed, extracted | T4 |
+| Top setup at SS | 889 ps | +59.3 ps at placement | A1 |
+| Tile insertion delay | 350 ps at most | 242 ps at SS | T4 |
+| Tile clock skew | part of 100 ps | 50.5 ps at SS | T4 |
+| Top insertion, array skew | 595 ps, 100 ps | top clock tree not built | |
+| SLVT share | 32% of cells at most | tile 8.4% routed, top 0.1% placed | T4, A1 |
+| Tile utilization | 54% routed | 56.8% routed (miss) | T4 |
+| Tile outline | height 1.6 times width | core 71.442 x 114.480 um (1.602), die 73.602 x 116.640 um (1.585) | T4 |
+| Top regions | 10 um wide at most | zones 9.99 um, channels 4.32 um, bands 6.75 um | A1 |
+| Region utilization | 60% at most | 55.1% at most | A1 |
+| Tile DRC, LVS | clean | clean | T4 |
+| Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
+| Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
+| Static IR drop | 0.8% tile, 1.6% top | not measured | |
 
-The sizing parameter `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at
-four slots, 26,072 at five and 28,617 at six (run T1).
+The sizing parameter `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells
+at four slots, 26,072 at five and 28,617 at six (run T1).
+
+### Closed and open
+
+Closed: the specification, the interface and the review table; the RTL at
+full size; both benches with every run passing, 100% line and branch
+coverage and no surviving mutant; constraints for both levels and modes;
+the flow through placement at both levels; a routed tile that is clean in
+DRC and LVS; the project's own checks of the floorplan, the scan chains
+(shift simulation), unknown control outputs after reset and the SLVT share,
+each seen to fail on a bad input.
+
+Open: routing of the top, which first needs an egress placement without
+the east-end overflow; the top's clock tree, balanced to the tiles'
+boundary flops; the tile's routed utilization (56.8% against 54%); the
+top on the routed tile's views; flat timing across both levels; static IR
+drop in the eight bump phases; a `make signoff` that rebuilds and runs
+everything; RTL freeze.
 
 ## Layout of the repository
 
@@ -76,4 +99,10 @@ and only its SIGNOFF PASS counts as signed off.
     make ci                       # what CI runs
 
 Each stage writes `build/DESIGN/STAGE/STAGE.odb` and reruns only when the
-content of its inputs changes. `.ci/run` is the test command.
+content of its inputs changes. `.ci/run` is the test command; it takes about
+20 minutes. `make final gds` takes the tile on through the clock tree,
+routing and stream, and `make pictures` redraws the pictures in
+`runs/pictures/`. The own checks are `make check`, `make check-scan-shift`,
+`make check-xprop` and `make check-slvt`, each with `DESIGN=pip_array` for
+the top, and each has a `-cases` twin that runs it on the bad inputs in
+`tests/cases/`.

@@ -72,3 +72,28 @@ the bits whose pins lie near the top and bottom of the tile, so that no
 register's wires cross the zone's height.
 
 Not run: clock tree, routing, and any sign-off timing of the top.
+
+A2: the same flow on bus ports
+------------------------------
+
+After synthesis kept the port buses and the chain stitcher renamed the
+net it leaves between tile 7 and the east zone, the top was placed again
+on a new placement-stage abstract of the tile (commit ``52dcb1a``)::
+
+    regions: utilization at most 55.0%
+    place: 18058 cells without taps, SLVT 0.1% of them
+    place: setup at ss, worst 9.3 ps, total 0.0 ps
+    place: hold at ff, worst -0.5 ps, total -8.6 ps
+    Total          1947141        414670           21.30%            12 /  8 / 12969
+
+The worst path is now the response valid under tile 7 into the egress
+merge register, through the word strobes of the response merge and a
+fan-out to 512 bits::
+
+    Startpoint: g_tile[7].u_engine_retime.rsp_valid_out$_DFF_P_
+    Endpoint: ctx_out_data[329]$_DFF_P_
+                                   9.3   slack (MET)
+
+Decoding the tag into word strobes one register earlier, in the last
+delay register, would leave only the AND with the response valid in this
+cycle. The overflow is lower than A1's but still all at the east end.

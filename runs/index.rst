@@ -77,5 +77,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - about 3,240 with taps
      - :doc:`a1-top-placement`
 
+   * - A2
+     - top
+     - ``52dcb1a``
+     - placement
+     - +9.3
+     - 0
+     - -0.5
+     - 12,969
+     - not run
+     - about 3,240 with taps
+     - :doc:`a1-top-placement`
+
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

@@ -28,7 +28,7 @@ Not signed off. Both levels are synthesized and placed at full size on
 their floorplans. The tile is routed and streamed to GDS, and its first full
 `signoff` run failed on the items in `runs/t4-tile-first-route.rst`, whose
 fixes are committed. The top is not routed: its global-route estimate
-overflows at the east end (run A1). Every open item is listed in
+overflows at the east end (runs A1 and A2). Every open item is listed in
 `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
@@ -37,10 +37,10 @@ overflows at the east end (run A1). Every open item is listed in
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
 | Tile cells | about 26,000 | 26,056 synthesized, 29,607 routed | T4, `5525b9a` |
-| Top cells | about 15,000 of its own | 13,383 synthesized, 18,069 placed | A1, `5525b9a` |
+| Top cells | about 15,000 of its own | 13,383 synthesized, 18,058 placed | A2, `52dcb1a` |
 | Core clock, tile setup at SS | 889 ps | +3.2 ps routed, extracted | T4 |
 | Tile hold at FF | no violation | +4.8 ps routed, extracted | T4 |
-| Top setup at SS | 889 ps | +59.3 ps at placement | A1 |
+| Top setup at SS | 889 ps | +9.3 ps at placement | A2, `52dcb1a` |
 | Tile insertion delay | 350 ps at most | 242 ps at SS | T4 |
 | Tile clock skew | part of 100 ps | 50.5 ps at SS | T4 |
 | Top insertion, array skew | 595 ps, 100 ps | top clock tree not built | |
@@ -48,7 +48,7 @@ overflows at the east end (run A1). Every open item is listed in
 | Tile utilization | 54% routed | 56.8% routed (miss) | T4 |
 | Tile outline | height 1.6 times width | core 71.442 x 114.480 um (1.602), die 73.602 x 116.640 um (1.585) | T4 |
 | Top regions | 10 um wide at most | zones 9.99 um, channels 4.32 um, bands 6.75 um | A1 |
-| Region utilization | 60% at most | 55.1% at most | A1 |
+| Region utilization | 60% at most | 55.0% at most | A2 |
 | Tile DRC, LVS | clean | clean | T4 |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |

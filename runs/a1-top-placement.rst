@@ -98,8 +98,8 @@ Decoding the tag into word strobes one register earlier, in the last
 delay register, would leave only the AND with the response valid in this
 cycle. The overflow is lower than A1's but still all at the east end.
 
-The scan shift simulation of the A2 top, with each tile read from its
-routed netlist, passes on all 17 chains::
+The scan shift simulation of the A2 top, with each tile read from the
+routed database of run T4, passes on all 17 chains::
 
     scan: chain 16: 95 flops (95 of this level), 95 inversions, 2959 bits compared, pass
     scan: 17 chains, 48296 flops in chains, 48296 scan flops in the netlist

@@ -560,7 +560,9 @@ the scanned area is about 3,700 um\ :sup:`2`, the core about
 fixed at RTL freeze from the measured scanned area and is never enlarged.
 
 With five ALU slots the flow measures 4,121 um\ :sup:`2` after scan, which
-gives a core of 71.442 um by 114.480 um. The core is snapped to the site
+gave a core of 71.442 um by 114.480 um. Routed, that tile held 12.8% more
+cell and tap area than its scanned netlist and reached 56.8%, so the
+outline now takes a growth of 1.13 in place of 1.07. The core is snapped to the site
 (0.054 um) and row (0.27 um) grid. A margin of 1.08 um on every side keeps
 the M5 straps clear of the north and south pins, so the die is 73.602 um
 by 116.640 um.

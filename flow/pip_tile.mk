@@ -16,7 +16,9 @@ export SYNTH_SLVT_MAX_PCT = 32
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.54
-export FLOORPLAN_GROWTH = 1.07
+# The routed tile of run T4 had 12.8% more cell and tap area than its scanned netlist, against the
+# 7% that the plan allows for, and reached 56.8%. The outline takes the measured growth.
+export FLOORPLAN_GROWTH = 1.13
 export FLOORPLAN_ASPECT = 1.6
 # The core stands 1.08 um inside the die, so that the M5 straps end short of the north and south pins.
 export FLOORPLAN_MARGIN = 1.08

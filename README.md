@@ -46,7 +46,7 @@ overflows at the east end (runs A1 and A2). Every open item is listed in
 | Top insertion, array skew | 595 ps, 100 ps | top clock tree not built | |
 | SLVT share | 32% of cells at most | tile 8.4% routed, top 0.1% placed | T4, A1 |
 | Tile utilization | 54% routed | 56.8% routed (miss) | T4 |
-| Tile outline | height 1.6 times width | core 71.442 x 114.480 um (1.602), die 73.602 x 116.640 um (1.585) | T4 |
+| Tile outline | height 1.6 times width | core 71.442 x 114.480 um (1.602), die 73.602 x 116.640 um (1.585); next outline from the measured growth, core 73.440 x 117.720 um | T4; floorplan at `HEAD` |
 | Top regions | 10 um wide at most | zones 9.99 um, channels 4.32 um, bands 6.75 um | A1 |
 | Region utilization | 60% at most | 55.0% at most | A2 |
 | Tile DRC, LVS | clean | clean | T4 |

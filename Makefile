@@ -18,7 +18,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 PLATFORM_TCL = flow/platform.tcl
 MACRO_VIEWS = $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF)
 
-.PHONY: synth floorplan grid global_place place abstract ci ci-flow early check check-cases pictures clean FORCE
+.PHONY: synth floorplan grid global_place place abstract ci ci-flow early check check-cases pictures signoff clean FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -37,8 +37,8 @@ $(FLOW_BUILD)/$(1)/$(1).sha256: $(2) FORCE
 endef
 
 $(eval $(call fingerprint,synth,flow/synth.tcl $(FLOW_RTL),FLOW_% DESIGN_% SYNTH_%))
-$(eval $(call fingerprint,floorplan,flow/floorplan.tcl $(PLATFORM_TCL) $(FLOORPLAN_OUTLINE) $(FLOORPLAN_PINS) $(MACRO_VIEWS) $(FLOW_BUILD)/synth/synth.v,FLOW_% DESIGN_% FLOORPLAN_%))
-$(eval $(call fingerprint,grid,flow/grid.tcl $(GRID_STRATEGY) $(FLOW_BUILD)/floorplan/floorplan.odb,FLOW_% DESIGN_% GRID_%))
+$(eval $(call fingerprint,floorplan,flow/floorplan.tcl $(PLATFORM_TCL) $(FLOORPLAN_OUTLINE) $(FLOORPLAN_PINS) $(FLOORPLAN_SOURCES) $(MACRO_VIEWS) $(FLOW_BUILD)/synth/synth.v,FLOW_% DESIGN_% FLOORPLAN_%))
+$(eval $(call fingerprint,grid,flow/grid.tcl $(GRID_STRATEGY) $(GRID_PREPLACE) $(FLOORPLAN_SOURCES) $(FLOW_BUILD)/floorplan/floorplan.odb,FLOW_% DESIGN_% GRID_%))
 $(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_swap.tcl $(PLACE_SCAN_STITCH) $(PLACE_REPORT) $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/grid/grid.odb,FLOW_% DESIGN_% PLACE_%))
 $(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/global_place/global_place.odb,FLOW_% DESIGN_% PLACE_%))
 
@@ -50,7 +50,7 @@ LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPL
 .PHONY: views
 views:
 	@for block in $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view))))); do \
-	  env $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block abstract; \
+	  env $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block $(FLOW_MACRO_STAGE); \
 	done
 $(MACRO_VIEWS): views ;
 endif
@@ -99,6 +99,11 @@ check-cases: $(CHECK_ODB)
 	  echo "$$name: failed as expected: $$(grep -F -- "$$expected" $$log)"; \
 	done
 
+# both levels to GDS, with the sign-off command and the project's own checks: every step in
+# scripts/signoff.sh
+signoff:
+	scripts/signoff.sh
+
 # continuous integration: every step in scripts/ci.sh, which runs this flow through global placement
 ci:
 	scripts/ci.sh
@@ -109,13 +114,15 @@ ci-flow: $(FLOW_BUILD)/global_place/global_place.odb
 
 EARLY_ODB ?= $(FLOW_BUILD)/global_place/global_place.odb
 early: $(EARLY_ODB) $(MACRO_VIEWS)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_ODB)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_ODB) $(SIGNOFF_DEFINES)
 
 clean:
 	rm -rf $(FLOW_BUILD)
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/checks_timing.mk
+include flow/checks_ir.mk
 
 # layout pictures for the documents, registers coloured by the unit whose wire they drive
 PICTURE_STAGE ?= place
@@ -123,3 +130,10 @@ pictures: $(FLOW_BUILD)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb scripts/layout_dum
 	PICTURE_ODB=$< PICTURE_BOXES=$(FLOW_BUILD)/$(PICTURE_STAGE)/picture.boxes $(OPENROAD) scripts/layout_dump.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes_file=$(FLOW_BUILD)/$(PICTURE_STAGE)/picture.boxes \
 	  -rd png=runs/pictures/$(DESIGN)_$(PICTURE_STAGE).png -rd width=$(PICTURE_WIDTH)
+
+# supply feed points for sign-off at a level fed from bumps, from its power grid
+ifdef BUMP_TOML
+.PHONY: bumps
+bumps: $(FLOW_BUILD)/grid/grid.odb scripts/bump_sources.tcl
+	BUMP_ODB=$< $(OPENROAD) scripts/bump_sources.tcl
+endif

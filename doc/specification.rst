@@ -603,11 +603,19 @@ west zone, the seven channels, the east zone, and the north and south
 bands. With the planned tile the top is about 640 um by 128 um.
 
 The placed top uses a west and an east zone of 9.99 um, channels of
-4.32 um and north and south bands of 6.75 um. With the five-slot tile the
-pitch is 77.922 um and the die 639.0 um by 130.1 um. The channels take
-only buffers, so that no register sits west of a tile whose data it
-takes from the east. Bands of 6.75 um rather than the smallest that fits
-bring the east zone under 60%.
+4.32 um and north and south bands of 9.99 um. With the five-slot tile at
+its final outline the pitch is 79.920 um and the die 655.020 um by
+139.860 um. The channels take only buffers, so that no register sits west
+of a tile whose data it takes from the east.
+
+Each egress bit keeps its three delay registers and its merge register in
+one row, placed before global placement. The east zone takes one bit a
+row, level with the bit's pin on tile 7 as far as the rows allow. The 76
+lowest and the 88 highest bits go to the south and north bands over the
+east end of tile 7, a few to a row. Each output port stands on the east
+edge level with its bit's row. The bands are 9.99 um tall because the band
+bits' wires and the engine buses cross the corners beside the east zone,
+and at 6.75 um their horizontal tracks overflowed there.
 
 .. list-table::
    :header-rows: 1

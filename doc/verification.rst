@@ -120,3 +120,146 @@ Own checks
    * - SLVT share (``make check-slvt``)
      - Taps, fill, decap and tile instances are left out, so the top counts
        only its own cells.
+   * - Flat timing (``make check-flat-timing``)
+     - TT is not timed, and coupling capacitance is read as grounded, so
+       there is no crosstalk analysis. The port budgets count from the mean
+       arrival over the whole array rather than over the top's own
+       registers as in sign-off.
+   * - Insertion and skew (``make check-clock-skew``)
+     - Only SS in ``func``. The ``fab_clk`` registers and the clock gates
+       are not counted.
+   * - IR drop in eight bump phases (``make check-ir-phases``)
+     - One tile is loaded, with the top's mesh cut off at its edges, so
+       neighbouring tiles and the top's own cells draw nothing. Cell power
+       comes from the tile bench's workload activity on the ports and
+       registers, carried through the logic by the timer without glitches.
+
+Flat timing
+===========
+
+The ``signoff`` timing check times each level by itself, the top with the
+tile's Liberty model in place of the tiles. Two own checks time both levels
+flat in OpenSTA. The top's final netlist is linked with the tile's final
+netlist, the top's SPEF is read for the top, and the tile's SPEF is read
+once for each of the eight tile instances (``read_spef -path``). Each
+session loads the Liberty of one corner, reads the sign-off SDC of one mode
+and propagates the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sessions
+     - Fails on
+   * - Flat timing (``make check-flat-timing``)
+     - SS and FF, each in ``func`` and ``shift``
+     - Negative setup or hold slack, over the whole design or on a
+       boundary path
+   * - Insertion and skew (``make check-clock-skew``)
+     - SS in ``func``
+     - A clock budget of the specification (Clocking) exceeded
+
+A boundary path passes a tile port: from one tile to the next, from the
+ingress register into tile 0, from tile 7 into the egress, and between the
+north and south bands and the tiles. The worst setup and hold slack of
+these paths is printed for the inputs and for the outputs of each tile.
+Design review case DR-13 asks for no negative hold on them at FF in both
+modes.
+
+The insertion and skew check takes the arrival of the rising edge of
+``core_clk`` at each register clock pin as the mean of its early and late
+arrival, so the derates are left out. A tile's pin arrival is read at the
+output of the top's cell that drives the pin, so the wire into the tile
+counts in the tile's insertion, as it does when the tile is timed alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+   * - Insertion
+     - The latest register arrival, from the ``core_clk`` port
+   * - Trunk
+     - Each tile's pin arrival
+   * - Tile insertion
+     - The latest register arrival in a tile, less its pin arrival
+   * - Skew
+     - The latest less the earliest register arrival in the array
+   * - Hand-off
+     - The largest difference in arrival between the launching and the
+       capturing register of a context path, from the ingress to tile 0,
+       from each tile to the next and from tile 7 to the egress
+
+Registers behind a clock gate whose enable is a constant 0 (tile 0's
+response registers) receive no clock edge. They are listed and left out of
+the figures.
+
+A check that cannot measure fails too. A missing file, a netlist that does
+not link, a tile count other than ``FLAT_TILE_COUNT``, a Liberty file of
+the other corner, a driver with a load and no parasitics or only part of
+them, or a warning while the SDC is read each end the session with a line
+that starts ``flat timing: FAIL`` or ``clock skew: FAIL``. A clean run ends
+with ``flat timing: pass`` or ``clock skew: pass``. The netlists and SPEF
+files are ``build/LEVEL/final/final.v`` and ``final.spef`` unless
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` or
+``FLAT_TILE_SPEF`` name others, and ``FLAT_SESSIONS`` (for example
+``ff-func``) runs a part of the flat timing.
+
+With ``FLAT_TOP=pip_tile`` both checks time the tile alone as its own top,
+from its own SDC of each mode, and its ports are the boundary. Its hand-off
+figure then pairs the register behind each ``ctx_out_`` port with the
+registers behind the ``ctx_in_`` port of the same name, as between two
+tiles whose pin arrivals are equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input in ``tests/cases``
+     - Edit
+     - Expected line
+   * - ``flat_timing_late_capture_clock``
+     - The register that captures ``ctx_in_data[0]`` in the last tile is
+       clocked 150 ps late (FF, ``func``).
+     - ``flat timing: FAIL, hold on a boundary path``
+   * - ``flat_timing_foreign_spef``
+     - The top's SPEF names only a net of another design.
+     - ``flat timing: FAIL, parasitics:``
+   * - ``clock_skew_late_launch_clock``
+     - The register that launches ``ctx_out_data[0]`` from the first tile
+       is clocked 40 ps late.
+     - ``clock skew: FAIL, hand-off``
+
+IR drop in the bump phases
+==========================
+
+The tile pitch is not a multiple of the 50 um bump pitch, so each tile
+sees the bumps at its own offset. ``make check-ir-phases`` loads the
+routed tile once for each of the eight phases, lays the top's M7, M8 and
+M9 straps over it as the top's grid script places them over that tile,
+and feeds VDD and VSS at the bumps of that phase: rows 50 um apart from
+25 um above the die's south edge, alternating between the rails, with a
+bump on every M9 strap of the row's rail, fed at five points along its
+16 um pad. Each cell draws 1.25 times its power in the tile bench's
+workload.
+
+Zero-power probe cells sit where each M7 strap crosses an M6 strap of its
+rail. A cell's drop is split into the drop at its nearest probe, which is
+the top's part, and the drop from there down to the cell, which is the
+tile's part and must stay within 1.0% of the supply. The check fails on a
+phase over that share, on a missing database or strap layer, and on an
+analysis that ends without a result. A drop map of each phase is written
+as a picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input in ``tests/cases``
+     - Edit
+     - Expected line
+   * - ``ir_phases_power_x20``
+     - Every cell draws 20 times its power.
+     - ``ir: FAIL, phase 0 VDD tile drop``
+   * - ``ir_phases_no_m7``
+     - The top's M7 straps are removed.
+     - ``ir: FAIL, phase 0 has no VDD straps on M7 over the tile``
+

@@ -13,9 +13,10 @@ $(eval $(call fingerprint,route,flow/route.tcl $(PLATFORM_TCL) $(MACRO_VIEWS) $(
 $(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% FINAL_%))
 
 # stream, from the DEF that the final stage writes beside its database
-$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb flow/stream.py
+# A block's layout comes after the kit's, so that its own copies of the cells add nothing new.
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb flow/stream.py $(STREAM_MACRO_GDS)
 	klayout -zz -r flow/stream.py -rd design=$(DESIGN_NAME) -rd tech=$(STREAM_TECH) \
-	  -rd lefs="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" -rd cell_gds="$(STREAM_CELL_GDS)" \
+	  -rd lefs="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" -rd cell_gds="$(STREAM_CELL_GDS) $(STREAM_MACRO_GDS)" \
 	  -rd def_file=$(@D)/final.def -rd gds=$@ 2>&1 | tee $(@D)/stream.log
 
 # views for the level above, from the routed block: an abstract and a netlist, and a timing model
@@ -30,10 +31,10 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/views.sha256
 $(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME).lef ;
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).lef
-	FLOW_CORNERS=$* $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(@D)/views_timing_$*.log
+	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(@D)/views_timing_$*.log
 
 # At a level with blocks, views builds theirs instead.
 ifeq ($(MACRO_VIEWS),)
 .PHONY: views
-views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_ss.lib $(VIEWS)/$(DESIGN_NAME)_ff.lib
+views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
 endif

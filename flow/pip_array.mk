@@ -6,12 +6,18 @@ export FLOW_VT = LVT RVT SLVT
 include flow/asap7.mk
 export FLOW_SIGNAL_LAYERS = M2-M7
 export FLOW_CLOCK_LAYERS = M4-M7
-export FLOW_LAYER_ADJUSTMENT = 0.25
+# The tiles need a quarter of each layer kept back for their crowded crossbar. Above the tiles the top
+# has only M7, and its channels and bands are sparse, so it keeps back less.
+export FLOW_LAYER_ADJUSTMENT = 0.15
 
-# tile views, from the placed tile
-export FLOW_MACRO_LEFS = build/pip_tile/abstract/pip_tile.lef
-export FLOW_MACRO_LIBS_SS = build/pip_tile/abstract/pip_tile_ss.lib
-export FLOW_MACRO_LIBS_FF = build/pip_tile/abstract/pip_tile_ff.lib
+# tile views, from the routed tile, or from the placed tile (abstract) for trials and early sign-off
+# Set it in the environment, not on make's command line, which would hand it on to the tile's own
+# make and change the tile's stage fingerprints.
+export FLOW_MACRO_STAGE ?= views
+export FLOW_MACRO_LEFS = build/pip_tile/$(FLOW_MACRO_STAGE)/pip_tile.lef
+export FLOW_MACRO_LIBS_SS = build/pip_tile/$(FLOW_MACRO_STAGE)/pip_tile_ss.lib
+export FLOW_MACRO_LIBS_FF = build/pip_tile/$(FLOW_MACRO_STAGE)/pip_tile_ff.lib
+SIGNOFF_DEFINES = -D tile_views=$(FLOW_MACRO_STAGE)
 
 # synthesis
 export SYNTH_BLACKBOXES = pip_tile
@@ -21,7 +27,9 @@ export SYNTH_SLVT_MAX_PCT = 32
 # floorplan
 # The top's own cells take about 3,000 um2 once scanned and with port buffers. The egress, about
 # 1,000 um2 of it, would fill a 10 um east zone to about 80%, so what passes the placement density
-# goes to the bands over and under the last tile, which are 6.75 um tall for it. The west zone is as
+# goes to the bands over and under the last tile. The bands are 9.99 um tall: the band bits' wires
+# and the engine buses cross the corners beside the east zone, and at 6.75 um their horizontal
+# tracks overflowed there in global routing. The west zone is as
 # wide as the east zone, so that the clock pin over the middle channel lies at the centre of the
 # north edge. Channels carry the tile-to-tile wires and the chains; bands carry the retiming
 # registers of the tile beside them and the configuration pipeline.
@@ -29,11 +37,21 @@ export FLOORPLAN_OUTLINE = flow/pip_array_floorplan.tcl
 export FLOORPLAN_TILE = pip_tile
 export FLOORPLAN_ZONE = 9.99
 export FLOORPLAN_CHANNEL = 4.32
-export FLOORPLAN_BAND = 6.75
+export FLOORPLAN_BAND = 9.99
 export FLOORPLAN_MARGIN = 0.27
 export FLOORPLAN_HALO = 0.54 0.27
 export FLOORPLAN_TAP_DISTANCE = 25
 export FLOORPLAN_PINS = flow/pip_array_pins.tcl
+# Each egress bit keeps its registers in one row, one bit a row in the east zone and the top and
+# bottom bits in the bands under and over the last tile. A bit takes about 1.9 um2 with its
+# inverters and merge gates, and needs about 7 um of row. With 86 bits in each band the zone stood
+# at 60.7% after global placement, and with 100 at 52.2%. Every band bit's wires cross the corner
+# between the band and the zone twice, and with 80 bits south and 100 north the corners overflowed
+# in global routing, so the bands take 76 and 88 bits and the zone 367, at about 57%. Slots stand
+# 18 um apart, which leaves room between them for the port buffers and the engine retiming.
+export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl
+export FLOORPLAN_EGRESS_BAND_BITS = 76 88
+export FLOORPLAN_EGRESS_BAND_PITCH = 18
 
 # power grid
 # M8 and M9 alternate VDD and VSS at half the 50 um bump pitch, so that each rail's bumps land on
@@ -42,6 +60,12 @@ export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 export GRID_STRATEGY = flow/pip_array_grid.tcl
 export GRID_BUMP_PITCH = 50
 export GRID_TILE_STRAPS = 8
+# Sign-off feeds the grid at the bumps, each a 16 um pad over one M9 strap (make bumps).
+export BUMP_TOML = signoff/pip_array.bumps.toml
+export BUMP_PAD = 16
+# the egress registers, placed with a gap for the inverter on each output
+export GRID_PREPLACE = flow/pip_array_egress_place.tcl
+export GRID_EGRESS_GAP = 0.216
 
 # placement
 # The timing-driven placer raises the density by a few points, and port buffers add to the east
@@ -59,6 +83,12 @@ export PLACE_REPORT = flow/pip_array_regions.tcl
 
 # early sign-off, before the top is placed
 EARLY_ODB = $(FLOW_BUILD)/synth/synth.v
+
+# clock tree
+# The tile views give the tiles' own insertion as clock tree paths, and the tree builder starts each
+# tile's branch that much earlier than the branches to the top's registers.
+include flow/backend_settings.mk
+STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 
 # pictures
 export PICTURE_WIDTH = 900

@@ -69,13 +69,19 @@ proc spread {ports edge from to} {
 # Pins snap to the nearest track, which the placer reports for nearly every pin.
 suppress_message PPL 70
 
-# context and core scan chains, level with the first tile's inputs and the last tile's outputs
-foreach side {in out} edge {west east} tile [list $first $last] {
-  foreach field {valid ptr data} {
-    foreach {bit port} [bits ctx_${side}_$field] {
-      put $port $edge [lindex [tile_pin $tile ctx_${side}_$field $bit] 1]
-    }
+# context and core scan chains, level with the first tile's inputs and with the egress registers'
+# rows
+source $::env(FLOORPLAN_SOURCES)
+set heights [egress_port_heights]
+foreach field {valid ptr data} {
+  foreach {bit port} [bits ctx_in_$field] {
+    put $port west [lindex [tile_pin $first ctx_in_$field $bit] 1]
   }
+  foreach {bit port} [bits ctx_out_$field] {
+    put $port east [expr {[dict get $heights [regsub -all {\\} $port {}]] / $dbu}]
+  }
+}
+foreach side {in out} edge {west east} tile [list $first $last] {
   foreach {bit port} [bits scan_$side] {
     if {[$tile findITerm "scan_$side\[$bit\]"] ne "NULL"} {
       put $port $edge [lindex [tile_pin $tile scan_$side $bit] 1]

@@ -5,25 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
-    tail -n 40 "$out/$name.log"
-  fi
-}
+source scripts/steps.sh
 
 # a run with --only or --early is at best PARTIAL, and anything else is a failure
 partial() {
@@ -44,7 +26,7 @@ step tile_flow make ci-flow DESIGN=pip_tile
 current=tile_early
 step tile_early partial make early DESIGN=pip_tile
 current=array_early
-step array_early partial make early DESIGN=pip_array
+step array_early partial env FLOW_MACRO_STAGE=abstract make early DESIGN=pip_array
 
 # function checks at both levels: benches, coverage and mutants
 current=tile_function
@@ -54,8 +36,4 @@ current=array_function
 step array_function partial signoff run signoff/pip_array.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci_array_function
 
-echo "$passed passed, $failed failed"
-if ((failed)); then
-  echo "failed: ${failures[*]}"
-  exit 1
-fi
+finish

@@ -1,6 +1,9 @@
 include = ["signoff/pip_array.limits.toml", "signoff/pip_array.unread.toml"]
 design = "designs/pip_array.json"
 
+[vars]
+tile_views = "views"
+
 [files]
 synth = "build/pip_array/synth/synth.v"
 odb = "build/pip_array/final/final.odb"
@@ -21,11 +24,12 @@ sdc = ["constraints/pip_array_func.sdc"]
 name = "shift"
 sdc = ["constraints/pip_array_shift.sdc"]
 
-# the tile, by its placement views until its routed ones stand in
+# the tile, by its routed views (views), or by its placement views (abstract) in early sign-off
 [[macro]]
 name = "pip_tile"
-lef = "build/pip_tile/abstract/pip_tile.lef"
-lib = { slow = "build/pip_tile/abstract/pip_tile_ss.lib", typical = "build/pip_tile/abstract/pip_tile_tt.lib", fast = "build/pip_tile/abstract/pip_tile_ff.lib" }
+lef = "build/pip_tile/$tile_views/pip_tile.lef"
+gds = "build/pip_tile/final/final.gds"
+lib = { slow = "build/pip_tile/$tile_views/pip_tile_ss.lib", typical = "build/pip_tile/$tile_views/pip_tile_tt.lib", fast = "build/pip_tile/$tile_views/pip_tile_ff.lib" }
 
 # scan chains are stitched at placement, and functional mode holds the scan enable low
 [[inserted]]

@@ -1,0 +1,329 @@
+if {![file exists $::env(IR_ODB)]} {
+  puts "ir: FAIL, $::env(IR_ODB) does not exist"
+  exit 1
+}
+read_db $::env(IR_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set phase $::env(IR_PHASE)
+set supply $::env(IR_SUPPLY)
+set limit $::env(IR_LIMIT)
+set work $::env(IR_WORK)
+file mkdir $work
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc positive_fmod {value step} {
+  set remainder [expr {fmod($value, $step)}]
+  return [expr {$remainder < 0 ? $remainder + $step : $remainder}]
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# tile and the top's floorplan around it, as flow/pip_array_floorplan.tcl lays it out
+set die [$block getDieArea]
+set tile_width [um [$die dx]]
+set tile_height [um [$die dy]]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set zone [snap $::env(IR_ZONE) $site_width]
+set channel [snap $::env(IR_CHANNEL) $site_width]
+set band [snap $::env(IR_BAND) $row_height]
+set margin_x [snap $::env(IR_MARGIN) $site_width]
+set margin_y [snap $::env(IR_MARGIN) $row_height]
+set tiles $::env(IR_TILES)
+set tile_pitch [expr {$tile_width + $channel}]
+set tile_x [expr {round(($zone + $phase * $tile_pitch) * $dbu) / double($dbu)}]
+set tile_y $band
+set top_width [expr {2 * $zone + $tiles * $tile_width + ($tiles - 1) * $channel}]
+set top_height [expr {2 * $band + $tile_height}]
+set core_height [expr {$top_height - 2 * $margin_y}]
+puts [format "ir: phase %d, tile %.3f x %.3f um at x %.3f y %.3f in a top of %.3f x %.3f um" \
+  $phase $tile_width $tile_height $tile_x $tile_y $top_width $top_height]
+
+# top straps, as flow/pip_array_grid.tcl sets them in the top's core
+# Each entry: layer, width, spacing, pitch, offset of the first strap from the top's core edge, and
+# whether the straps run vertically.
+set bump $::env(IR_BUMP_PITCH)
+set strap_width 0.544
+set strap_pitch [expr {$tile_pitch / $::env(IR_TILE_STRAPS)}]
+set channel_middle [expr {$zone + $tile_width + $channel / 2.0}]
+set mesh_width 1.6
+set mesh_spacing [expr {$bump / 2.0 - $mesh_width}]
+set layers [list \
+  [list M7 $strap_width $strap_width $strap_pitch [expr {fmod($channel_middle - 1.5 * $strap_width - $margin_x, $strap_pitch)}] 1] \
+  [list M8 $mesh_width $mesh_spacing $bump [expr {fmod($core_height / 2, $bump / 2.0) - $mesh_width / 2}] 0] \
+  [list M9 $mesh_width $mesh_spacing $bump [expr {$bump / 4.0}] 1]]
+
+# The kit gives M8 and M9 no resistance, which stops the solver (PSM-0021), so the extraction
+# rules' sheet resistances go into the technology here, in memory. set_layer_rc is not used: it
+# takes a resistance per length in the session's units, and with no Liberty read those are ohms
+# per metre, which leaves the two layers at about 1e-10 ohm a segment.
+[$tech findLayer M8] setResistance 8.4e-3
+[$tech findLayer M9] setResistance 8.9e-3
+
+# The grid is laid over the whole die of the tile, as the top's straps cross it. pdngen centres the
+# first strap on the offset and starts with ground, so in the top VSS stands at the offset and VDD
+# one width and spacing further. Here each net is laid on its own from the tile's origin, so that
+# no strap before the first whole pair is lost.
+$block setCoreArea $die
+define_pdn_grid -name top -pins M9
+foreach entry $layers {
+  lassign $entry layer width spacing pitch offset vertical
+  set origin [expr {$vertical ? $margin_x - $tile_x : $margin_y - $tile_y}]
+  foreach net {VSS VDD} shift [list 0 [expr {$width + $spacing}]] {
+    add_pdn_stripe -grid top -layer $layer -nets $net -width $width -pitch $pitch \
+      -offset [positive_fmod [expr {$origin + $offset + $shift}] $pitch] -extend_to_boundary
+  }
+}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# The failing cases edit the grid or the power here.
+set power_scale $::env(IR_POWER_SCALE)
+if {$::env(IR_CASE) ne ""} {
+  source $::env(IR_CASE)
+}
+
+# straps and the tile's own M6 straps, by net
+set straps [dict create]
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M6 M7 M8 M9}} {
+        dict lappend straps $net,[[$box getTechLayer] getName] $box
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  foreach layer {M6 M7 M8 M9} {
+    if {![dict exists $straps $net,$layer]} {
+      puts "ir: FAIL, phase $phase has no $net straps on $layer over the tile"
+      exit 1
+    }
+  }
+  foreach layer {M7 M8 M9} axis {x y x} origin [list $tile_x $tile_y $tile_x] {
+    set centres {}
+    foreach box [dict get $straps $net,$layer] {
+      set sum [expr {$axis eq "x" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+      lappend centres [format %.3f [expr {$origin + [um $sum] / 2}]]
+    }
+    puts "ir: phase $phase $net $layer straps at $axis [lsort -real $centres] in the top"
+  }
+}
+
+# bump feeds
+# The bumps are those of the top's sign-off sources (scripts/bump_sources.tcl). Rows stand a pitch
+# apart from half a pitch over the die's south edge, VDD and VSS in turn, with a bump on every M9
+# strap of the row's rail. A pad covers its strap over BUMP_PAD and feeds it at five points. The
+# points on the straps over the tile take part.
+set pad $::env(IR_BUMP_PAD)
+set sources [dict create]
+foreach net {VDD VSS} {
+  dict set sources $net [open $work/$net.sources.csv w]
+}
+set feeds [dict create VDD 0 VSS 0]
+for {set row 0} {$bump / 2.0 + $row * $bump < $top_height} {incr row} {
+  set net [expr {$row % 2 ? "VSS" : "VDD"}]
+  set y [expr {$bump / 2.0 + $row * $bump}]
+  foreach box [dict get $straps $net,M9] {
+    set x [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2}]
+    set points 0
+    foreach step {-2 -1 0 1 2} {
+      set point_y [expr {min(max($y + $step * $pad / 4.0, 0.5), $top_height - 0.5) - $tile_y}]
+      if {$point_y < 0 || $point_y > $tile_height} {
+        continue
+      }
+      puts [dict get $sources $net] [format "%.4f,%.4f,%.3f,%s" $x $point_y $mesh_width [expr {$net eq "VDD" ? $supply : 0}]]
+      incr points
+    }
+    if {$points} {
+      puts [format "ir: phase %d %s bump at (%.3f, %.2f) in the top, %d feed points on the tile" $phase $net \
+        [expr {$tile_x + $x}] $y $points]
+      dict incr feeds $net
+    }
+  }
+}
+foreach net {VDD VSS} {
+  close [dict get $sources $net]
+}
+foreach net {VDD VSS} {
+  if {[dict get $feeds $net] == 0} {
+    puts "ir: FAIL, phase $phase has no $net bump feed over the tile"
+    exit 1
+  }
+}
+
+# probes on the top's M7 straps
+# The solver reports voltages at instance pins only, so a probe with a pin on M7 is placed over
+# every via down to the tile's M6 straps. It draws no current.
+# The probes come from a LEF of their own, so that the timer knows their masters.
+set lef [open $work/probes.lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+foreach net {VDD VSS} type {POWER GROUND} {
+  puts $lef "MACRO ir_probe_$net\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE 0.1 BY 0.1 ;"
+  puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $type ;\n    PORT\n      LAYER M7 ;\n        RECT 0 0 0.1 0.1 ;"
+  puts $lef "    END\n  END $net\nEND ir_probe_$net"
+}
+puts $lef "END LIBRARY"
+close $lef
+read_lef -library $work/probes.lef
+set probe_size [expr {round(0.1 * $dbu)}]
+set probes [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  set master [[ord::get_db] findMaster ir_probe_$net]
+  foreach strap [dict get $straps $net,M7] {
+    foreach rail [dict get $straps $net,M6] {
+      set x1 [expr {max([$strap xMin], [$rail xMin])}]
+      set x2 [expr {min([$strap xMax], [$rail xMax])}]
+      set y1 [expr {max([$strap yMin], [$rail yMin])}]
+      set y2 [expr {min([$strap yMax], [$rail yMax])}]
+      if {$x1 >= $x2 || $y1 >= $y2} {
+        continue
+      }
+      set probe [odb::dbInst_create $block $master ir_probe_${net}_[llength [dict get $probes $net]]]
+      $probe setLocation [expr {($x1 + $x2 - $probe_size) / 2}] [expr {($y1 + $y2 - $probe_size) / 2}]
+      $probe setPlacementStatus FIRM
+      [$probe findITerm $net] connect [$block findNet $net]
+      dict lappend probes $net $probe
+    }
+  }
+}
+
+# supply pins
+# Cells added after the grid stage reach the rails by abutment but may not be on the nets yet.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# instance power
+# The workload's power of each instance, from scripts/ir_power.tcl, times the specification's
+# margin (the limit holds at 1.25 times the peak workload).
+if {![file exists $::env(IR_POWER)]} {
+  puts "ir: FAIL, no instance power in $::env(IR_POWER)"
+  exit 1
+}
+set table [open $::env(IR_POWER)]
+gets $table
+set total 0.0
+set powered 0
+set missing {}
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] name watts
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  set watts [expr {$watts * $power_scale}]
+  psm::set_inst_power $inst [sta::cmd_scene] $watts
+  set total [expr {$total + $watts}]
+  incr powered
+}
+close $table
+if {[llength $missing]} {
+  puts "ir: FAIL, [llength $missing] instances of the power table are not in the layout, the first [lindex $missing 0]"
+  exit 1
+}
+if {$powered == 0 || $total <= 0} {
+  puts "ir: FAIL, the power table gives no power"
+  exit 1
+}
+foreach net {VDD VSS} {
+  foreach probe [dict get $probes $net] {
+    psm::set_inst_power $probe [sta::cmd_scene] 0.0
+  }
+}
+puts [format "ir: phase %d, %d instances draw %.3f mW (%.2f times the workload), %d VDD and %d VSS feeds, %d and %d probes" \
+  $phase $powered [expr {$total * 1e3}] $power_scale [dict get $feeds VDD] [dict get $feeds VSS] \
+  [llength [dict get $probes VDD]] [llength [dict get $probes VSS]]]
+
+# analysis
+# A cell's drop is that of the M7 node nearest above it, which is the top's part, and the drop from
+# that node down to the cell's supply pin, which is the tile's own part. Both count against the
+# supply for VDD and against 0 for VSS.
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+set failed 0
+foreach net {VDD VSS} {
+  set voltages $work/$net.voltage.csv
+  file delete $voltages
+  analyze_power_grid -net $net -vsrc $work/$net.sources.csv -voltage_file $voltages -error_file $work/$net.errors.txt
+  if {![file exists $voltages]} {
+    puts "ir: FAIL, phase $phase $net gave no voltages"
+    exit 1
+  }
+  set file [open $voltages]
+  gets $file
+  set nodes [dict create]
+  set cells {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] name terminal layer x y volts
+    if {![string is double -strict $volts] || ![string is double -strict $x] || ![string is double -strict $y]} {
+      puts "ir: FAIL, phase $phase $net, cannot read '$line'"
+      exit 1
+    }
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    if {[string match ir_probe_* $name]} {
+      dict set nodes [format %.3f,%.3f $x $y] $drop
+    } else {
+      lappend cells $x $y $drop
+    }
+  }
+  close $file
+  set count [expr {[llength $cells] / 3}]
+  if {$count < $powered || [dict size $nodes] != [llength [dict get $probes $net]]} {
+    puts "ir: FAIL, phase $phase $net has voltages for $count of $powered cells and [dict size $nodes] of [llength [dict get $probes $net]] probes"
+    exit 1
+  }
+
+  # nodes stand where the M7 straps cross the M6 straps
+  set columns [lsort -real -unique [lmap key [dict keys $nodes] {lindex [split $key ,] 0}]]
+  set rows [lsort -real -unique [lmap key [dict keys $nodes] {lindex [split $key ,] 1}]]
+  set cell_worst 0.0
+  set own_worst 0.0
+  foreach {x y drop} $cells {
+    set column [lindex $columns 0]
+    foreach candidate $columns {
+      if {abs($candidate - $x) < abs($column - $x)} {
+        set column $candidate
+      }
+    }
+    set row [lindex $rows 0]
+    foreach candidate $rows {
+      if {abs($candidate - $y) < abs($row - $y)} {
+        set row $candidate
+      }
+    }
+    set key $column,$row
+    if {![dict exists $nodes $key]} {
+      puts "ir: FAIL, phase $phase $net has no M7 node at ($key)"
+      exit 1
+    }
+    set cell_worst [expr {max($cell_worst, $drop)}]
+    set own_worst [expr {max($own_worst, $drop - [dict get $nodes $key])}]
+  }
+  set node_worst [tcl::mathfunc::max {*}[dict values $nodes]]
+  set whole [expr {100 * $cell_worst / $supply}]
+  set top [expr {100 * $node_worst / $supply}]
+  set own [expr {100 * $own_worst / $supply}]
+  puts [format "ir: phase %d %s whole %.3f%% (%.2f mV), top to M7 %.3f%%, tile %.3f%%, %d cells" \
+    $phase $net $whole [expr {$cell_worst * 1e3}] $top $own $count]
+  if {$own > $limit} {
+    puts [format "ir: FAIL, phase %d %s tile drop %.3f%% is over %s%%" $phase $net $own $limit]
+    set failed 1
+  }
+}
+if {$failed} {
+  exit 1
+}
+puts "ir: phase $phase pass"

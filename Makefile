@@ -45,7 +45,7 @@ $(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MA
 # views of hardened blocks
 # Each block's flow runs in a make of its own, rid of this level's settings, which would otherwise
 # reach it through the environment.
-ifneq ($(MACRO_VIEWS),)
+ifneq ($(strip $(MACRO_VIEWS)),)
 LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPLAN_% GRID_% PLACE_% CHECK_%,$(.VARIABLES)))
 .PHONY: views
 views:
@@ -62,11 +62,14 @@ $(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/synth.sha256
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.sha256
 	$(OPENROAD) flow/$(notdir $*).tcl 2>&1 | tee $(@D)/$(notdir $*).log
 
-# views for the level above: an abstract, and a timing model for each corner in a session of its own
+# early views for the level above, from the block's clock tree: an abstract, and a timing model for
+# each corner in a session of its own
+# From the placed block, without a tree, the models gave a clock insertion of 3.4 ns, against about
+# 240 ps once the tree is built.
 ABSTRACT = $(FLOW_BUILD)/abstract
 abstract: $(ABSTRACT)/$(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(ABSTRACT)/$(DESIGN_NAME)_$(corner).lib)
 
-$(eval $(call fingerprint,abstract,flow/abstract.tcl flow/timing_model.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_%))
+$(eval $(call fingerprint,abstract,flow/abstract.tcl flow/timing_model.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_%))
 
 $(ABSTRACT)/$(DESIGN_NAME).lef: $(ABSTRACT)/abstract.sha256
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract.log

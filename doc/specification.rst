@@ -610,8 +610,8 @@ of a tile whose data it takes from the east.
 
 Each egress bit keeps its three delay registers and its merge register in
 one row, placed before global placement. The east zone takes one bit a
-row, level with the bit's pin on tile 7 as far as the rows allow. The 76
-lowest and the 88 highest bits go to the south and north bands over the
+row, level with the bit's pin on tile 7 as far as the rows allow. The 78
+lowest and the 94 highest bits go to the south and north bands over the
 east end of tile 7, a few to a row. Each output port stands on the east
 edge level with its bit's row. The bands are 9.99 um tall because the band
 bits' wires and the engine buses cross the corners beside the east zone,

@@ -1,6 +1,6 @@
 set out $::env(FLOW_BUILD)/abstract
 
-read_db $::env(FLOW_BUILD)/place/place.odb
+read_db $::env(FLOW_BUILD)/cts/cts.odb
 
 write_db $out/abstract.odb
 

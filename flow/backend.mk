@@ -1,8 +1,14 @@
-.PHONY: cts global_route route final gds
+.PHONY: cts global_route route eco final gds
+
+# Final takes the routed database, or the ECO's (FINAL_SOURCE = eco) where the last violations are
+# repaired on the extracted wires.
+FINAL_SOURCE ?= route
+export FINAL_SOURCE
 
 cts: $(FLOW_BUILD)/cts/cts.odb
 global_route: $(FLOW_BUILD)/global_route/global_route.odb
 route: $(FLOW_BUILD)/route/route.odb
+eco: $(FLOW_BUILD)/eco/eco.odb
 final: $(FLOW_BUILD)/final/final.odb
 gds: $(FLOW_BUILD)/final/final.gds
 
@@ -10,7 +16,8 @@ gds: $(FLOW_BUILD)/final/final.gds
 $(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
 $(eval $(call fingerprint,global_route,flow/global_route.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
 $(eval $(call fingerprint,route,flow/route.tcl $(PLATFORM_TCL) $(MACRO_VIEWS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
-$(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% FINAL_%))
+$(eval $(call fingerprint,eco,flow/eco.tcl flow/extract.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% ECO_% FINAL_RC_%))
+$(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/$(FINAL_SOURCE)/$(FINAL_SOURCE).odb,FLOW_% DESIGN_% FINAL_%))
 
 # stream, from the DEF that the final stage writes beside its database
 # A block's layout comes after the kit's, so that its own copies of the cells add nothing new.
@@ -34,7 +41,7 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).lef
 	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(@D)/views_timing_$*.log
 
 # At a level with blocks, views builds theirs instead.
-ifeq ($(MACRO_VIEWS),)
+ifeq ($(strip $(MACRO_VIEWS)),)
 .PHONY: views
 views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
 endif

@@ -3,7 +3,9 @@ source flow/clock_report.tcl
 
 set out $::env(FLOW_BUILD)/final
 
-read_db $::env(FLOW_BUILD)/route/route.odb
+# the routed database, or the one that an ECO made from it
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
+read_db $::env(FLOW_BUILD)/$source/$source.odb
 setup_design
 
 # fill

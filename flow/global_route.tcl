@@ -10,7 +10,7 @@ read_constraints $::env(FLOW_SDC)
 unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
 
 # global route
-global_route -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_report_file $out/congestion.rpt -verbose {*}$::env(GLOBAL_ROUTE_OPTIONS)
 estimate_parasitics -global_routing
 report_tree global_route "before repair"
 
@@ -20,13 +20,13 @@ report_tree global_route "before repair"
 repair_design -slew_margin $::env(GLOBAL_ROUTE_SLEW_MARGIN) -cap_margin $::env(GLOBAL_ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_design.rpt {*}$::env(GLOBAL_ROUTE_OPTIONS)
 estimate_parasitics -global_routing
 
 repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt {*}$::env(GLOBAL_ROUTE_OPTIONS)
 estimate_parasitics -global_routing
 
 # Legalization and rerouting lengthen some nets again. The second electrical repair splits their
@@ -34,13 +34,13 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(GLOBAL_ROUTE_SLEW_MARGIN) -cap_margin $::env(GLOBAL_ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_final.rpt {*}$::env(GLOBAL_ROUTE_OPTIONS)
 estimate_parasitics -global_routing
 
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt {*}$::env(GLOBAL_ROUTE_OPTIONS)
 check_placement -verbose
 estimate_parasitics -global_routing
 

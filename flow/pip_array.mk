@@ -10,7 +10,8 @@ export FLOW_CLOCK_LAYERS = M4-M7
 # has only M7, and its channels and bands are sparse, so it keeps back less.
 export FLOW_LAYER_ADJUSTMENT = 0.15
 
-# tile views, from the routed tile, or from the placed tile (abstract) for trials and early sign-off
+# tile views, from the routed tile, or from the tile with its clock tree (abstract) for trials and
+# early sign-off
 # Set it in the environment, not on make's command line, which would hand it on to the tile's own
 # make and change the tile's stage fingerprints.
 export FLOW_MACRO_STAGE ?= views
@@ -47,10 +48,11 @@ export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 # inverters and merge gates, and needs about 7 um of row. With 86 bits in each band the zone stood
 # at 60.7% after global placement, and with 100 at 52.2%. Every band bit's wires cross the corner
 # between the band and the zone twice, and with 80 bits south and 100 north the corners overflowed
-# in global routing, so the bands take 76 and 88 bits and the zone 367, at about 57%. Slots stand
-# 18 um apart, which leaves room between them for the port buffers and the engine retiming.
+# in global routing. With 76 and 88 the zone reached 60.9%, so the bands take 78 and 94 bits and the
+# zone 359. Slots stand 18 um apart, which leaves room between them for the port buffers and the
+# engine retiming.
 export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl
-export FLOORPLAN_EGRESS_BAND_BITS = 76 88
+export FLOORPLAN_EGRESS_BAND_BITS = 78 94
 export FLOORPLAN_EGRESS_BAND_PITCH = 18
 
 # power grid
@@ -87,6 +89,9 @@ EARLY_ODB = $(FLOW_BUILD)/synth/synth.v
 # clock tree
 # The tile views give the tiles' own insertion as clock tree paths, and the tree builder starts each
 # tile's branch that much earlier than the branches to the top's registers.
+# The first global route of the top may end with some overflow in the corners beside the east zone,
+# which detailed routing then clears, rather than stop the flow after many rounds.
+export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 20
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 

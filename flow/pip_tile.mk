@@ -38,5 +38,12 @@ export PLACE_SCAN_STITCH = flow/scan_stitch.tcl
 
 include flow/backend_settings.mk
 
+# ECO on the routed tile
+# The extracted wires read up to 28 ps more slew than the global route's estimate on a few pins, and
+# one path was 1 ps short, so the cells that drive them, or lie on it, are turned SLVT.
+export FINAL_SOURCE = eco
+export ECO_SETUP_MARGIN = 3
+export ECO_ROUNDS = 4
+
 # pictures
 export PICTURE_WIDTH = 420

@@ -16,6 +16,7 @@ proc source {file args} {
     uplevel 1 [list source_file $file {*}$args]
   }
 }
+set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 rename source {}
 rename source_file source

@@ -22,7 +22,7 @@ current=tile_flow
 step tile_flow make ci-flow DESIGN=pip_tile
 
 # early sign-off: the tile on its placed database, the top on its synthesized netlist with the
-# tile's placement-stage views
+# tile's clock-tree-stage views
 current=tile_early
 step tile_early partial make early DESIGN=pip_tile
 current=array_early

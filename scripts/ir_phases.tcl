@@ -58,7 +58,8 @@ set mesh_width 1.6
 set mesh_spacing [expr {$bump / 2.0 - $mesh_width}]
 set layers [list \
   [list M7 $strap_width $strap_width $strap_pitch [expr {fmod($channel_middle - 1.5 * $strap_width - $margin_x, $strap_pitch)}] 1] \
-  [list M8 $mesh_width $mesh_spacing $bump [expr {fmod($core_height / 2, $bump / 2.0) - $mesh_width / 2}] 0] \
+  [list M8 $mesh_width [expr {$bump / 4.0 - $mesh_width}] [expr {$bump / 2.0}] \
+    [expr {fmod($core_height / 2, $bump / 4.0) - $mesh_width / 2}] 0] \
   [list M9 $mesh_width $mesh_spacing $bump [expr {$bump / 4.0}] 1]]
 
 # The kit gives M8 and M9 no resistance, which stops the solver (PSM-0021), so the extraction

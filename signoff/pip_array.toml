@@ -1,4 +1,4 @@
-include = ["signoff/pip_array.limits.toml", "signoff/pip_array.unread.toml"]
+include = ["signoff/pip_array.limits.toml", "signoff/pip_array.unread.toml", "signoff/pip_array.bumps.toml"]
 design = "designs/pip_array.json"
 
 [vars]
@@ -24,7 +24,7 @@ sdc = ["constraints/pip_array_func.sdc"]
 name = "shift"
 sdc = ["constraints/pip_array_shift.sdc"]
 
-# the tile, by its routed views (views), or by its placement views (abstract) in early sign-off
+# the tile, by its routed views (views), or by its clock-tree-stage views (abstract) in early sign-off
 [[macro]]
 name = "pip_tile"
 lef = "build/pip_tile/$tile_views/pip_tile.lef"

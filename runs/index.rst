@@ -89,5 +89,31 @@ is global-route overflow. Area is the placed standard-cell area.
      - about 3,240 with taps
      - :doc:`a1-top-placement`
 
+   * - T5
+     - tile
+     - ``30ec74b``
+     - routed, ECO, full sign-off
+     - +14.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,771 with taps
+     - :doc:`t5-tile-route-eco`
+   * - A3
+     - top
+     - ``30ec74b``
+     - global route after the clock tree
+     - -101.6
+     - -441.2
+     - not repaired
+     - 7,271
+     - not run
+     - about 3,250 with taps
+     - :doc:`a3-top-egress-rows`
+
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
+
+``signoff.csv`` holds the tile's figures as ``signoff run --record`` wrote
+them after run T5. Later sign-off runs compare their figures with it.

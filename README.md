@@ -13,66 +13,90 @@ slave on its own clock that writes the tables and constants.
 It is built in ASAP7 at 1.125 GHz as two levels: `pip_tile`, hardened once and
 placed eight times, and `pip_array`.
 
-![Placed array, registers coloured by unit](runs/pictures/pip_array_place.png)
+<img src="runs/pictures/pip_tile_final.png" alt="Routed tile, registers coloured by unit" width="240">
 
-The placed array (run A1), 639.0 um by 130.1 um: eight tiles (grey frames)
-in one row, the ingress register in the west zone, instruction retiming in
-the north band, engine retiming in the south band, and the egress delay and
-merge in the east zone and the bands over and under tile 7 (orange and
-red). Logic is light grey. The placed tile, coloured the same way, is in
-`runs/pictures/pip_tile_place.png`.
+The routed tile (run T5), 75.600 um by 119.880 um, with its registers
+coloured by unit: the sixteen context words run from the input registers
+on the west edge to the output registers on the east edge, the crossbar,
+ALUs and merge form the central column, the instruction register lies
+along the north edge and the key and response registers along the south
+edge. The placed array of run A1 is in `runs/pictures/pip_array_place.png`.
 
 ## Status
 
-Not signed off. Both levels are synthesized and placed at full size on
-their floorplans. The tile is routed and streamed to GDS, and its first full
-`signoff` run failed on the items in `runs/t4-tile-first-route.rst`, whose
-fixes are committed. The top is not routed: its global-route estimate
-overflows at the east end (runs A1 and A2). Every open item is listed in
-`signoff/pending`.
+Not signed off. The tile is routed, repaired by an ECO and streamed to
+GDS at its final outline, and its full `signoff` run (T5) ends with
+SIGNOFF OPEN: 26 checks pass, DRC, LVS, equivalence, gate-level
+simulation, power and IR among them, and electrical stays open on eight
+pins over the slew limit. The top is placed with its egress registers in
+rows and has a clock tree, but its global route overflows in the two
+corners beside the east zone (run A3). The cause is the top's clock tree,
+which clocks the top's registers 50 to 170 ps after the tiles' own, so
+that hold buffers crowd the egress. The top has no detailed route, GDS or
+sign-off run yet. Every open item is listed in `signoff/pending`.
+
+RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
+`ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
+commit `92dc0d3`). Later RTL changes need a reason from a report, a review
+or a failing test. The outlines are:
+
+| Level | Die (um) | Die area (um2) | Core |
+|---|---|---|---|
+| Tile | 75.600 x 119.880 | 9,063 | 73.440 x 117.720 um, 1.603 times as tall as wide |
+| Top | 655.020 x 139.860 | 91,611 | eight tiles at a pitch of 79.920 um, zones and bands 9.99 um, channels 4.32 um |
+
+The tile's core is sized for 54% routed utilization with 13% growth from
+the scanned netlist; the routed tile reached 55.2% (T5), which is listed
+as a miss.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1 packet per cycle | 1.0 | array bench, workload; `52dcb1a` |
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
-| Tile cells | about 26,000 | 26,056 synthesized, 29,607 routed | T4, `5525b9a` |
-| Top cells | about 15,000 of its own | 13,383 synthesized, 18,058 placed | A2, `52dcb1a` |
-| Core clock, tile setup at SS | 889 ps | +3.2 ps routed, extracted | T4 |
-| Tile hold at FF | no violation | +4.8 ps routed, extracted | T4 |
-| Top setup at SS | 889 ps | +9.3 ps at placement | A2, `52dcb1a` |
-| Tile insertion delay | 350 ps at most | 242 ps at SS | T4 |
-| Tile clock skew | part of 100 ps | 50.5 ps at SS | T4 |
-| Top insertion, array skew | 595 ps, 100 ps | top clock tree not built | |
-| SLVT share | 32% of cells at most | tile 8.4% routed, top 0.1% placed | T4, A1 |
-| Tile utilization | 54% routed | 56.8% routed (miss) | T4 |
-| Tile outline | height 1.6 times width | core 71.442 x 114.480 um (1.602), die 73.602 x 116.640 um (1.585); next outline from the measured growth, core 73.440 x 117.720 um | T4; floorplan at `HEAD` |
-| Top regions | 10 um wide at most | zones 9.99 um, channels 4.32 um, bands 6.75 um | A1 |
-| Region utilization | 60% at most | 55.0% at most | A2 |
-| Tile DRC, LVS | clean | clean | T4 |
+| Tile cells | about 26,000 | 26,056 synthesized, 30,760 routed with taps | T5 |
+| Top cells | about 15,000 of its own | 13,391 synthesized, 17,984 placed | A3 |
+| Core clock, tile setup at SS | 889 ps | +14.1 ps routed, extracted, after the ECO | T5 |
+| Tile hold at FF | no violation | +9.5 ps routed, extracted | T5 |
+| Top setup at SS | 889 ps | +10.6 ps after the clock tree, estimated wires | A3 |
+| Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
+| Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
+| Top insertion | 595 ps at most | 702 ps at SS after the tree, estimated (miss) | A3 |
+| Array skew, boundary registers | 100 ps, 25 ps | top registers at 580 to 702 ps against the tiles' at about 530 ps (miss) | A3 |
+| SLVT share | 32% of cells at most | tile 7.7% routed, top 0.1% placed | T5, A3 |
+| Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
+| Top regions | 10 um wide at most | zones and bands 9.99 um, channels 4.32 um | A3 |
+| Region utilization | 60% at most after global placement | 56.2% at most | A3 |
+| Top global-route overflow | none | 7,271 after the tree (miss) | A3 |
+| Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
-| Static IR drop | 0.8% tile, 1.6% top | not measured | |
+| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
 
-The sizing parameter `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells
-at four slots, 26,072 at five and 28,617 at six (run T1).
+Figures of runs T5 and A3 come from the flow at commit `30ec74b`
+(A3 on the tile's clock-tree-stage views). The sizing parameter
+`ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
+26,072 at five and 28,617 at six (run T1).
 
 ### Closed and open
 
 Closed: the specification, the interface and the review table; the RTL at
-full size; both benches with every run passing, 100% line and branch
-coverage and no surviving mutant; constraints for both levels and modes;
-the flow through placement at both levels; a routed tile that is clean in
-DRC and LVS; the project's own checks of the floorplan, the scan chains
-(shift simulation), unknown control outputs after reset and the SLVT share,
-each seen to fail on a bad input.
+full size and its freeze; both benches with every run passing, 100% line
+and branch coverage and no surviving mutant; constraints for both levels
+and modes; the tile from RTL to GDS at its final outline, with an ECO
+stage for the last violations, its views for the top (LEF, Liberty at SS,
+TT and FF, netlist) and a full sign-off run; the top through placement
+with every region under 60%, and its clock tree; the project's own checks
+of the floorplan, the scan chains (shift simulation), unknown control
+outputs after reset, the SLVT share, flat timing across both levels,
+insertion and skew, and the tile's IR drop in the eight bump phases, each
+seen to fail on a bad input; `make signoff`.
 
-Open: routing of the top, which first needs an egress placement without
-the east-end overflow; the top's clock tree, balanced to the tiles'
-boundary flops; the tile's routed utilization (56.8% against 54%); the
-top on the routed tile's views; flat timing across both levels; static IR
-drop in the eight bump phases; a `make signoff` that rebuilds and runs
-everything; RTL freeze.
+Open: the top's clock tree, which must clock its registers at the tiles'
+boundary-register arrival; the top's global route, detailed route, GDS,
+views and sign-off; flat timing and insertion and skew across both levels,
+which need the routed top; the tile's utilization (55.2%) and the items of
+its sign-off run listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -89,20 +113,30 @@ everything; RTL freeze.
 
 ## Building
 
-The flow needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
-KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The
-sign-off command `signoff` must be installed: it is the project's sign-off,
-and only its SIGNOFF PASS counts as signed off.
+The flow needs Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
+Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME`. The sign-off command `signoff` must be installed: it is the
+project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
-    make place                    # tile: synthesis to placement
-    make place DESIGN=pip_array   # top, on the tile's placed abstract
-    make ci                       # what CI runs
+    make gds views                      # tile: synthesis to GDS and its views for the top
+    make final DESIGN=pip_array         # top, on the routed tile's views
+    make signoff                        # both levels to GDS, sign-off and every own check
+    make ci                             # what CI runs
 
 Each stage writes `build/DESIGN/STAGE/STAGE.odb` and reruns only when the
-content of its inputs changes. `.ci/run` is the test command; it takes about
-20 minutes. `make final gds` takes the tile on through the clock tree,
-routing and stream, and `make pictures` redraws the pictures in
-`runs/pictures/`. The own checks are `make check`, `make check-scan-shift`,
-`make check-xprop` and `make check-slvt`, each with `DESIGN=pip_array` for
-the top, and each has a `-cases` twin that runs it on the bad inputs in
-`tests/cases/`.
+content of its inputs changes. The tile's stages are synthesis, floorplan,
+grid, global placement, placement, clock tree, global route, detailed
+route, ECO and final; its detailed route took about three hours on eight
+threads (T5). `FLOW_MACRO_STAGE=abstract`, set in the environment, runs
+the top on the tile's clock-tree-stage views instead, as CI's early
+sign-off does. `make signoff` (`scripts/signoff.sh`) has not run to its
+end yet, since the top is not routed; the tile part took about four hours
+and a half. `.ci/run` is the test command; it takes about half an hour.
+
+The own checks are `make check`, `check-scan-shift`, `check-xprop`,
+`check-slvt`, `check-flat-timing`, `check-clock-skew` and
+`check-ir-phases` (the tile's), each with `DESIGN=pip_array` for the top
+where it applies, and each has a `-cases` twin that runs it on the bad
+inputs in `tests/cases/`. `FLAT_TOP=pip_tile` times the tile alone in the
+flat checks. `make pictures` redraws the pictures in `runs/pictures/`
+(`PICTURE_STAGE=final` for the routed one).

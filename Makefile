@@ -46,7 +46,7 @@ $(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MA
 # Each block's flow runs in a make of its own, rid of this level's settings, which would otherwise
 # reach it through the environment.
 ifneq ($(strip $(MACRO_VIEWS)),)
-LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPLAN_% GRID_% PLACE_% CHECK_%,$(.VARIABLES)))
+LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPLAN_% GRID_% PLACE_% CHECK_% CTS_% STAGE_% REPAIR_% GLOBAL_ROUTE_% ROUTE_% ECO_% FINAL_% STREAM_% BUMP_% PICTURE_%,$(.VARIABLES)))
 .PHONY: views
 views:
 	@for block in $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view))))); do \
@@ -60,7 +60,7 @@ $(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/synth.sha256
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.sha256
-	$(OPENROAD) flow/$(notdir $*).tcl 2>&1 | tee $(@D)/$(notdir $*).log
+	$(OPENROAD) $(call stage_script,$(notdir $*)) 2>&1 | tee $(@D)/$(notdir $*).log
 
 # early views for the level above, from the block's clock tree: an abstract, and a timing model for
 # each corner in a session of its own

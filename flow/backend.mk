@@ -1,5 +1,10 @@
 .PHONY: cts global_route route eco final gds
 
+# A stage runs flow/STAGE.tcl, or a level's own script (STAGE_SCRIPT_STAGE) that changes some of its
+# steps and then sources it.
+# Files that such scripts source are STAGE_HOOKS.
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
+
 # Final takes the routed database, or the ECO's (FINAL_SOURCE = eco) where the last violations are
 # repaired on the extracted wires.
 FINAL_SOURCE ?= route
@@ -13,8 +18,8 @@ final: $(FLOW_BUILD)/final/final.odb
 gds: $(FLOW_BUILD)/final/final.gds
 
 # stage fingerprints
-$(eval $(call fingerprint,cts,flow/cts.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
-$(eval $(call fingerprint,global_route,flow/global_route.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
+$(eval $(call fingerprint,cts,$(sort flow/cts.tcl $(STAGE_SCRIPT_cts) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
+$(eval $(call fingerprint,global_route,$(sort flow/global_route.tcl $(STAGE_SCRIPT_global_route) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
 $(eval $(call fingerprint,route,flow/route.tcl $(PLATFORM_TCL) $(MACRO_VIEWS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
 $(eval $(call fingerprint,eco,flow/eco.tcl flow/extract.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% ECO_% FINAL_RC_%))
 $(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/$(FINAL_SOURCE)/$(FINAL_SOURCE).odb,FLOW_% DESIGN_% FINAL_%))
@@ -40,8 +45,21 @@ $(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME).lef ;
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).lef
 	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(@D)/views_timing_$*.log
 
-# At a level with blocks, views builds theirs instead.
+# At a level with blocks, views builds theirs instead, and handoff writes the level's own files for
+# the chip: GDS, netlist and SPEF from the final stage, and its constraints in each mode at SS and FF,
+# each corner in a session of its own.
 ifeq ($(strip $(MACRO_VIEWS)),)
 .PHONY: views
 views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+else
+HANDOFF = $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/final/final.gds $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/final/final.spef \
+  $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN_NAME)_func_$(corner).sdc)
+
+$(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/final/final.spef: $(FLOW_BUILD)/final/final.odb ;
+
+$(HANDOFF)/$(DESIGN_NAME)_func_%.sdc: $(FLOW_BUILD)/final/final.odb flow/handoff.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	FLOW_CORNERS=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_$*.log
 endif

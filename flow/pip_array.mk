@@ -40,7 +40,11 @@ export FLOORPLAN_ZONE = 9.99
 export FLOORPLAN_CHANNEL = 4.32
 export FLOORPLAN_BAND = 9.99
 export FLOORPLAN_MARGIN = 0.27
-export FLOORPLAN_HALO = 0.54 0.27
+# the grid of the tile pins' tracks (M4 and M5), on which each tile's corner lies
+export FLOORPLAN_TILE_GRID = 0.048
+# The halo over and under the tiles is 6 nm short of a row, since the tiles sit 6 nm under the row
+# grid, on the grid of their pins; the rows next to them then stay whole.
+export FLOORPLAN_HALO = 0.54 0.264
 export FLOORPLAN_TAP_DISTANCE = 25
 export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 # Each egress bit keeps its registers in one row, one bit a row in the east zone and the top and
@@ -87,13 +91,28 @@ export PLACE_REPORT = flow/pip_array_regions.tcl
 EARLY_ODB = $(FLOW_BUILD)/synth/synth.v
 
 # clock tree
-# The tile views give the tiles' own insertion as clock tree paths, and the tree builder starts each
-# tile's branch that much earlier than the branches to the top's registers.
+# The tree step is the top's own (flow/pip_array_cts.tcl): the stock tree for the top's registers, a
+# branch of its own for the tile pins, and chains of delay cells on the early branches. The tiles'
+# boundary registers (the context's first and last stage) take 210 ps from the tile pin at SS, from
+# the routed tile with its pin driven by the tree's buffer: 213.5 ps on average for the 532
+# capturing and 207.3 ps for the 531 launching registers. The delay cells are SLVT like the tree,
+# each with its delay at SS into a small load, longest first.
+STAGE_SCRIPT_cts = flow/pip_array_cts.tcl
+export CTS_TILE_BOUNDARY = 210
+export CTS_DELAY_CELLS = HB4xp67_ASAP7_75t_SL 47 HB3xp67_ASAP7_75t_SL 38 HB2xp67_ASAP7_75t_SL 28 HB1xp67_ASAP7_75t_SL 19
+export CTS_DELAY_ROUNDS = 12
+# the legalizer's reach after the tree, in um across and up: the east zone is 10 um wide, so its
+# cells move along it
+export CTS_PLACE_DISPLACEMENT = 30 60
+STAGE_SCRIPT_global_route = flow/pip_array_global_route.tcl
+STAGE_HOOKS = flow/pip_array_repair.tcl
 # The first global route of the top may end with some overflow in the corners beside the east zone,
 # which detailed routing then clears, rather than stop the flow after many rounds.
-export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 20
+export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
+# Hold repair is off at the top in this pass: flow/pip_array_repair.tcl says why.
+export REPAIR_HOLD = 0
 
 # pictures
 export PICTURE_WIDTH = 900

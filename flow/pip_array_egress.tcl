@@ -44,10 +44,11 @@ proc egress_plan {} {
 
   # rows of the zone and of the bands, bottom up
   # Taps cut the rows round the tiles, so only the piece of each row that reaches the zone counts.
+  # A piece starts on the first site at or east of the tile's halo.
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] <= $zone_west && [$box xMax] >= [$core xMax]} {
+    if {[$box xMin] < $zone_west + [[$row getSite] getWidth] && [$box xMax] >= [$core xMax]} {
       lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box yMax]]
     }
   }

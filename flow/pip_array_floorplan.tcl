@@ -50,10 +50,18 @@ initialize_floorplan -site $::env(FLOW_SITE) \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
 # tiles in one row, unflipped
+# Each tile's corner lies on the tracks of the layers that carry its pins, M4 and M5 (0.048 um), so
+# that its pins lie on the top's tracks: 6 nm off, the router found no access point on them
+# (DRT-0073). The tile pitch is a multiple of that grid.
+set grid $::env(FLOORPLAN_TILE_GRID)
+if {abs($pitch / $grid - round($pitch / $grid)) > 1e-6} {
+  error "the tile pitch $pitch um is off the $grid um grid of the tile pins"
+}
 set index 0
 foreach tile $order {
   $tile setOrient R0
-  $tile setLocation [expr {round(($zone + $index * $pitch) * $dbu)}] [expr {round($band * $dbu)}]
+  $tile setLocation [expr {round([snap [expr {$zone + $index * $pitch}] $grid] * $dbu)}] \
+    [expr {round([snap $band $grid] * $dbu)}]
   $tile setPlacementStatus FIRM
   incr index
 }

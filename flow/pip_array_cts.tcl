@@ -1,0 +1,367 @@
+# The top's clock tree: the clock tree stage (flow/cts.tcl) with the tree step replaced.
+#
+# The stock tree builder, given the tiles' clock pins as sinks with their insertion from the tile
+# views, reached the pins at about 303 ps and the top's registers at 580 to 702 ps at SS, against
+# the tiles' boundary registers at about 510 ps: it balances the branches behind the top's clock
+# gates coarsely. Built without the tiles' insertion, it put the tile pins at 313 to 362 ps, so
+# that the tiles' registers would reach 606 ps, over the 595 ps budget.
+#
+# So the tree is built in three steps:
+# 1. the stock tree for the top's own registers and clock gates, with the tile pins taken off;
+# 2. a branch of its own from the clock port to the eight tile pins, which the tree builder
+#    balances among themselves;
+# 3. delay on every branch that is early: each clock gate and each ungated register of core_clk
+#    gets a chain of delay cells ahead of it, until its registers arrive with the latest of them,
+#    and the tile branch gets a chain at its root until the tiles' boundary registers (pin arrival
+#    plus CTS_TILE_BOUNDARY) arrive with them too.
+# Arrivals are read at SS from the placement's wire estimate, as the mean of the early and late
+# arrival of the rising edge.
+
+rename clock_tree_synthesis stock_clock_tree_synthesis
+
+source flow/pip_array_repair.tcl
+
+namespace eval top_tree {
+  variable clock core_clk
+  variable scene ss
+}
+
+# the arrival in ps of the clock's rising edge at a pin, at SS, or nothing
+proc top_tree::arrival {pin} {
+  variable clock
+  variable scene
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $scene \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc top_tree::mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# the tiles' clock pins, as odb terminals
+proc top_tree::tile_pins {} {
+  variable clock
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(FLOORPLAN_TILE)} {
+      lappend pins [$inst findITerm $clock]
+    }
+  }
+  if {[llength $pins] != 8} {
+    error "top tree: [llength $pins] tile clock pins, not 8"
+  }
+  return $pins
+}
+
+proc top_tree::sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# The point at which a register's branch is delayed: its own clock pin, or the clock input of the
+# first clock gate above it.
+proc top_tree::branch_point {pin} {
+  set current $pin
+  while {1} {
+    set net [$current getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $pin
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      return $pin
+    }
+    set current [$inst findITerm A]
+  }
+}
+
+# Arrivals are read on a legal placement, since legalizing the tree's cells moved branches by 20 to
+# 30 ps.
+proc top_tree::update {} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Locks every cell from the clock port down to the given clock pins (odb terminals), so that later
+# legalizing leaves the balanced tree in place, and returns their number.
+proc top_tree::lock {pins} {
+  set count 0
+  foreach pin $pins {
+    set current $pin
+    while {1} {
+      set driver ""
+      foreach iterm [[$current getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        break
+      }
+      $inst setPlacementStatus LOCKED
+      incr count
+      set current [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$current eq "NULL"} {
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# Inserts a cell ahead of the load pins (odb terminals) at their centre, and returns the new
+# instance's input terminal.
+proc top_tree::insert {cell loads name} {
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    lappend pins [sta_pin $iterm]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {[mean $xs] / $dbu}]
+  set y [expr {[mean $ys] / $dbu}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name \
+    -net_name ${name}_net
+  # The command may append a number to the names that it is given, so the new cell is found as the
+  # driver of the loads.
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  error "top tree: no driver after inserting $name"
+}
+
+# The longest delay cell that does not overshoot the need, or the shortest where the need is at
+# least half its delay, or nothing: what is left is under half the shortest cell's delay.
+proc top_tree::delay_cell {need} {
+  foreach {cell delay} $::env(CTS_DELAY_CELLS) {
+    if {$delay <= $need} {
+      return $cell
+    }
+  }
+  if {$need >= $delay / 2.0} {
+    return $cell
+  }
+  return ""
+}
+
+# A clock buffer of the tree's kind at x y (database units), from one net to another by name, each
+# net made where it does not exist yet.
+proc top_tree::buffer {name x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFERS)] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  foreach term {A Y} net_name [list $input $output] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+      $net setSigType CLOCK
+    }
+    [$inst findITerm $term] connect $net
+  }
+  return $inst
+}
+
+proc clock_tree_synthesis {args} {
+  set block [ord::get_db_block]
+  set clock $top_tree::clock
+  set port_net [[$block findBTerm $clock] getNet]
+
+  # 1. the top's registers and clock gates
+  set tile_pins [top_tree::tile_pins]
+  foreach iterm $tile_pins {
+    $iterm disconnect
+  }
+  stock_clock_tree_synthesis {*}$args
+
+  # 2. the tiles' branch
+  # A second run of the tree builder in one session stops in its characterization (CTS-0065), so
+  # the branch is built here: an H-tree of buffers along the north band, at the channels' ends,
+  # whose every path has the same buffers and wire lengths. With the tile pitch p and the middle
+  # channel at x, the root there feeds a buffer p to each side, which feeds one at 2p, which feeds
+  # two at p and 3p, each of which drives the two tile pins p/2 to either side.
+  set xs {}
+  set ys {}
+  foreach iterm $tile_pins {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set pitch [expr {([lindex $xs end] - [lindex $xs 0]) / 7.0}]
+  set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {[tcl::mathfunc::max {*}$ys] + 2 * $height}]
+  top_tree::buffer tile_clock_root $middle $y [$port_net getName] tile_clock_0
+  foreach side {-1 1} name {west east} {
+    top_tree::buffer tile_clock_${name}_1 [expr {$middle + $side * $pitch}] $y tile_clock_0 tile_clock_${name}_1
+    top_tree::buffer tile_clock_${name}_2 [expr {$middle + $side * 2 * $pitch}] $y tile_clock_${name}_1 tile_clock_${name}_2
+    foreach offset {1 3} {
+      top_tree::buffer tile_clock_${name}_3_$offset [expr {$middle + $side * $offset * $pitch}] $y tile_clock_${name}_2 tile_clock_${name}_3_$offset
+    }
+  }
+  foreach iterm $tile_pins {
+    lassign [$iterm getAvgXY] - x
+    set offset [expr {abs($x - $middle) < 2 * $pitch ? 1 : 3}]
+    set name [expr {$x < $middle ? "west" : "east"}]
+    $iterm connect [$block findNet tile_clock_${name}_3_$offset]
+  }
+
+  # 3. delay on the early branches
+  set_propagated_clock [all_clocks]
+  foreach {cell delay} $::env(CTS_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+  top_tree::update
+
+  # the tile pins
+  set pins {}
+  foreach iterm $tile_pins {
+    set time [top_tree::arrival [top_tree::sta_pin $iterm]]
+    if {$time eq ""} {
+      error "top tree: $clock does not reach [[$iterm getInst] getName]"
+    }
+    lappend pins $time
+  }
+  puts [format "top tree: tile pins from %.1f to %.1f ps" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+
+  # the top's registers of core_clk, by branch point
+  set branches [dict create]
+  set terms [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$pin instance]
+    if {[[$inst cell] name] eq $::env(FLOORPLAN_TILE)} {
+      continue
+    }
+    set point [top_tree::branch_point [sta::sta_to_db_pin $pin]]
+    set key [[$point getInst] getName]/[[$point getMTerm] getName]
+    dict lappend branches $key $pin
+    dict set terms $key $point
+  }
+  proc ::top_tree::branch_time {registers} {
+    set times {}
+    foreach pin $registers {
+      set time [arrival $pin]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    return [expr {[llength $times] ? [mean $times] : ""}]
+  }
+  set latest 0
+  dict for {point registers} $branches {
+    set time [top_tree::branch_time $registers]
+    if {$time ne "" && $time > $latest} {
+      set latest $time
+    }
+  }
+  set target [expr {max($latest, [tcl::mathfunc::max {*}$pins] + $::env(CTS_TILE_BOUNDARY))}]
+  puts [format "top tree: %d branches, latest %.1f ps; target %.1f ps at the registers, %.1f ps at the tile pins" \
+    [dict size $branches] $latest $target [expr {$target - $::env(CTS_TILE_BOUNDARY)}]]
+
+  # the tiles' branch point is the root buffer's input
+  dict set branches tile_clock_root/A {}
+  dict set terms tile_clock_root/A [[$block findInst tile_clock_root] findITerm A]
+  set heads [dict create]
+  set count 0
+  for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
+    set inserted 0
+    dict for {point registers} $branches {
+      if {$point eq "tile_clock_root/A"} {
+        set times {}
+        foreach iterm $tile_pins {
+          lappend times [top_tree::arrival [top_tree::sta_pin $iterm]]
+        }
+        set time [expr {[top_tree::mean $times] + $::env(CTS_TILE_BOUNDARY)}]
+      } else {
+        set time [top_tree::branch_time $registers]
+      }
+      if {$time eq ""} {
+        continue
+      }
+      set need [expr {$target - $time}]
+      set cell [top_tree::delay_cell $need]
+      if {$cell eq ""} {
+        continue
+      }
+      # Each chain grows at its source end, so that its first cell, a buffer, drives the loads.
+      if {[dict exists $heads $point]} {
+        set loads [list [dict get $heads $point]]
+      } else {
+        set loads [list [dict get $terms $point]]
+      }
+      set head [top_tree::insert $cell $loads top_tree_delay_[incr count]]
+      dict set heads $point $head
+      incr inserted
+    }
+    puts "top tree: round $round, $inserted delay cells"
+    if {!$inserted} {
+      break
+    }
+    top_tree::update
+  }
+
+  # what is left
+  set spread {}
+  dict for {point registers} $branches {
+    if {$point eq "tile_clock_root/A"} {
+      continue
+    }
+    set time [top_tree::branch_time $registers]
+    if {$time ne ""} {
+      lappend spread $time
+    }
+  }
+  set pins {}
+  foreach iterm $tile_pins {
+    lappend pins [top_tree::arrival [top_tree::sta_pin $iterm]]
+  }
+  puts [format "top tree: %d delay cells; branches from %.1f to %.1f ps, tile pins from %.1f to %.1f ps" \
+    $count [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+  foreach {cell delay} $::env(CTS_DELAY_CELLS) {
+    set_dont_use [get_lib_cells */$cell]
+  }
+  set sinks $tile_pins
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend sinks [sta::sta_to_db_pin $pin]
+  }
+  puts "top tree: [top_tree::lock $sinks] cells of the tree locked in place"
+}
+
+source flow/cts.tcl

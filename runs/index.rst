@@ -111,6 +111,28 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      - about 3,250 with taps
      - :doc:`a3-top-egress-rows`
+   * - A4
+     - top
+     - ``4e4187e``
+     - global route after the clock tree, then pin access
+     - +21.4
+     - 0
+     - -119.2, not repaired
+     - 1,804
+     - not run
+     - about 3,250 with taps, placed
+     - :doc:`a4-top-clock-tree`
+   * - A5
+     - top
+     - ``4e4187e``
+     - global route, detailed route unfinished
+     - +31.7
+     - 0
+     - -117.5, not repaired
+     - 958
+     - not run
+     - 3,481 with taps, after global routing
+     - :doc:`a5-top-route`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

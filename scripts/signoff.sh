@@ -17,7 +17,7 @@ step tile_cases make -k DESIGN=pip_tile check-cases check-scan-shift-cases check
   check-ir-phases-cases
 
 # top, on the routed tile's views
-step array_build make DESIGN=pip_array gds
+step array_build make DESIGN=pip_array gds handoff
 step array_signoff signoff run signoff/pip_array.toml
 grep -h "^SIGNOFF " "$out/array_signoff.log"
 step array_checks make -k DESIGN=pip_array check check-scan-shift check-xprop check-slvt check-flat-timing \

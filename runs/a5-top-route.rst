@@ -1,0 +1,58 @@
+=====================================
+A5: the top routed, streamed and signed off
+=====================================
+
+The flow of run A4 with its three fixes: the tiles on the 0.048 um grid of
+their pin tracks, a halo of 0.264 um over and under them, and ten overflow
+rounds in global routing. The tile is that of run T5, by its routed views.
+
+Placement
+---------
+
+Lines from the log::
+
+    regions: east zone               9.996 um wide,  56.3% of  1289.3 um2
+    regions: utilization at most 56.3%
+    regions: utilization at most 60.1%
+    place: 18028 cells without taps, SLVT 0.1% of them
+    place: setup at ss, worst 119.1 ps, total 0.0 ps
+
+The first utilization line is after global placement, the second after
+placement with its port buffers.
+
+Clock tree
+----------
+
+::
+
+    top tree: tile pins from 211.2 to 212.7 ps
+    top tree: 94 branches, latest 579.0 ps; target 579.0 ps at the registers, 369.0 ps at the tile pins
+    top tree: 260 delay cells; branches from 569.6 to 585.7 ps, tile pins from 368.3 to 369.8 ps
+    cts: setup at ss after repair, worst 62.2 ps, total 0.0 ps
+    cts: hold at ff after repair, worst -82.0 ps, total -223170.0 ps
+
+The stock tree's latest branch came out 51 ps later than in A4 (579.0
+against 527.8 ps) on this placement, and the whole tree with it. Read on
+the stage's database, the top's registers arrive at 562 to 591 ps at SS,
+the tile pins at 368 to 370 ps, so the tiles' boundary registers at about
+579 ps: every top register within 17 ps of them. The tiles' latest
+registers come about 245 ps after their pin, at about 614 ps, over the
+595 ps budget. Hold repair is off at the top (run A4).
+
+Global route
+------------
+
+Ten overflow rounds, three times over (the router turned off the
+double-spaced rule of three clock nets between them): 5 min 23 s. Final
+congestion report::
+
+    M2              563703        101959           18.09%             2 /  0 / 18
+    M4              563674        139591           24.76%             1 /  0 / 937
+    M6              385105         17537            4.55%             1 /  0 /  3
+    Total          2944520        395897           13.45%             4 /  0 / 958
+
+All but 42 of the overflowing cells lie over the tiles, on seven nets:
+six of the stock tree's trunk (``clknet_1_*``) and one other, which run
+straight across a tile between buffers at its mid-height. After repair:
+setup +31.7 ps and hold -117.5 ps on the routing estimate, with the mean
+clock arrival at 622.0 ps at SS.

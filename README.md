@@ -28,12 +28,12 @@ Not signed off. The tile is routed, repaired by an ECO and streamed to
 GDS at its final outline, and its full `signoff` run (T5) ends with
 SIGNOFF OPEN: 26 checks pass, DRC, LVS, equivalence, gate-level
 simulation, power and IR among them, and electrical stays open on eight
-pins over the slew limit. The top is placed with its egress registers in
-rows and has a clock tree, but its global route overflows in the two
-corners beside the east zone (run A3). The cause is the top's clock tree,
-which clocks the top's registers 50 to 170 ps after the tiles' own, so
-that hold buffers crowd the egress. The top has no detailed route, GDS or
-sign-off run yet. Every open item is listed in `signoff/pending`.
+pins over the slew limit. The top has a clock tree of its own, balanced to
+the tiles' boundary registers, and is globally routed (run A5), but its
+detailed route had not ended when this pass closed, so it has no GDS or
+sign-off run yet. Its hold is not repaired: the repair's cells crowded the
+east zone until global routing no longer converged (run A4). Every open
+item is listed in `signoff/pending`.
 
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
 `ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
@@ -55,26 +55,27 @@ as a miss.
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
 | Tile cells | about 26,000 | 26,056 synthesized, 30,760 routed with taps | T5 |
-| Top cells | about 15,000 of its own | 13,391 synthesized, 17,984 placed | A3 |
+| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed | A5 |
 | Core clock, tile setup at SS | 889 ps | +14.1 ps routed, extracted, after the ECO | T5 |
 | Tile hold at FF | no violation | +9.5 ps routed, extracted | T5 |
-| Top setup at SS | 889 ps | +10.6 ps after the clock tree, estimated wires | A3 |
+| Top setup at SS | 889 ps | +31.7 ps after global routing, estimated wires | A5 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
-| Top insertion | 595 ps at most | 702 ps at SS after the tree, estimated (miss) | A3 |
-| Array skew, boundary registers | 100 ps, 25 ps | top registers at 580 to 702 ps against the tiles' at about 530 ps (miss) | A3 |
-| SLVT share | 32% of cells at most | tile 7.7% routed, top 0.1% placed | T5, A3 |
+| Top hold at FF | no violation | -117.5 ps after global routing, not repaired (miss) | A5 |
+| Top insertion | 595 ps at most | top registers 562 to 591 ps, tiles' latest registers about 614 ps at SS, after the tree, estimated (miss) | A5 |
+| Array skew, boundary registers | 100 ps, 25 ps | top registers within 17 ps of the tiles' boundary registers (about 579 ps) at SS, estimated | A5 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
-| Top regions | 10 um wide at most | zones and bands 9.99 um, channels 4.32 um | A3 |
-| Region utilization | 60% at most after global placement | 56.2% at most | A3 |
-| Top global-route overflow | none | 7,271 after the tree (miss) | A3 |
+| Top global-route overflow | none | 958 after the tree, on seven clock trunk nets across the tiles (miss) | A5 |
+| SLVT share | 32% of cells at most | tile 7.7% routed, top 0.1% placed | T5, A5 |
+| Region utilization | 60% at most after global placement | 56.3% at most | A5 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
 
-Figures of runs T5 and A3 come from the flow at commit `30ec74b`
-(A3 on the tile's clock-tree-stage views). The sizing parameter
+Figures of run T5 come from the flow at commit `30ec74b`, those of runs
+A4 and A5 from the flow at commit `4e4187e`, on the views of the routed
+tile of T5. The sizing parameter
 `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
 26,072 at five and 28,617 at six (run T1).
 
@@ -86,17 +87,20 @@ and branch coverage and no surviving mutant; constraints for both levels
 and modes; the tile from RTL to GDS at its final outline, with an ECO
 stage for the last violations, its views for the top (LEF, Liberty at SS,
 TT and FF, netlist) and a full sign-off run; the top through placement
-with every region under 60%, and its clock tree; the project's own checks
+with every region under 60%, a clock tree that balances its registers to
+the tiles' boundary registers, and global routing; the project's own checks
 of the floorplan, the scan chains (shift simulation), unknown control
 outputs after reset, the SLVT share, flat timing across both levels,
 insertion and skew, and the tile's IR drop in the eight bump phases, each
 seen to fail on a bad input; `make signoff`.
 
-Open: the top's clock tree, which must clock its registers at the tiles'
-boundary-register arrival; the top's global route, detailed route, GDS,
-views and sign-off; flat timing and insertion and skew across both levels,
-which need the routed top; the tile's utilization (55.2%) and the items of
-its sign-off run listed in `signoff/pending`.
+Open: the top's detailed route, GDS and sign-off run; the top's hold,
+which is not repaired; its insertion (the tiles' latest registers at
+about 614 ps against 595 ps); seven trunk nets of its clock tree that
+global routing leaves across the tiles; flat timing and insertion and
+skew across both levels, which need the routed top; the tile's
+utilization (55.2%) and the items of its sign-off run listed in
+`signoff/pending`.
 
 ## Layout of the repository
 
@@ -120,6 +124,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
     make gds views                      # tile: synthesis to GDS and its views for the top
     make final DESIGN=pip_array         # top, on the routed tile's views
+    make handoff DESIGN=pip_array       # top's GDS, netlist, SPEF, and SDC at SS and FF
     make signoff                        # both levels to GDS, sign-off and every own check
     make ci                             # what CI runs
 
@@ -131,7 +136,9 @@ threads (T5). `FLOW_MACRO_STAGE=abstract`, set in the environment, runs
 the top on the tile's clock-tree-stage views instead, as CI's early
 sign-off does. `make signoff` (`scripts/signoff.sh`) has not run to its
 end yet, since the top is not routed; the tile part took about four hours
-and a half. `.ci/run` is the test command; it takes about half an hour.
+and a half. The top takes about 40 minutes from synthesis to global
+routing (A5); its detailed route had run more than an hour on eight
+threads when this pass ended. `.ci/run` is the test command; it takes about half an hour.
 
 The own checks are `make check`, `check-scan-shift`, `check-xprop`,
 `check-slvt`, `check-flat-timing`, `check-clock-skew` and

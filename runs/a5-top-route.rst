@@ -1,6 +1,6 @@
-=====================================
-A5: the top routed, streamed and signed off
-=====================================
+=========================================
+A5: the top globally routed, detailed route
+=========================================
 
 The flow of run A4 with its three fixes: the tiles on the 0.048 um grid of
 their pin tracks, a halo of 0.264 um over and under them, and ten overflow
@@ -56,3 +56,54 @@ six of the stock tree's trunk (``clknet_1_*``) and one other, which run
 straight across a tile between buffers at its mid-height. After repair:
 setup +31.7 ps and hold -117.5 ps on the routing estimate, with the mean
 clock arrival at 622.0 ps at SS.
+
+Detailed route
+--------------
+
+With the tiles on track, pin access found every tile pin. The router's
+violations after each pass, on eight threads (the first pass took 17
+minutes, the second 23, later ones 5 to 7)::
+
+    pass   0     1     2     3     4     5     6     7     8     9    10
+         7398  2718  1658  1190  1060  1042   987   957   909   879   761
+
+This pass of the project ended with the router in its twelfth pass, 95
+minutes in, so the top has no routed database, GDS or sign-off run yet.
+The falling count slowed to a few per cent a pass after the third; where
+the last violations lie was not read, since the router writes its report
+only at its end.
+
+``runs/pictures/pip_array_global_route.png`` shows the top after global
+routing, registers coloured by unit: instruction retiming in the north
+band, engine retiming in the south band, the ingress in the west zone and
+the egress in the east zone and the bands over and under tile 7. The two
+coloured columns over tile 7 are not cells: the picture's box file holds
+no register over any tile (the egress boxes there lie in the bands), and
+why the picture draws them was not found.
+
+Found for the next pass
+-----------------------
+
+Read on the global route's database:
+
+* The trunk nets that cross the tiles join buffers that the stock tree
+  builder put in the channels at the tiles' mid-height, about 70 um up,
+  for instance ``clkbuf_1_0_0_core_clk`` at (326.6, 70.1) driving
+  ``clkbuf_1_0_1_core_clk`` at (248.2, 69.5), 78 um apart across tile 2.
+  Global routing kept them across the tiles through three sets of ten
+  rounds.
+* The seventh net, ``net5679``, is a clock net all the same: the
+  electrical repair after global routing put a long-wire buffer
+  (``max_length5696``) in the channel west of tile 7 at mid-height, on the
+  net from a leaf buffer of the tree to the heads of five delay chains in
+  the east zone, 85 um away. Each chain was placed at its clock gate, not
+  at the leaf buffer that feeds it.
+
+The plan that these point to, not tried yet: one trunk for the tiles and
+the top's registers alike, along the north band like the tile branch of
+this run, with each region's registers and clock gates hung from the
+trunk buffer at the end of its channel or zone. The trunk would then
+cross no tile, the tile pins and the top's registers would share most of
+their clock path, which takes the derates off their common part and with
+them much of the hold that the hand-offs need, and the delay chains would
+start at the trunk, not at each clock gate.

@@ -91,8 +91,9 @@ export PLACE_REPORT = flow/pip_array_regions.tcl
 EARLY_ODB = $(FLOW_BUILD)/synth/synth.v
 
 # clock tree
-# The tree step is the top's own (flow/pip_array_cts.tcl): the stock tree for the top's registers, a
-# branch of its own for the tile pins, and chains of delay cells on the early branches. The tiles'
+# The tree step is the top's own (flow/pip_array_cts.tcl): a trunk along the north band to the tile
+# pins and to taps for the top's registers, the stock tree builder's trees below the taps and clock
+# gates, and chains of delay cells on the early branches. The tiles'
 # boundary registers (the context's first and last stage) take 210 ps from the tile pin at SS, from
 # the routed tile with its pin driven by the tree's buffer: 213.5 ps on average for the 532
 # capturing and 207.3 ps for the 531 launching registers. The delay cells are SLVT like the tree,

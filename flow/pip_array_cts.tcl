@@ -3,19 +3,22 @@
 # The stock tree builder, given the tiles' clock pins as sinks with their insertion from the tile
 # views, reached the pins at about 303 ps and the top's registers at 580 to 702 ps at SS, against
 # the tiles' boundary registers at about 510 ps: it balances the branches behind the top's clock
-# gates coarsely. Built without the tiles' insertion, it put the tile pins at 313 to 362 ps, so
-# that the tiles' registers would reach 606 ps, over the 595 ps budget.
+# gates coarsely (run A3). Left to build the top registers' tree from the clock port, it ran its
+# trunk straight across the tiles, where the top has no horizontal layer, and its latest branch
+# reached 579 ps (run A5).
 #
 # So the tree is built in three steps:
-# 1. the stock tree for the top's own registers and clock gates, with the tile pins taken off;
-# 2. a branch of its own from the clock port to the eight tile pins, which the tree builder
-#    balances among themselves;
+# 1. a trunk of its own along the north band, an H-tree to the eight tile pins with a buffer at the
+#    end of every channel, and register feeds towards the zones;
+# 2. the top's registers and clock gates on taps at the ends of their columns, in their band or
+#    zone, whose trees, and those behind the clock gates, the stock tree builder builds;
 # 3. delay on every branch that is early: each clock gate and each ungated register of core_clk
 #    gets a chain of delay cells ahead of it, until its registers arrive with the latest of them,
-#    and the tile branch gets a chain at its root until the tiles' boundary registers (pin arrival
-#    plus CTS_TILE_BOUNDARY) arrive with them too.
+#    and each leaf of the trunk that drives tile pins gets a chain until the tiles' boundary
+#    registers (pin arrival plus CTS_TILE_BOUNDARY) arrive with them too.
 # Arrivals are read at SS from the placement's wire estimate, as the mean of the early and late
-# arrival of the rising edge.
+# arrival of the rising edge. The tiles and the top's registers share the trunk, which takes the
+# derates off that part of their clock paths.
 
 rename clock_tree_synthesis stock_clock_tree_synthesis
 
@@ -202,38 +205,52 @@ proc clock_tree_synthesis {args} {
   set clock $top_tree::clock
   set port_net [[$block findBTerm $clock] getNet]
 
-  # 1. the top's registers and clock gates
+  # 1. the trunk
+  # An H-tree of buffers along the north band, at the channels' ends, whose every path to a tile pin
+  # has the same buffers and wire lengths. With the tile pitch p and the middle channel at x, the
+  # root there feeds a buffer p to each side, which feeds one at 2p, which feeds two at p and 3p,
+  # each of which drives the two tile pins p/2 to either side. A register feed at 3p, from the
+  # buffer at 2p, serves the columns at 3p and 4p (the zones).
   set tile_pins [top_tree::tile_pins]
   foreach iterm $tile_pins {
     $iterm disconnect
   }
-  stock_clock_tree_synthesis {*}$args
-
-  # 2. the tiles' branch
-  # A second run of the tree builder in one session stops in its characterization (CTS-0065), so
-  # the branch is built here: an H-tree of buffers along the north band, at the channels' ends,
-  # whose every path has the same buffers and wire lengths. With the tile pitch p and the middle
-  # channel at x, the root there feeds a buffer p to each side, which feeds one at 2p, which feeds
-  # two at p and 3p, each of which drives the two tile pins p/2 to either side.
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
   set xs {}
-  set ys {}
   foreach iterm $tile_pins {
-    lassign [$iterm getAvgXY] - x y
+    lassign [$iterm getAvgXY] - x
     lappend xs $x
-    lappend ys $y
   }
   set xs [lsort -integer $xs]
   set pitch [expr {([lindex $xs end] - [lindex $xs 0]) / 7.0}]
   set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set box [[[lindex $tile_pins 0] getInst] getBBox]
+  set low [$box yMin]
+  set high [$box yMax]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set y [expr {[tcl::mathfunc::max {*}$ys] + 2 * $height}]
-  top_tree::buffer tile_clock_root $middle $y [$port_net getName] tile_clock_0
+  set north [expr {$high + 2 * $height}]
+  set south [expr {$low - 3 * $height}]
+  top_tree::buffer tile_clock_root $middle $north [$port_net getName] tile_clock_0
+  dict set feeds 0 tile_clock_0
   foreach side {-1 1} name {west east} {
-    top_tree::buffer tile_clock_${name}_1 [expr {$middle + $side * $pitch}] $y tile_clock_0 tile_clock_${name}_1
-    top_tree::buffer tile_clock_${name}_2 [expr {$middle + $side * 2 * $pitch}] $y tile_clock_${name}_1 tile_clock_${name}_2
+    top_tree::buffer tile_clock_${name}_1 [expr {$middle + $side * $pitch}] $north tile_clock_0 tile_clock_${name}_1
+    top_tree::buffer tile_clock_${name}_2 [expr {$middle + $side * 2 * $pitch}] $north tile_clock_${name}_1 tile_clock_${name}_2
     foreach offset {1 3} {
-      top_tree::buffer tile_clock_${name}_3_$offset [expr {$middle + $side * $offset * $pitch}] $y tile_clock_${name}_2 tile_clock_${name}_3_$offset
+      top_tree::buffer tile_clock_${name}_3_$offset [expr {$middle + $side * $offset * $pitch}] $north tile_clock_${name}_2 tile_clock_${name}_3_$offset
     }
+    top_tree::buffer register_feed_$name [expr {$middle + $side * 3 * $pitch}] $north tile_clock_${name}_2 register_feed_$name
+    dict set feeds $side tile_clock_${name}_1
+    dict set feeds [expr {2 * $side}] tile_clock_${name}_2
+    dict set feeds [expr {3 * $side}] register_feed_$name
+    dict set feeds [expr {4 * $side}] register_feed_$name
   }
   foreach iterm $tile_pins {
     lassign [$iterm getAvgXY] - x
@@ -241,6 +258,36 @@ proc clock_tree_synthesis {args} {
     set name [expr {$x < $middle ? "west" : "east"}]
     $iterm connect [$block findNet tile_clock_${name}_3_$offset]
   }
+
+  # 2. the top's registers and clock gates
+  # Each hangs from a tap at the end of its column, the channel or zone nearest it, in the band on
+  # its side of the die's middle (one tap for each zone). The tree builder builds each tap's tree
+  # within its band or zone, and the trees behind the clock gates, so no branch crosses a tile.
+  set taps {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    set column [expr {max(-4, min(4, round(($x - $middle) / $pitch)))}]
+    set half [expr {abs($column) == 4 ? "zone" : ($y > ($low + $high) / 2 ? "north" : "south")}]
+    set tap register_tap_[expr {$column < 0 ? "w[expr {-$column}]" : "e$column"}]_$half
+    if {$tap ni $taps} {
+      top_tree::buffer $tap [expr {$middle + $column * $pitch}] [expr {$half eq "south" ? $south : $north}] \
+        [dict get $feeds $column] $tap
+      lappend taps $tap
+    }
+    $iterm connect [$block findNet $tap]
+  }
+  set nets [lmap tap $taps {$block findNet $tap}]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  foreach name {fab_clk} {
+    lappend nets [$block findNet $name]
+  }
+  set nets [lsort -unique [lmap net $nets {$net getName}]]
+  puts "top tree: [llength $sinks] registers and clock gates on [llength $taps] taps, [llength $nets] nets for the tree builder"
+  stock_clock_tree_synthesis {*}$args -clk_nets [join $nets " "]
 
   # 3. delay on the early branches
   set_propagated_clock [all_clocks]
@@ -294,17 +341,27 @@ proc clock_tree_synthesis {args} {
   puts [format "top tree: %d branches, latest %.1f ps; target %.1f ps at the registers, %.1f ps at the tile pins" \
     [dict size $branches] $latest $target [expr {$target - $::env(CTS_TILE_BOUNDARY)}]]
 
-  # the tiles' branch point is the root buffer's input
-  dict set branches tile_clock_root/A {}
-  dict set terms tile_clock_root/A [[$block findInst tile_clock_root] findITerm A]
+  # the tiles' branch points are the four trunk leaves' inputs
+  set leaves [dict create]
+  foreach iterm $tile_pins {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict lappend leaves "[[$other getInst] getName]/A" $iterm
+      }
+    }
+  }
+  dict for {point pins_of} $leaves {
+    dict set branches $point {}
+    dict set terms $point [[$block findInst [string range $point 0 end-2]] findITerm A]
+  }
   set heads [dict create]
   set count 0
   for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
     set inserted 0
     dict for {point registers} $branches {
-      if {$point eq "tile_clock_root/A"} {
+      if {[dict exists $leaves $point]} {
         set times {}
-        foreach iterm $tile_pins {
+        foreach iterm [dict get $leaves $point] {
           lappend times [top_tree::arrival [top_tree::sta_pin $iterm]]
         }
         set time [expr {[top_tree::mean $times] + $::env(CTS_TILE_BOUNDARY)}]
@@ -339,7 +396,7 @@ proc clock_tree_synthesis {args} {
   # what is left
   set spread {}
   dict for {point registers} $branches {
-    if {$point eq "tile_clock_root/A"} {
+    if {[dict exists $leaves $point]} {
       continue
     }
     set time [top_tree::branch_time $registers]

@@ -99,7 +99,7 @@ Read on the global route's database:
   the east zone, 85 um away. Each chain was placed at its clock gate, not
   at the leaf buffer that feeds it.
 
-The plan that these point to, not tried yet: one trunk for the tiles and
+The plan that these point to, tried in run A6 (:doc:`a6-top-shared-trunk`): one trunk for the tiles and
 the top's registers alike, along the north band like the tile branch of
 this run, with each region's registers and clock gates hung from the
 trunk buffer at the end of its channel or zone. The trunk would then

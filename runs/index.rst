@@ -133,6 +133,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - 761 after the router's eleventh pass
      - 3,481 with taps, after global routing
      - :doc:`a5-top-route`
+   * - A6
+     - top
+     - this record's commit
+     - clock tree and a global-route probe, trial
+     - +14.2
+     - 0
+     - -74.1, not repaired
+     - 648 (three rounds)
+     - not run
+     - 3,491 with taps, after the tree
+     - :doc:`a6-top-shared-trunk`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

@@ -35,8 +35,11 @@ the tiles' boundary registers, and is globally routed (run A5), but its
 detailed route had not ended when this pass closed (761 violations left
 after its eleventh pass), so it has no GDS or sign-off run yet. Its hold
 is not repaired: the repair's cells crowded the east zone until global
-routing no longer converged (run A4). Every open item is listed in
-`signoff/pending`.
+routing no longer converged (run A4). A trial of a clock tree whose trunk
+serves the tiles and the top's registers alike (A6, through the clock
+tree stage and a global-route probe) brought the insertion under its
+budget and took the trunk off the tiles; the flow now builds that tree.
+Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
 `ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
@@ -65,8 +68,8 @@ as a miss.
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
 | Top hold at FF | no violation | -117.5 ps after global routing, not repaired (miss) | A5 |
-| Top insertion | 595 ps at most | top registers 562 to 591 ps, tiles' latest registers about 614 ps at SS, after the tree, estimated (miss) | A5 |
-| Array skew, boundary registers | 100 ps, 25 ps | top registers within 17 ps of the tiles' boundary registers (about 579 ps) at SS, estimated | A5 |
+| Top insertion | 595 ps at most | tiles' latest registers about 614 ps at SS after the tree, estimated (miss, A5); about 537 ps with one trunk for tiles and registers (trial A6) | A5, A6 |
+| Array skew, boundary registers | 100 ps, 25 ps | top registers within 17 ps of the tiles' boundary registers at SS, estimated (A5); within about 20 ps (trial A6) | A5, A6 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
 | Top global-route overflow | none | 958 after the tree, on seven clock trunk nets across the tiles (miss) | A5 |
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 0.1% placed | T5, A5 |
@@ -78,8 +81,9 @@ as a miss.
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
 
 Figures of run T5 come from the flow at commit `30ec74b`, those of runs
-A4 and A5 from the flow at commit `4e4187e`, on the views of the routed
-tile of T5. The sizing parameter
+A4 and A5 from the flow at commit `4e4187e`, and those of the trial A6
+from the flow at the commit that added `runs/a6-top-shared-trunk.rst`,
+all on the views of the routed tile of T5. The sizing parameter
 `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
 26,072 at five and 28,617 at six (run T1).
 
@@ -98,10 +102,10 @@ outputs after reset, the SLVT share, flat timing across both levels,
 insertion and skew, and the tile's IR drop in the eight bump phases, each
 seen to fail on a bad input; `make signoff`.
 
-Open: the top's detailed route, GDS and sign-off run; the top's hold,
-which is not repaired; its insertion (the tiles' latest registers at
-about 614 ps against 595 ps); seven trunk nets of its clock tree that
-global routing leaves across the tiles; flat timing and insertion and
+Open: the top's detailed route, GDS and sign-off run, now on the tree of
+A6; the top's hold, which is not repaired; the room that global routing
+gives M7 over the tiles, where nets between the bands over and under
+tile 7 overflow; flat timing and insertion and
 skew across both levels, which need the routed top; the tile's
 utilization (55.2%) and the items of its sign-off run listed in
 `signoff/pending`.

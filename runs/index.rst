@@ -135,7 +135,7 @@ is global-route overflow. Area is the placed standard-cell area.
      - :doc:`a5-top-route`
    * - A6
      - top
-     - this record's commit
+     - ``caaba7e``
      - clock tree and a global-route probe, trial
      - +14.2
      - 0

@@ -82,8 +82,8 @@ as a miss.
 
 Figures of run T5 come from the flow at commit `30ec74b`, those of runs
 A4 and A5 from the flow at commit `4e4187e`, and those of the trial A6
-from the flow at the commit that added `runs/a6-top-shared-trunk.rst`,
-all on the views of the routed tile of T5. The sizing parameter
+from the flow at commit `caaba7e`, all on the views of the routed tile of
+T5. The sizing parameter
 `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
 26,072 at five and 28,617 at six (run T1).
 

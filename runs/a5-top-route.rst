@@ -64,12 +64,13 @@ With the tiles on track, pin access found every tile pin. The router's
 violations after each pass, on eight threads (the first pass took 17
 minutes, the second 23, later ones 5 to 7)::
 
-    pass   0     1     2     3     4     5     6     7     8     9    10
-         7398  2718  1658  1190  1060  1042   987   957   909   879   761
+    pass   0     1     2     3     4     5     6     7     8     9    10    11    12    13    14    15
+         7398  2718  1658  1190  1060  1042   987   957   909   879   761   687   668   602   602   397
 
-This pass of the project ended with the router in its twelfth pass, 95
-minutes in, so the top has no routed database, GDS or sign-off run yet.
-The falling count slowed to a few per cent a pass after the third; where
+The router was still running, about 2 h 20 min in, when this was last
+read before this pass of the project ended, so the top has no routed
+database, GDS or sign-off run yet. The falling count slowed to a few per
+cent a pass after the third, with a larger step in the sixteenth; where
 the last violations lie was not read, since the router writes its report
 only at its end.
 

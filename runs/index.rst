@@ -130,7 +130,7 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0
      - -117.5, not repaired
      - 958
-     - 761 after the router's eleventh pass
+     - 397 after the router's sixteenth pass
      - 3,481 with taps, after global routing
      - :doc:`a5-top-route`
    * - A6

@@ -32,8 +32,8 @@ SIGNOFF OPEN: 26 checks pass, DRC, LVS, equivalence, gate-level
 simulation, power and IR among them, and electrical stays open on eight
 pins over the slew limit. The top has a clock tree of its own, balanced to
 the tiles' boundary registers, and is globally routed (run A5), but its
-detailed route had not ended when this pass closed (761 violations left
-after its eleventh pass), so it has no GDS or sign-off run yet. Its hold
+detailed route had not ended when this pass closed (397 violations left
+after its sixteenth pass), so it has no GDS or sign-off run yet. Its hold
 is not repaired: the repair's cells crowded the east zone until global
 routing no longer converged (run A4). A trial of a clock tree whose trunk
 serves the tiles and the top's registers alike (A6, through the clock
@@ -75,7 +75,7 @@ as a miss.
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 0.1% placed | T5, A5 |
 | Region utilization | 60% at most after global placement | 56.3% at most | A5 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
-| Top DRC, LVS | clean | not run: detailed route unfinished, 761 router violations after its eleventh pass (miss) | A5 |
+| Top DRC, LVS | clean | not run: detailed route unfinished, 397 router violations after its sixteenth pass (miss) | A5 |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
@@ -145,8 +145,9 @@ the top on the tile's clock-tree-stage views instead, as CI's early
 sign-off does. `make signoff` (`scripts/signoff.sh`) has not run to its
 end yet, since the top is not routed; the tile part took about four hours
 and a half. The top takes about 40 minutes from synthesis to global
-routing (A5); its detailed route had run 95 minutes on eight threads, in
-its twelfth pass with 761 violations left, when this pass ended. `.ci/run`
+routing (A5); its detailed route had run about 2 h 20 min on eight
+threads, with 397 violations left after its sixteenth pass, when last
+read before this pass ended. `.ci/run`
 is the test command; it takes about half an hour.
 
 The own checks are `make check`, `check-scan-shift`, `check-xprop`,

@@ -110,6 +110,9 @@ STAGE_HOOKS = flow/pip_array_repair.tcl
 # The first global route of the top may end with some overflow in the corners beside the east zone,
 # which detailed routing then clears, rather than stop the flow after many rounds.
 export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
+# The router's passes are capped: see flow/pip_array_route.tcl.
+STAGE_SCRIPT_route = flow/pip_array_route.tcl
+export ROUTE_END_ITERATION = 20
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 # Hold repair is off at the top in this pass: flow/pip_array_repair.tcl says why.

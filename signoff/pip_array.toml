@@ -1,5 +1,8 @@
 include = ["signoff/pip_array.limits.toml", "signoff/pip_array.unread.toml", "signoff/pip_array.bumps.toml"]
 design = "designs/pip_array.json"
+# The top holds eight tiles of about 26,000 cells each, which the layout checks read flat: every
+# tool gets four times its time-out.
+patience = 4
 
 [vars]
 tile_views = "views"

@@ -102,6 +102,12 @@ STAGE_SCRIPT_cts = flow/pip_array_cts.tcl
 export CTS_TILE_BOUNDARY = 210
 export CTS_DELAY_CELLS = HB4xp67_ASAP7_75t_SL 47 HB3xp67_ASAP7_75t_SL 38 HB2xp67_ASAP7_75t_SL 28 HB1xp67_ASAP7_75t_SL 19
 export CTS_DELAY_ROUNDS = 12
+# the global route on which the delay rounds read the tree's arrivals, as the global route stage's
+export CTS_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
+# CTS_BRANCH_OFFSETS (pairs of a name part and ps) may set branches apart from the registers' target.
+# It is unset: in trials A9 to A11 earlier retiming registers took a third to three fifths off the
+# hold to repair, but the port budgets' reference register then moved with them, and the earliest
+# register came within the 100 ps skew budget only at offsets whose gain the reference took back.
 # the legalizer's reach after the tree, in um across and up: the east zone is 10 um wide, so its
 # cells move along it
 export CTS_PLACE_DISPLACEMENT = 30 60
@@ -113,6 +119,11 @@ export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 # The router's passes are capped: see flow/pip_array_route.tcl.
 STAGE_SCRIPT_route = flow/pip_array_route.tcl
 export ROUTE_END_ITERATION = 20
+# The ECO stage renames the nets that share their driver's name and turns the drivers of pins over the
+# slew limit SLVT, without routing again (flow/pip_array_eco.tcl); the final stage takes its database.
+STAGE_SCRIPT_eco = flow/pip_array_eco.tcl
+export ECO_ROUNDS = 2
+export FINAL_SOURCE = eco
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 # Hold repair is off at the top in this pass: flow/pip_array_repair.tcl says why.

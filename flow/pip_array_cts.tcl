@@ -5,19 +5,24 @@
 # the tiles' boundary registers at about 510 ps: it balances the branches behind the top's clock
 # gates coarsely (run A3). Left to build the top registers' tree from the clock port, it ran its
 # trunk straight across the tiles, where the top has no horizontal layer, and its latest branch
-# reached 579 ps (run A5).
+# reached 579 ps (run A5). With one trunk for both (run A7, as trial A6), the register feed at three
+# tile pitches drove the taps of the outer channel and of the zone on one net of 283 um, through a
+# long-wire buffer: on the global route's wires its taps came 65 to 100 ps later than the placement's
+# estimate had them, and the east zone's registers reached 662 ps.
 #
 # So the tree is built in three steps:
 # 1. a trunk of its own along the north band, an H-tree to the eight tile pins with a buffer at the
-#    end of every channel, and register feeds towards the zones;
-# 2. the top's registers and clock gates on taps at the ends of their columns, in their band or
-#    zone, whose trees, and those behind the clock gates, the stock tree builder builds;
+#    end of every channel, and register feeds towards the zones: one at three tile pitches for the
+#    outer channel, and one at the north end of each zone;
+# 2. the top's registers and clock gates on taps at the ends of their columns, in their band, or at
+#    the middle of their zone, whose trees, and those behind the clock gates, the stock tree builder
+#    builds; the south tap of an outer channel has a buffer of its own at the channel's north end;
 # 3. delay on every branch that is early: each clock gate and each ungated register of core_clk
 #    gets a chain of delay cells ahead of it, until its registers arrive with the latest of them,
 #    and each leaf of the trunk that drives tile pins gets a chain until the tiles' boundary
 #    registers (pin arrival plus CTS_TILE_BOUNDARY) arrive with them too.
-# Arrivals are read at SS from the placement's wire estimate, as the mean of the early and late
-# arrival of the rising edge. The tiles and the top's registers share the trunk, which takes the
+# Arrivals are read at SS from the global route's wires (CTS_ROUTE_OPTIONS), as the mean of the early
+# and late arrival of the rising edge. The tiles and the top's registers share the trunk, which takes the
 # derates off that part of their clock paths.
 
 rename clock_tree_synthesis stock_clock_tree_synthesis
@@ -49,6 +54,21 @@ proc top_tree::arrival {pin} {
     return ""
   }
   return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# A branch's offset in ps from the registers' target: the first entry of CTS_BRANCH_OFFSETS (pairs of
+# a name part and ps) whose name part its branch point's or first register's name holds, else 0.
+proc top_tree::offset {point registers} {
+  if {![llength $registers] || ![info exists ::env(CTS_BRANCH_OFFSETS)]} {
+    return 0
+  }
+  set name "$point [get_full_name [[lindex $registers 0] instance]]"
+  foreach {part ps} $::env(CTS_BRANCH_OFFSETS) {
+    if {[string first $part $name] >= 0} {
+      return $ps
+    }
+  }
+  return 0
 }
 
 proc top_tree::mean {values} {
@@ -102,10 +122,20 @@ proc top_tree::branch_point {pin} {
 }
 
 # Arrivals are read on a legal placement, since legalizing the tree's cells moved branches by 20 to
-# 30 ps.
+# 30 ps, and on the global route's wires: the placement's estimate put some branches 65 to 100 ps
+# early (run A7). The first update routes every net, each later one only the changed nets.
 proc top_tree::update {} {
-  detailed_placement
-  estimate_parasitics -placement
+  variable routed
+  if {[info exists routed]} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$::env(CTS_ROUTE_OPTIONS)
+  } else {
+    detailed_placement
+    global_route {*}$::env(CTS_ROUTE_OPTIONS)
+    set routed 1
+  }
+  estimate_parasitics -global_routing
   sta::worst_slack_cmd max
 }
 
@@ -210,7 +240,8 @@ proc clock_tree_synthesis {args} {
   # has the same buffers and wire lengths. With the tile pitch p and the middle channel at x, the
   # root there feeds a buffer p to each side, which feeds one at 2p, which feeds two at p and 3p,
   # each of which drives the two tile pins p/2 to either side. A register feed at 3p, from the
-  # buffer at 2p, serves the columns at 3p and 4p (the zones).
+  # buffer at 2p, serves the column at 3p, and a zone feed at the zone's north end, from that, the
+  # column at 4p (the zone).
   set tile_pins [top_tree::tile_pins]
   foreach iterm $tile_pins {
     $iterm disconnect
@@ -238,6 +269,16 @@ proc clock_tree_synthesis {args} {
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set north [expr {$high + 2 * $height}]
   set south [expr {$low - 3 * $height}]
+  # the zones' middles, across
+  set lefts {}
+  set rights {}
+  foreach iterm $tile_pins {
+    lappend lefts [[[$iterm getInst] getBBox] xMin]
+    lappend rights [[[$iterm getInst] getBBox] xMax]
+  }
+  set die [$block getDieArea]
+  dict set zones -1 [expr {([$die xMin] + [tcl::mathfunc::min {*}$lefts]) / 2.0}]
+  dict set zones 1 [expr {([tcl::mathfunc::max {*}$rights] + [$die xMax]) / 2.0}]
   top_tree::buffer tile_clock_root $middle $north [$port_net getName] tile_clock_0
   dict set feeds 0 tile_clock_0
   foreach side {-1 1} name {west east} {
@@ -247,10 +288,11 @@ proc clock_tree_synthesis {args} {
       top_tree::buffer tile_clock_${name}_3_$offset [expr {$middle + $side * $offset * $pitch}] $north tile_clock_${name}_2 tile_clock_${name}_3_$offset
     }
     top_tree::buffer register_feed_$name [expr {$middle + $side * 3 * $pitch}] $north tile_clock_${name}_2 register_feed_$name
+    top_tree::buffer register_zone_$name [dict get $zones $side] $north register_feed_$name register_zone_$name
     dict set feeds $side tile_clock_${name}_1
     dict set feeds [expr {2 * $side}] tile_clock_${name}_2
     dict set feeds [expr {3 * $side}] register_feed_$name
-    dict set feeds [expr {4 * $side}] register_feed_$name
+    dict set feeds [expr {4 * $side}] register_zone_$name
   }
   foreach iterm $tile_pins {
     lassign [$iterm getAvgXY] - x
@@ -261,8 +303,10 @@ proc clock_tree_synthesis {args} {
 
   # 2. the top's registers and clock gates
   # Each hangs from a tap at the end of its column, the channel or zone nearest it, in the band on
-  # its side of the die's middle (one tap for each zone). The tree builder builds each tap's tree
-  # within its band or zone, and the trees behind the clock gates, so no branch crosses a tile.
+  # its side of the die's middle (one tap for each zone, at its middle). The tree builder builds each
+  # tap's tree within its band or zone, and the trees behind the clock gates, so no branch crosses a
+  # tile. The south taps of the outer channels hang from a buffer of their own at the channel's
+  # north end, so that the register feed there drives no long wire but the zone feed's.
   set taps {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] - x y
@@ -270,8 +314,15 @@ proc clock_tree_synthesis {args} {
     set half [expr {abs($column) == 4 ? "zone" : ($y > ($low + $high) / 2 ? "north" : "south")}]
     set tap register_tap_[expr {$column < 0 ? "w[expr {-$column}]" : "e$column"}]_$half
     if {$tap ni $taps} {
-      top_tree::buffer $tap [expr {$middle + $column * $pitch}] [expr {$half eq "south" ? $south : $north}] \
-        [dict get $feeds $column] $tap
+      set feed [dict get $feeds $column]
+      if {$half eq "zone"} {
+        top_tree::buffer $tap [dict get $zones [expr {$column < 0 ? -1 : 1}]] [expr {($low + $high) / 2}] $feed $tap
+      } elseif {$half eq "south" && abs($column) == 3} {
+        top_tree::buffer ${tap}_drop [expr {$middle + $column * $pitch}] $north $feed ${tap}_drop
+        top_tree::buffer $tap [expr {$middle + $column * $pitch}] $south ${tap}_drop $tap
+      } else {
+        top_tree::buffer $tap [expr {$middle + $column * $pitch}] [expr {$half eq "south" ? $south : $north}] $feed $tap
+      }
       lappend taps $tap
     }
     $iterm connect [$block findNet $tap]
@@ -371,7 +422,7 @@ proc clock_tree_synthesis {args} {
       if {$time eq ""} {
         continue
       }
-      set need [expr {$target - $time}]
+      set need [expr {$target + [top_tree::offset $point $registers] - $time}]
       set cell [top_tree::delay_cell $need]
       if {$cell eq ""} {
         continue
@@ -419,6 +470,20 @@ proc clock_tree_synthesis {args} {
     lappend sinks [sta::sta_to_db_pin $pin]
   }
   puts "top tree: [top_tree::lock $sinks] cells of the tree locked in place"
+
+  # The tree's own nets are named after their drivers above; extraction leaves such nets in part
+  # unannotated when the timer reads the SPEF back (run A7), so each takes _net after the name.
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      if {![$net rename ${name}_net]} {
+        error "top tree: net $name could not take the name ${name}_net"
+      }
+      incr renamed
+    }
+  }
+  puts "top tree: $renamed nets renamed after their drivers"
 }
 
 source flow/cts.tcl

@@ -36,10 +36,42 @@ lib = { slow = "build/pip_tile/$tile_views/pip_tile_ss.lib", typical = "build/pi
 
 # scan chains are stitched at placement, and functional mode holds the scan enable low
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "pip_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow at placement"
+reason = "scan chains are stitched by the flow at placement, through the band registers between tiles, which rewires each tile's scan inputs; with the scan enable low a tile reads no scan input, so they are held at 0 in the comparison"
+
+# clock domain crossings: the configuration write's four-phase handshake and the reset
+# synchronizers (Packet instruction stage array, Configuration and Reset)
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack", "busy"]
+reason = "the core side's acknowledge and busy flags, each a register of their own, enter the fabric domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request"]
+to = ["u_request_sync.first_stage"]
+reason = "the fabric side's request, a register that stays high until the acknowledge is seen, enters the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_tile", "held_word", "held_data"]
+reason = "the holding registers keep the tile index, word address and data from before the request rises until the acknowledge is seen; the core side loads them only on the write start, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stages", "u_core_reset_flag.stages"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through the core domain's reset synchronizer; the fabric domain's flag of a core reset is set at once and released through a synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stages"]
+modes = ["func"]
+reason = "the fabric reset asserts at once and is released through the fabric domain's reset synchronizer"
 
 [[allow]]
 what = "constant_output"

@@ -112,7 +112,7 @@ export CTS_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 # cells move along it
 export CTS_PLACE_DISPLACEMENT = 30 60
 STAGE_SCRIPT_global_route = flow/pip_array_global_route.tcl
-STAGE_HOOKS = flow/pip_array_repair.tcl
+STAGE_HOOKS = flow/pip_array_repair.tcl flow/pip_array_nets.tcl
 # The first global route of the top may end with some overflow in the corners beside the east zone,
 # which detailed routing then clears, rather than stop the flow after many rounds.
 export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10

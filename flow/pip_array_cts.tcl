@@ -28,6 +28,7 @@
 rename clock_tree_synthesis stock_clock_tree_synthesis
 
 source flow/pip_array_repair.tcl
+source flow/pip_array_nets.tcl
 
 namespace eval top_tree {
   variable clock core_clk
@@ -471,18 +472,9 @@ proc clock_tree_synthesis {args} {
   }
   puts "top tree: [top_tree::lock $sinks] cells of the tree locked in place"
 
-  # The tree's own nets are named after their drivers above; extraction leaves such nets in part
-  # unannotated when the timer reads the SPEF back (run A7), so each takes _net after the name.
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      if {![$net rename ${name}_net]} {
-        error "top tree: net $name could not take the name ${name}_net"
-      }
-      incr renamed
-    }
-  }
+  # The tree's own nets are named after their drivers above, which the timer cannot annotate from a
+  # SPEF (flow/pip_array_nets.tcl).
+  set renamed [rename_instance_named_nets]
   puts "top tree: $renamed nets renamed after their drivers"
 }
 

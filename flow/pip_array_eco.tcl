@@ -1,29 +1,20 @@
 # The top's ECO stage, on the routed database: names and flavours only, so that no wire changes.
 #
-# 1. Nets that share their name with their driver (the clock tree step named some so) come out of
-#    extraction with their loads unannotated when the timer reads the SPEF back: run A7 left 26 such
-#    clock nets in part, which stopped the flat checks and the sign-off parasitics check. Each gets
-#    its driver's name with _net after it.
+# 1. Nets named like an instance lose their loads' parasitics in the timer (flow/pip_array_nets.tcl):
+#    run A7 left 26 such clock nets in part, which stopped the flat checks and failed the sign-off
+#    parasitics check. Each takes _net after its name.
 # 2. The drivers of pins over the slew limit turn SLVT where a twin of the same width exists; the
 #    flavours share their layout but for the implant, so no net is routed again.
 
 source flow/platform.tcl
 source flow/clock_report.tcl
+source flow/pip_array_nets.tcl
 
 set out $::env(FLOW_BUILD)/eco
 
 read_db $::env(FLOW_BUILD)/route/route.odb
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    if {![$net rename ${name}_net]} {
-      error "eco: net $name could not take the name ${name}_net"
-    }
-    incr renamed
-  }
-}
+set renamed [rename_instance_named_nets]
 puts "eco: $renamed nets renamed after their drivers"
 
 # parasitics of the routed wires, extracted in a session of their own, since extraction drops the

@@ -144,9 +144,47 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      - 3,491 with taps, after the tree
      - :doc:`a6-top-shared-trunk`
+   * - A7
+     - top
+     - ``bc5805b``, ECO stage of ``23a3eb1``
+     - routed, ECO, GDS, hand-off, full sign-off
+     - +47.0
+     - 0
+     - -120.4, not repaired
+     - 42
+     - 28 (sign-off), 49 left by the router
+     - 3,232, the top's own cells
+     - :doc:`a7-top-first-route`
+   * - A8
+     - top
+     - ``23a3eb1``
+     - clock tree and global route, trial
+     - +1.7
+     - 0
+     - -82.8, not repaired
+     - 32
+     - not run
+     - 3,491 with taps, after the tree
+     - :doc:`a8-top-feeds-offsets`
+   * - A9 to A11
+     - top
+     - ``23a3eb1`` with branch offsets
+     - clock tree and global route, trials
+     -
+     -
+     - total at FF -155.0 / -78.9 / -162.7 ns
+     -
+     - not run
+     -
+     - :doc:`a8-top-feeds-offsets`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
 
 ``signoff.csv`` holds the tile's figures as ``signoff run --record`` wrote
-them after run T5. Later sign-off runs compare their figures with it.
+them after run T5, and the top's after run A7. Later sign-off runs compare
+their figures with it.
+
+Slack in the A rows before A7 is on the flow's wire estimates; A7's is
+extracted (final stage; sign-off read +46.96 ps setup and -120.4 ps hold
+at FF). A8's is on the global route's wires before repair.

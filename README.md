@@ -20,9 +20,15 @@ coloured by unit: the sixteen context words run from the input registers
 on the west edge to the output registers on the east edge, the crossbar,
 ALUs and merge form the central column, the instruction register lies
 along the north edge and the key and response registers along the south
-edge. The top after global routing (run A5) is in
-`runs/pictures/pip_array_global_route.png`, and the placed array of run
-A1 in `runs/pictures/pip_array_place.png`.
+edge.
+
+<img src="runs/pictures/pip_array_final.png" alt="Routed top, registers coloured by unit" width="600">
+
+The routed top (run A7), 655.020 um by 139.860 um: the eight tiles as
+outlines, the top's registers coloured by unit in the bands over and under
+the tiles and in the west and east zones; the orange columns over and
+under tile 7 and in the east zone are the egress delay registers. The
+placed array of run A1 is in `runs/pictures/pip_array_place.png`.
 
 ## Status
 
@@ -30,16 +36,20 @@ Not signed off. The tile is routed, repaired by an ECO and streamed to
 GDS at its final outline, and its full `signoff` run (T5) ends with
 SIGNOFF OPEN: 26 checks pass, DRC, LVS, equivalence, gate-level
 simulation, power and IR among them, and electrical stays open on eight
-pins over the slew limit. The top has a clock tree of its own, balanced to
-the tiles' boundary registers, and is globally routed (run A5), but its
-detailed route had not ended when this pass closed (397 violations left
-after its sixteenth pass), so it has no GDS or sign-off run yet. Its hold
-is not repaired: the repair's cells crowded the east zone until global
-routing no longer converged (run A4). A trial of a clock tree whose trunk
-serves the tiles and the top's registers alike (A6, through the clock
-tree stage and a global-route probe) brought the insertion under its
-budget and took the trunk off the tiles; the flow now builds that tree.
-Every open item is listed in `signoff/pending`.
+pins over the slew limit. The top is routed, repaired by an ECO stage
+that changes no wire, streamed to GDS with its hand-off files, and has
+had its first full `signoff` run (A7): SIGNOFF FAIL, with setup met at
+every corner, gate-level simulation, power, antenna, parasitics and
+electrical passing, equivalence passing in a partial run once the
+configuration named the scan inputs that the top rewires, and open items
+in hold (not repaired at the top), port-register skew, IR drop in the
+east zone, 28 DRC and 49 routing violations and two LVS shorts where
+ports on the south edge sit on the power grid's via stacks, and one scan
+chain through a synchronizer. The checks that failed only on stale pending rows
+pass. The flow's clock tree has since changed (trial A8, not yet routed):
+it balances on the global route's wires and feeds the zones and outer
+channels through buffers of their own. Every open item is listed in
+`signoff/pending`.
 
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
 `ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
@@ -61,29 +71,33 @@ as a miss.
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
 | Tile cells | about 26,000 | 26,056 synthesized, 30,760 routed with taps | T5 |
-| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed | A5 |
+| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed | A5, A7 |
 | Core clock, tile setup at SS | 889 ps | +14.1 ps routed, extracted, after the ECO | T5 |
 | Tile hold at FF | no violation | +9.5 ps routed, extracted | T5 |
-| Top setup at SS | 889 ps | +31.7 ps after global routing, estimated wires | A5 |
+| Top setup at SS | 889 ps | +47.0 ps routed, extracted, every corner met (sign-off) | A7 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
-| Top hold at FF | no violation | -117.5 ps after global routing, not repaired (miss) | A5 |
-| Top insertion | 595 ps at most | tiles' latest registers about 614 ps at SS after the tree, estimated (miss, A5); about 537 ps with one trunk for tiles and registers (trial A6) | A5, A6 |
-| Array skew, boundary registers | 100 ps, 25 ps | top registers within 17 ps of the tiles' boundary registers at SS, estimated (A5); within about 20 ps (trial A6) | A5, A6 |
+| Top hold at FF | no violation | -120.4 ps, 4,392 endpoints, not repaired (miss; sign-off) | A7 |
+| Top insertion | 595 ps at most | 584.3 ps at SS, routed, both levels (own check) | A7 |
+| Array skew, hand-offs | 100 ps, 25 ps | 146.4 ps across the array (miss); tile to tile -21.9 to +4.9 ps; ingress and egress hand-offs 65.2 and 80.7 ps apart (miss); routed, both levels (own check) | A7 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
-| Top global-route overflow | none | 958 after the tree, on seven clock trunk nets across the tiles (miss) | A5 |
-| SLVT share | 32% of cells at most | tile 7.7% routed, top 0.1% placed | T5, A5 |
-| Region utilization | 60% at most after global placement | 56.3% at most | A5 |
+| Top global-route overflow | none | 42 after ten rounds (miss) | A7 |
+| SLVT share | 32% of cells at most | tile 7.7% routed, top 6.8% routed | T5, A7 |
+| Region utilization | 60% at most after global placement | 56.3% at most; the east zone at 60.1% after placement's port buffers, which the floorplan check fails | A5 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
-| Top DRC, LVS | clean | not run: detailed route unfinished, 397 router violations after its sixteenth pass (miss) | A5 |
+| Top DRC, LVS | clean | DRC 28 and LVS 2 shorts, at ports on the south edge over the grid's via stacks (miss; sign-off) | A7 |
+| Top flat timing, both levels | no violation | setup -21.8 ps at SS (core reset to tile 0); hold -109.7 ps at SS, -103.5 ps at FF (miss) | A7 |
+| Top static IR drop | 1.6% at the workload | 4.20% on VDD, 7.79% on VSS, east zone (miss; sign-off) | A7 |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
 
 Figures of run T5 come from the flow at commit `30ec74b`, those of runs
-A4 and A5 from the flow at commit `4e4187e`, and those of the trial A6
-from the flow at commit `caaba7e`, all on the views of the routed tile of
-T5. The sizing parameter
+A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
+commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
+with the ECO stage of commit `23a3eb1`, all on the views of the routed
+tile of T5. The trials A8 to A11 ran the tree step of that same commit.
+The sizing parameter
 `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
 26,072 at five and 28,617 at six (run T1).
 
@@ -94,21 +108,25 @@ full size and its freeze; both benches with every run passing, 100% line
 and branch coverage and no surviving mutant; constraints for both levels
 and modes; the tile from RTL to GDS at its final outline, with an ECO
 stage for the last violations, its views for the top (LEF, Liberty at SS,
-TT and FF, netlist) and a full sign-off run; the top through placement
-with every region under 60%, a clock tree that balances its registers to
-the tiles' boundary registers, and global routing; the project's own checks
-of the floorplan, the scan chains (shift simulation), unknown control
-outputs after reset, the SLVT share, flat timing across both levels,
-insertion and skew, and the tile's IR drop in the eight bump phases, each
-seen to fail on a bad input; `make signoff`.
+TT and FF, netlist) and a full sign-off run; the top from RTL through
+placement, clock tree, global and detailed routing, an ECO stage, GDS and
+its hand-off files (GDS, netlist, SPEF, SDC of each mode at SS and FF),
+with a full sign-off run (A7); the project's own checks of the floorplan,
+the scan chains (shift simulation), unknown control outputs after reset,
+the SLVT share, flat timing across both levels, insertion and skew, and
+the tile's IR drop in the eight bump phases, each seen to fail on a bad
+input and each run on the routed top; `make signoff`.
 
-Open: the top's detailed route, GDS and sign-off run, now on the tree of
-A6; the top's hold, which is not repaired; the room that global routing
-gives M7 over the tiles, where nets between the bands over and under
-tile 7 overflow; flat timing and insertion and
-skew across both levels, which need the routed top; the tile's
-utilization (55.2%) and the items of its sign-off run listed in
-`signoff/pending`.
+Open, each with its figure in `signoff/pending`: the top's hold, which is
+not repaired (up to -120 ps at FF); port-register skew (64 to 69 ps
+against 44.5), array skew (146 ps against 100) and the ingress and egress
+hand-offs (65 and 81 ps against 25), which the tree of trial A8 is built
+to bring in; the top's IR drop in the east zone (7.8% on VSS), which
+needs straps of the zones' own; 28 DRC and 49 routing violations and two
+shorts where ports on the south edge sit on the grid's via stacks; the
+scan chain through the request's synchronizer; flat setup from the core
+reset to tile 0 (-21.8 ps); the tile's utilization (55.2%) and its
+electrical item.
 
 ## Layout of the repository
 
@@ -142,12 +160,15 @@ grid, global placement, placement, clock tree, global route, detailed
 route, ECO and final; its detailed route took about three hours on eight
 threads (T5). `FLOW_MACRO_STAGE=abstract`, set in the environment, runs
 the top on the tile's clock-tree-stage views instead, as CI's early
-sign-off does. `make signoff` (`scripts/signoff.sh`) has not run to its
-end yet, since the top is not routed; the tile part took about four hours
-and a half. The top takes about 40 minutes from synthesis to global
-routing (A5); its detailed route had run about 2 h 20 min on eight
-threads, with 397 violations left after its sixteenth pass, when last
-read before this pass ended. `.ci/run`
+sign-off does. `make signoff` (`scripts/signoff.sh`) has not been run
+from a clean checkout to its end in one go. Its parts, each run on eight
+threads: the tile to GDS, views and sign-off about four hours and a half
+(T5); the top about 40 minutes from synthesis to global routing (A5; the
+tree step of `23a3eb1` adds about ten for its global routes), 2 h 28
+min of detailed routing, five minutes for the ECO, final stage and GDS,
+two for the hand-off files, 53 for its sign-off run, and about 45 for the
+flat timing and clock checks (A7): about nine hours in all, an estimate
+from those parts. `.ci/run`
 is the test command; it takes about half an hour.
 
 The own checks are `make check`, `check-scan-shift`, `check-xprop`,

@@ -82,7 +82,8 @@ proc link {net order} {
   return $net
 }
 
-# A chain must not end on a synchronizer's first stage: the last flop that is none moves to the end.
+# A stretch of a chain must not end on a synchronizer's first stage: the last flop that is none moves
+# to the end.
 proc not_last {order} {
   if {![info exists ::env(PLACE_SCAN_NOT_LAST)]} {
     return $order
@@ -178,11 +179,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[dict exists $stretches $stretch]} {
       set flops [dict get $stretches $stretch]
     }
-    set order [serpentine [share $flops $chain $chains]]
+    # Every stretch ends where the chain leaves the top, into a tile or out of the port, so none may
+    # end on a synchronizer's first stage (run A7 had the request's before tile 1).
+    set order [not_last [serpentine [share $flops $chain $chains]]]
     incr stretch
-    if {$tile eq ""} {
-      set order [not_last $order]
-    }
     lappend counts [llength $order]
 
     # Cut the link that the rtl made straight to the tile, or to the port after the last tile.

@@ -130,8 +130,15 @@ on the same database (its record item fails, since these checks give no
 figure to record): equiv and rtl pass; crossings passes six of seven
 items and fails on the request's synchronizer, whose first stage also
 feeds tile 1's ``scan_in[12]``: the top's scan stitching put the chain
-through it (listed; the stitching must take the synchronizer's two stages
-in order).
+through it: the stitching kept synchronizers' first stages off the end of
+a chain, but not off the end of a stretch before a tile. It now keeps
+them off every stretch's end, and the floorplan check, which looked at the
+chains' ends only, now fails a stretch that leaves the top from such a
+flop: on A7's placement ``FAIL scan clocks chain 12 leaves
+u_request_sync.first_stage$_DFF_P_ for g_tile\[1\].u_tile``; on a global
+placement with the mended stitching it passes, and its new bad input
+(``tests/cases/floorplan_pip_array_sync_before_tile.tcl``) fails it.
+The top has not been placed and routed again with it.
 
 Power: 243.5 mW at the workload, each tile counted with its own run's
 27.58 mW.

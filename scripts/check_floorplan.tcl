@@ -364,6 +364,20 @@ proc next_element {net} {
   return [list [expr {[llength $found] ? "fork" : "none"}] {}]
 }
 
+# A stretch of a chain, which ends where the chain leaves this level, must not end on a flop that
+# PLACE_SCAN_NOT_LAST names (a synchronizer's first stage).
+proc not_last {chain last where} {
+  if {$last eq "" || ![info exists ::env(PLACE_SCAN_NOT_LAST)]} {
+    return
+  }
+  foreach pattern $::env(PLACE_SCAN_NOT_LAST) {
+    if {[string match $pattern [$last getName]]} {
+      lappend ::mixed "chain $chain leaves [$last getName] for $where"
+      return
+    }
+  }
+}
+
 set chains 0
 set broken {}
 set mixed {}
@@ -377,6 +391,7 @@ foreach bterm [$block getBTerms] {
   set clocks {}
   set passed {}
   set last ""
+  set kind ""
   while {$net ne "NULL"} {
     lassign [next_element $net] kind object
     if {$kind eq "flop"} {
@@ -397,6 +412,7 @@ foreach bterm [$block getBTerms] {
       }
       lappend passed $tile
       dict set clocks [clock_port [$tile findITerm core_clk]] 1
+      not_last $chain $last [$tile getName]
       set last ""
       set net [[$tile findITerm "scan_out\[$bit\]"] getNet]
     } elseif {$kind eq "port"} {
@@ -419,12 +435,8 @@ foreach bterm [$block getBTerms] {
   if {[dict size $clocks] > 1} {
     lappend mixed "chain $chain on [join [dict keys $clocks] {, }]"
   }
-  if {$last ne "" && [info exists ::env(PLACE_SCAN_NOT_LAST)]} {
-    foreach pattern $::env(PLACE_SCAN_NOT_LAST) {
-      if {[string match $pattern [$last getName]]} {
-        lappend mixed "chain $chain ends on [$last getName]"
-      }
-    }
+  if {$kind eq "port"} {
+    not_last $chain $last scan_out
   }
   if {[llength $passed] && $passed ne $tiles} {
     lappend broken "chain $chain passes [llength $passed] tiles, not all in order"
@@ -439,7 +451,7 @@ item "scan chains" [expr {$chains == $wanted && ![llength $broken]}] [summary $b
 item "scan flops" [expr {[dict size $on_chain] == [dict size $scan_flops]}] \
   "[dict size $on_chain] of [dict size $scan_flops] scan flops on a chain"
 item "scan clocks" [expr {![llength $mixed]}] [summary $mixed \
-  "no chain mixes clocks or ends on a flop that PLACE_SCAN_NOT_LAST names"]
+  "no chain mixes clocks or leaves this level from a flop that PLACE_SCAN_NOT_LAST names"]
 
 # routing layers: the flow's settings and the signal pins
 set top [dict get $target top_layer]

@@ -124,7 +124,8 @@ hand-offs (65 and 81 ps against 25), which the tree of trial A8 is built
 to bring in; the top's IR drop in the east zone (7.8% on VSS), which
 needs straps of the zones' own; 28 DRC and 49 routing violations and two
 shorts where ports on the south edge sit on the grid's via stacks; the
-scan chain through the request's synchronizer; flat setup from the core
+scan chain through the request's synchronizer (the stitching is
+mended, not yet placed and routed again); flat setup from the core
 reset to tile 0 (-21.8 ps); the tile's utilization (55.2%) and its
 electrical item.
 

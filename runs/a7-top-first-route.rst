@@ -200,3 +200,23 @@ PICTURE_STAGE=final``): the tiles as outlines, the top's registers
 coloured by unit. The orange columns in the bands over and under tile 7
 and in the east zone are the egress delay registers, which the floorplan
 places there in rows.
+
+Own checks on the routed top, and their bad inputs
+--------------------------------------------------
+
+``make check check-scan-shift check-xprop check-slvt DESIGN=pip_array``
+on A7: the 17 scan chains shift through both levels' final netlists
+(3,054 cycles; the tiles' flops in each core chain), no control output is
+unknown after reset, SLVT is 6.8% of 19,453 cells; the floorplan check on
+the placed top fails two items (the east zone at 60.1% after placement's
+port buffers, and 25 context output pins off the height of tile 7's),
+both listed, and, with the check as mended, the scan chain through the
+synchronizer.
+
+Each bad input of ``tests/cases`` made its check fail with its expected
+line on the routed top. For the flat-timing (late capture clock) and
+clock-skew (late launch clock) bad inputs that shows nothing here: the
+unmodified top already fails with the same lines (hold on the boundary
+path from tile 7 at FF, -76.9 ps; the ingress hand-off 65.2 ps apart),
+so these two runs do not show the checks catching their bad inputs; the
+tile's runs (T5), which pass unmodified, do.

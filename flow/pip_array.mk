@@ -55,7 +55,7 @@ export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 # in global routing. With 76 and 88 the zone reached 60.9%, so the bands take 78 and 94 bits and the
 # zone 359. Slots stand 18 um apart, which leaves room between them for the port buffers and the
 # engine retiming.
-export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl
+export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl flow/pip_array_straps.tcl
 export FLOORPLAN_EGRESS_BAND_BITS = 78 94
 export FLOORPLAN_EGRESS_BAND_PITCH = 18
 
@@ -66,6 +66,10 @@ export FLOORPLAN_EGRESS_BAND_PITCH = 18
 export GRID_STRATEGY = flow/pip_array_grid.tcl
 export GRID_BUMP_PITCH = 50
 export GRID_TILE_STRAPS = 8
+# The east zone's own pair ends this far (um) from the core's east edge (flow/pip_array_straps.tcl).
+export GRID_ZONE_STRAP_INSET = 0.5
+# The pins keep off the straps, so the floorplan stage's fingerprint takes the straps' settings too.
+export FLOORPLAN_PIN_STRAPS = $(GRID_TILE_STRAPS) $(GRID_ZONE_STRAP_INSET)
 # Sign-off feeds the grid at the bumps, each a 16 um pad over one M9 strap (make bumps).
 export BUMP_TOML = signoff/pip_array.bumps.toml
 export BUMP_PAD = 16
@@ -126,8 +130,12 @@ export ECO_ROUNDS = 2
 export FINAL_SOURCE = eco
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
-# Hold repair is off at the top in this pass: flow/pip_array_repair.tcl says why.
+# The clock tree stage repairs setup only (flow/pip_array_repair.tcl). Global route repairs hold too,
+# save at the egress registers, 1,000 endpoints a pass (flow/pip_array_global_route.tcl).
 export REPAIR_HOLD = 0
+export GLOBAL_ROUTE_HOLD = 1
+export GLOBAL_ROUTE_HOLD_EXCEPT = u_egress.* ctx_out_*
+export GLOBAL_ROUTE_HOLD_PER_PASS = 1000
 
 # pictures
 export PICTURE_WIDTH = 900

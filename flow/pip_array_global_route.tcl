@@ -1,4 +1,40 @@
 # The top's global route: the global route stage (flow/global_route.tcl), with the top's legalizing
 # and repair (flow/pip_array_repair.tcl).
 source flow/pip_array_repair.tcl
+
+# Hold repair at global route, except on the egress (GLOBAL_ROUTE_HOLD = 1)
+# The clock tree stage repairs setup only (REPAIR_HOLD = 0, flow/pip_array_repair.tcl). Here setup
+# is repaired on the global route's wires, and hold on the placement's estimate, save at the
+# registers that GLOBAL_ROUTE_HOLD_EXCEPT names, whose hold paths are set false while the repair runs
+# and restored after it. On the global route's wires, the first try at this stage printed no progress
+# past its first of 4,720 endpoints in eight minutes, and was stopped. The repair takes
+# GLOBAL_ROUTE_HOLD_PER_PASS endpoints a pass; with the default of one, it found 7,497 endpoints on
+# the tree of trial A8 and had not ended after an hour. Trial H1 on that tree, on the
+# placement's estimate: with 1,000 a pass the repair met hold at SS and FF in 86 s with 9,831 cells,
+# but put the east zone at 73.5%, and global routing had not ended after 17 minutes; without the
+# egress registers (trial H2) it took 57 s, left their 986 endpoints at FF (worst -50.7 ps), put the
+# east zone at 61.7%, and the global route that followed took 3 minutes, after which the egress
+# registers' endpoints were the only ones left (1,028 of 1,029 at FF). The repair's cells are then
+# legalized and every net routed afresh: in the stage's incremental global route that follows, the
+# legalizer crashed in the router's callback (signal 11 in GlobalRouter::addDirtyNet) when the
+# repair was followed only by the placement's estimate being dropped for the global route's.
+# The router keeps the name of its congestion report from the last call that gave one, and a later
+# call without it wrote to a name made of freed memory (ODB-0269): each call names its report, and
+# this one's name is held in a global variable.
+set ::repair_congestion_report $::env(FLOW_BUILD)/global_route/congestion_repair.rpt
+if {$::env(GLOBAL_ROUTE_HOLD)} {
+  proc repair_timing {args} {
+    if {"-hold" ni $args} {
+      stock_repair_timing -setup {*}$args
+    }
+    set held [get_pins -of_objects [get_cells $::env(GLOBAL_ROUTE_HOLD_EXCEPT)] -filter "direction == input"]
+    set_false_path -hold -to $held
+    estimate_parasitics -placement
+    stock_repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_repairs_per_pass $::env(GLOBAL_ROUTE_HOLD_PER_PASS)
+    unset_path_exceptions -hold -to $held
+    detailed_placement
+    global_route -congestion_report_file $::repair_congestion_report {*}$::env(GLOBAL_ROUTE_OPTIONS)
+    estimate_parasitics -global_routing
+  }
+}
 source flow/global_route.tcl

@@ -1,19 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set core_height [expr {double([$core dy]) / $dbu}]
-
-# tiles from west to east
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend tiles [$inst getBBox]
-  }
+set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+foreach file $::env(FLOORPLAN_SOURCES) {
+  source $file
 }
-set tiles [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tiles]
-set tile_pitch [expr {double([[lindex $tiles 1] xMin] - [[lindex $tiles 0] xMin]) / $dbu}]
-set channel_middle [expr {([[lindex $tiles 0] xMax] + [[lindex $tiles 1] xMin]) / 2.0 / $dbu}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
@@ -21,11 +11,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# M7 straps, one pair in the middle of each channel; over the tiles they cross the M6 supply pins
-set strap_width 0.544
-set strap_pitch [expr {$tile_pitch / $::env(GRID_TILE_STRAPS)}]
-set strap_offset [expr {fmod($channel_middle - 1.5 * $strap_width - $core_left, $strap_pitch)}]
+# M7 straps in pairs (flow/pip_array_straps.tcl); over the tiles they cross the M6 supply pins
+lassign [strap_pattern] strap_offset strap_pitch
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_width -pitch $strap_pitch -offset [strap_east_zone] \
+  -number_of_straps 1
 
 # M8 and M9 mesh, the two rails alternating; the M9 straps are the pins
 # M9 carries each rail every bump pitch, under its bumps. M8 carries each rail every half pitch: at a

@@ -45,9 +45,65 @@ proc tile_pin {tile name bit} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Places a pin on an edge, at a position along it.
-proc put {port edge position} {
-  global die_right die_top
+# South and north pins keep off the M7 strap pairs (flow/pip_array_straps.tcl). Under a strap the
+# grid's via stacks take M2 to M6 at every rail, the first rail lies 0.24 um inside the die edge, and
+# a pin there reaches the core only by a bend on M5 at the edge: in run A7 that left 49 routing
+# violations, 28 DRC violations (M5.AUX.3, M5.S.2) and two shorts. Such a pin moves to the nearest M5
+# track that lies KEEP_OFF from each pair and that no other pin has taken.
+foreach file $::env(FLOORPLAN_SOURCES) {
+  source $file
+}
+set keep_off 0.072
+set blocked [lmap pair [strap_pairs] {list [expr {[lindex $pair 0] - $keep_off}] [expr {[lindex $pair 1] + $keep_off}]}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] track_origin - track_step
+set taken {}
+
+proc track_x {index} {
+  global track_origin track_step dbu
+  return [expr {double($track_origin + $index * $track_step) / $dbu}]
+}
+
+proc track_free {edge index} {
+  global blocked taken
+  if {[dict exists $taken $edge,$index]} {
+    return 0
+  }
+  set x [track_x $index]
+  foreach window $blocked {
+    if {$x >= [lindex $window 0] && $x <= [lindex $window 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free track nearest to a position on the south or north edge, which it takes.
+proc take_track {edge position} {
+  global track_origin track_step dbu taken
+  set index [expr {round(($position * $dbu - $track_origin) / $track_step)}]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
+      if {[track_free $edge $candidate]} {
+        dict set taken $edge,$candidate 1
+        return [track_x $candidate]
+      }
+    }
+  }
+  error "no free M5 track on the $edge edge within 400 tracks of $position um"
+}
+
+# Places a pin on an edge, at a position along it; on the south and north edges at the nearest free
+# track, unless held there (-hold, for the clock and its neighbours over the middle channel, which
+# lie between the straps of that channel's pair or clear of it).
+proc put {port edge position {hold ""}} {
+  global die_right die_top taken track_origin track_step dbu
+  if {$edge in {south north}} {
+    if {$hold eq "-hold"} {
+      dict set taken $edge,[expr {round(($position * $dbu - $track_origin) / $track_step)}] 1
+    } else {
+      set position [take_track $edge $position]
+    }
+  }
   switch $edge {
     west { place_pin -pin_name $port -layer M4 -location [list 0 $position] -pin_size {0.192 0.024} -force_to_die_boundary }
     east { place_pin -pin_name $port -layer M4 -location [list $die_right $position] -pin_size {0.192 0.024} -force_to_die_boundary }
@@ -56,13 +112,22 @@ proc put {port edge position} {
   }
 }
 
-# Places pins in order at even steps between two points of one edge.
+# Places pins in order at even steps over the free tracks between two points of the south or north
+# edge.
 proc spread {ports edge from to} {
-  set step [expr {($to - $from) / [llength $ports]}]
-  set position [expr {$from + $step / 2}]
-  foreach port $ports {
-    put $port $edge $position
-    set position [expr {$position + $step}]
+  global track_origin track_step dbu
+  set free {}
+  for {set index [expr {int(ceil(($from * $dbu - $track_origin) / $track_step))}]} {[track_x $index] <= $to} {incr index} {
+    if {[track_free $edge $index]} {
+      lappend free $index
+    }
+  }
+  if {[llength $free] < [llength $ports]} {
+    error "[llength $ports] pins but [llength $free] free tracks between $from and $to um on the $edge edge"
+  }
+  set count [llength $ports]
+  foreach port $ports k [lsearch -all $ports *] {
+    put $port $edge [track_x [lindex $free [expr {int(($k + 0.5) * [llength $free] / $count)}]]]
   }
 }
 
@@ -71,7 +136,6 @@ suppress_message PPL 70
 
 # context and core scan chains, level with the first tile's inputs and with the egress registers'
 # rows
-source $::env(FLOORPLAN_SOURCES)
 set heights [egress_port_heights]
 foreach field {valid ptr data} {
   foreach {bit port} [bits ctx_in_$field] {
@@ -123,10 +187,10 @@ foreach side {in out} edge {west east} {
 set west_tile [lindex $tiles [expr {[llength $tiles] / 2 - 1}]]
 set east_tile [lindex $tiles [expr {[llength $tiles] / 2}]]
 set centre [expr {([[$west_tile getBBox] xMax] + [[$east_tile getBBox] xMin]) / 2.0 / $dbu}]
-put core_clk north $centre
-put core_rst_n north [expr {$centre - 0.96}]
-put scan_en north [expr {$centre + 0.96}]
-put test_mode north [expr {$centre + 1.44}]
+put core_clk north $centre -hold
+put core_rst_n north [expr {$centre - 0.96}] -hold
+put scan_en north [expr {$centre + 0.96}] -hold
+put test_mode north [expr {$centre + 1.44}] -hold
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -177,6 +177,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      -
      - :doc:`a8-top-feeds-offsets`
+   * - H1, H2
+     - top
+     - A8's tree stage, scripted repair
+     - hold repair and global route, trials
+     - +1.6 / -9.1
+     -
+     - 0 / -68.0 (egress left)
+     - not counted
+     - not run
+     - 9,831 / 7,545 hold cells
+     - :doc:`h1-top-hold-repair`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -187,4 +198,6 @@ their figures with it.
 
 Slack in the A rows before A7 is on the flow's wire estimates; A7's is
 extracted (final stage; sign-off read +46.96 ps setup and -120.4 ps hold
-at FF). A8's is on the global route's wires before repair.
+at FF). A8's is on the global route's wires before repair. H1's figures
+are on the placement's estimate after the repair; H2's setup and hold on
+the global route's wires after the repair, before any setup repair there.

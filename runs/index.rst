@@ -188,16 +188,29 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      - 9,831 / 7,545 hold cells
      - :doc:`h1-top-hold-repair`
+   * - A12
+     - top
+     - ``4f62942``
+     - routed, ECO, GDS, hand-off, full sign-off
+     - -12.6
+     - -58.3
+     - -73.8, repaired save the egress
+     - 28
+     - 0 in 185 windows (sign-off), 7 left by the router
+     - 3,984, the top's own cells, 7,439 of them hold cells
+     - :doc:`a12-top-second-route`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
 
 ``signoff.csv`` holds the tile's figures as ``signoff run --record`` wrote
-them after run T5, and the top's after run A7. Later sign-off runs compare
-their figures with it.
+them after run T5, and the top's after run A12. Later sign-off runs
+compare their figures with it.
 
 Slack in the A rows before A7 is on the flow's wire estimates; A7's is
 extracted (final stage; sign-off read +46.96 ps setup and -120.4 ps hold
-at FF). A8's is on the global route's wires before repair. H1's figures
+at FF). A8's is on the global route's wires before repair. A12's is
+sign-off's (setup at SS, hold at FF; the final stage read -12.8 and
+-72.4 ps). H1's figures
 are on the placement's estimate after the repair; H2's setup and hold on
 the global route's wires after the repair, before any setup repair there.

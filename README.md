@@ -24,7 +24,7 @@ edge.
 
 <img src="runs/pictures/pip_array_final.png" alt="Routed top, registers coloured by unit" width="600">
 
-The routed top (run A7), 655.020 um by 139.860 um: the eight tiles as
+The routed top (run A12), 655.020 um by 139.860 um: the eight tiles as
 outlines, the top's registers coloured by unit in the bands over and under
 the tiles and in the west and east zones; the orange columns over and
 under tile 7 and in the east zone are the egress delay registers. The
@@ -36,20 +36,20 @@ Not signed off. The tile is routed, repaired by an ECO and streamed to
 GDS at its final outline, and its full `signoff` run (T5) ends with
 SIGNOFF OPEN: 26 checks pass, DRC, LVS, equivalence, gate-level
 simulation, power and IR among them, and electrical stays open on eight
-pins over the slew limit. The top is routed, repaired by an ECO stage
-that changes no wire, streamed to GDS with its hand-off files, and has
-had its first full `signoff` run (A7): SIGNOFF FAIL, with setup met at
-every corner, gate-level simulation, power, antenna, parasitics and
-electrical passing, equivalence passing in a partial run once the
-configuration named the scan inputs that the top rewires, and open items
-in hold (not repaired at the top), port-register skew, IR drop in the
-east zone, 28 DRC and 49 routing violations and two LVS shorts where
-ports on the south edge sit on the power grid's via stacks, and one scan
-chain through a synchronizer. The checks that failed only on stale pending rows
-pass. The flow's clock tree has since changed (trial A8, not yet routed):
-it balances on the global route's wires and feeds the zones and outer
-channels through buffers of their own. Every open item is listed in
-`signoff/pending`.
+pins over the slew limit. The top has been routed twice. Its second route
+(A12) has the mended scan stitching, pins clear of the grid's via stacks,
+a strap pair of the east zone's own, and hold repaired at global route
+save at the egress registers; its full `signoff` run ends with SIGNOFF
+FAIL: equivalence, gate-level simulation, power, electrical, parasitics,
+placement, grid and structure pass; slack is open on 9 setup
+endpoints (-12.6 ps at SS, engine response inputs behind hold cells) and
+on hold at the egress registers (1,585 endpoints at FF, worst -73.8 ps;
+-73.9 ps at SS and TT; A7: 4,392 and -120.4 ps); routing and LVS on five
+shorts in one spot over tile 7 (seven router violations, A7: 49); IR on
+3.78% and 6.55% against 1.6%, now under tile 7; and the items below.
+Crossings and DRC (clean in the 185 of 924 windows that the deck ran on)
+passed every item and failed only on their stale pending rows, which are
+gone. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
 `ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
@@ -71,23 +71,24 @@ as a miss.
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
 | Tile cells | about 26,000 | 26,056 synthesized, 30,760 routed with taps | T5 |
-| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed | A5, A7 |
+| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells | A5, A12 |
 | Core clock, tile setup at SS | 889 ps | +14.1 ps routed, extracted, after the ECO | T5 |
 | Tile hold at FF | no violation | +9.5 ps routed, extracted | T5 |
-| Top setup at SS | 889 ps | +47.0 ps routed, extracted, every corner met (sign-off) | A7 |
+| Top setup at SS | 889 ps | -12.6 ps at 9 endpoints, engine response inputs behind hold cells (miss; sign-off); +47.0 ps before hold repair | A12, A7 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
-| Top hold at FF | no violation | -120.4 ps, 4,392 endpoints, not repaired (miss; sign-off) | A7 |
-| Top insertion | 595 ps at most | 584.3 ps at SS, routed, both levels (own check) | A7 |
-| Array skew, hand-offs | 100 ps, 25 ps | 146.4 ps across the array (miss); tile to tile -21.9 to +4.9 ps; ingress and egress hand-offs 65.2 and 80.7 ps apart (miss); routed, both levels (own check) | A7 |
+| Top hold at FF | no violation | -73.8 ps, 1,585 endpoints, all but one at the egress registers, which the repair leaves out (miss; sign-off); A7 without repair -120.4 ps, 4,392 | A12 |
+| Top insertion | 595 ps at most | 535.6 ps at SS, routed, both levels (own check) | A12 |
+| Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
+| Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
-| Top global-route overflow | none | 42 after ten rounds (miss) | A7 |
-| SLVT share | 32% of cells at most | tile 7.7% routed, top 6.8% routed | T5, A7 |
-| Region utilization | 60% at most after global placement | 56.3% at most; the east zone at 60.1% after placement's port buffers, which the floorplan check fails | A5 |
+| Top global-route overflow | none | 28 after the first global route (miss) | A12 |
+| SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T5, A12 |
+| Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails | A12 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
-| Top DRC, LVS | clean | DRC 28 and LVS 2 shorts, at ports on the south edge over the grid's via stacks (miss; sign-off) | A7 |
-| Top flat timing, both levels | no violation | setup -21.8 ps at SS (core reset to tile 0); hold -109.7 ps at SS, -103.5 ps at FF (miss) | A7 |
-| Top static IR drop | 1.6% at the workload | 4.20% on VDD, 7.79% on VSS, east zone (miss; sign-off) | A7 |
+| Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS 5 shorts in one spot of the north band over tile 7 (miss; sign-off) | A12 |
+| Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF (miss); shift passes | A12 |
+| Top static IR drop | 1.6% at the workload | 3.78% on VDD at tile 7, 6.55% on VSS in the south band under tile 7 (miss; sign-off) | A12 |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
@@ -95,8 +96,10 @@ as a miss.
 Figures of run T5 come from the flow at commit `30ec74b`, those of runs
 A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
 commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
-with the ECO stage of commit `23a3eb1`, all on the views of the routed
-tile of T5. The trials A8 to A11 ran the tree step of that same commit.
+with the ECO stage of commit `23a3eb1`, and those of run A12 from the
+flow at commit `4f62942`, all on the views of the routed tile of T5. The
+trials A8 to A11 ran the tree step of `23a3eb1`, and the hold trials H1
+and H2 scripts on A8's tree.
 The sizing parameter
 `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
 26,072 at five and 28,617 at six (run T1).
@@ -111,23 +114,29 @@ stage for the last violations, its views for the top (LEF, Liberty at SS,
 TT and FF, netlist) and a full sign-off run; the top from RTL through
 placement, clock tree, global and detailed routing, an ECO stage, GDS and
 its hand-off files (GDS, netlist, SPEF, SDC of each mode at SS and FF),
-with a full sign-off run (A7); the project's own checks of the floorplan,
-the scan chains (shift simulation), unknown control outputs after reset,
-the SLVT share, flat timing across both levels, insertion and skew, and
-the tile's IR drop in the eight bump phases, each seen to fail on a bad
-input and each run on the routed top; `make signoff`.
+with full sign-off runs (A7, A12); scan chains that end no stretch on a
+synchronizer's first stage (crossings passes); the project's own checks
+of the floorplan, the scan chains (shift simulation), unknown control
+outputs after reset, the SLVT share, flat timing across both levels,
+insertion and skew, and the tile's IR drop in the eight bump phases, each
+seen to fail on a bad input and each run on the routed top; `make
+signoff`.
 
-Open, each with its figure in `signoff/pending`: the top's hold, which is
-not repaired (up to -120 ps at FF); port-register skew (64 to 69 ps
-against 44.5), array skew (146 ps against 100) and the ingress and egress
-hand-offs (65 and 81 ps against 25), which the tree of trial A8 is built
-to bring in; the top's IR drop in the east zone (7.8% on VSS), which
-needs straps of the zones' own; 28 DRC and 49 routing violations and two
-shorts where ports on the south edge sit on the grid's via stacks; the
-scan chain through the request's synchronizer (the stitching is
-mended, not yet placed and routed again); flat setup from the core
-reset to tile 0 (-21.8 ps); the tile's utilization (55.2%) and its
-electrical item.
+Open, each with its figure in `signoff/pending`: the top's hold at the
+egress registers, which the repair leaves out (1,585 endpoints at FF,
+worst -73.8 ps): each delay stage's registers hang from a clock gate of
+their own across the zone and both bands of tile 7, and the band
+registers come 20 to 30 ps later; nine setup endpoints (-12.6 ps) where
+a hold cell sits ahead of an input buffer that also feeds a clock gate;
+port-register skew (46 to 52 ps against 44.5), array skew (101.8 ps
+against 100), two hand-offs (34 and 31 ps against 25) and the tile pins
+over the trunk's share; IR drop under tile 7 (6.55% on VSS); five shorts
+and seven router violations in one spot over tile 7; the east zone at
+60.0% and 25 context output pins off tile 7's heights (floorplan check);
+the hold false path from the held configuration registers, which also
+covers their scan paths inside the fabric clock and has no proof or
+assertion yet (sign-off's exceptions note); the tile's utilization
+(55.2%) and its electrical item.
 
 ## Layout of the repository
 
@@ -164,11 +173,11 @@ the top on the tile's clock-tree-stage views instead, as CI's early
 sign-off does. `make signoff` (`scripts/signoff.sh`) has not been run
 from a clean checkout to its end in one go. Its parts, each run on eight
 threads: the tile to GDS, views and sign-off about four hours and a half
-(T5); the top about 40 minutes from synthesis to global routing (A5; the
-tree step of `23a3eb1` adds about ten for its global routes), 2 h 28
-min of detailed routing, five minutes for the ECO, final stage and GDS,
-two for the hand-off files, 53 for its sign-off run, and about 45 for the
-flat timing and clock checks (A7): about nine hours in all, an estimate
+(T5); the top, synthesis apart, 10 minutes from floorplan to placement,
+14 for the clock tree and 15 for global routing with its hold repair,
+2 h 49 min of detailed routing, five minutes for the ECO, final stage and
+GDS, two for the hand-off files, 46 for its sign-off run, and 26 for the
+own checks run side by side (A12): about nine hours in all, an estimate
 from those parts. `.ci/run`
 is the test command; it takes about half an hour.
 

@@ -212,3 +212,8 @@ What next
   extracted wires before the constraints, as the final stage does.
 - The grid under and over tile 7, and the VSS bump count.
 - The router's hot spot over tile 7 at (627.6, 132).
+- Sign-off's exceptions check notes that the hold false path from the
+  held configuration registers (``constraints/pip_array_crossings.sdc``)
+  also covers their scan paths inside the fabric clock; that path has no
+  proof or assertion yet. Limiting it to the core clock's registers
+  changes the flow's constraints, so it waits for the next run.

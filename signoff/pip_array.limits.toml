@@ -76,3 +76,7 @@ max = 52
 [[goal]]
 figure = "bench_packets_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 91612

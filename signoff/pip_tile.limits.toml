@@ -27,3 +27,7 @@ max = 6
 [[goal]]
 figure = "bench_packets_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9063

@@ -6,9 +6,11 @@ set_false_path -hold -to [get_pins u_request_sync.first_stage*/D]
 
 # The held tile, word and data are read two core edges after the request has passed the first
 # synchronizer stage and stay stable while it is high, so one core period bounds them with a period
-# to spare. They have no hold check, because the clocks are asynchronous.
-set_max_delay -ignore_clock_latency 889 -from [get_cells held_*]
-set_false_path -hold -from [get_cells held_*]
+# to spare. They have no hold check, because the clocks are asynchronous. Both exceptions end at
+# core_clk registers, so the held registers' paths within fab_clk, their scan paths among them,
+# keep their checks.
+set_max_delay -ignore_clock_latency 889 -from [get_cells held_*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells held_*] -to [get_clocks core_clk]
 
 # core to fabric
 # The acknowledge and the core busy flag are sampled by two-flop synchronizers on fab_clk, bounded and

@@ -177,3 +177,111 @@ marked "planned" does not exist yet.
      - A core reset clears tables, constants and staging. A packet that
        matches no entry commits no ALU or shift-mask result.
      - Tile bench, ``branch`` and ``reset``; array bench, ``core_reset``.
+
+Egress clock gate copies and the flavour ECO
+============================================
+
+The copies of the egress clock gates in the bands, the buffered clock gate
+enables from input ports, and the ECO that turns cells into other flavours
+were read against the requirements and the specification alone, with
+worked cases. The rows give each fault found, its fix, and the test or run
+that shows it. A fix marked "open" is not made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-20
+     - The clock ECO only slows branches, to the latest one. Where the
+       egress is late, every tile pin is pulled later, and the trunk's
+       share and the 595 ps insertion limit can be exceeded unseen.
+     - high
+     - The trunk's share is derived again from the routed tile (310 ps).
+       The ECO logs the branches before and after. A target below the
+       latest branch, with late branches turned faster, is open.
+     - ``make check-clock-skew`` on the routed top: insertion within
+       595 ps, tile pins within 310 ps.
+   * - DR-21
+     - Registers with no delay chain above them formed one group whose
+       mixed mean set the target, and a branch with a short chain cannot
+       gain what it lacks, while the ECO ends without a message.
+     - high
+     - A branch without a chain is named by its clock gate or its
+       register. The six earliest branches are logged after the rounds.
+       Failing the stage on a branch left short is open.
+     - ECO log of the top's run: branch list before and after.
+   * - DR-22
+     - The hand-off limit is on the worst register pair, not on branch
+       means.
+     - high
+     - The ECO balances means; the limit is checked on register pairs.
+     - ``make check-clock-skew``: hand-offs per pair of registers.
+   * - DR-23
+     - A delay step measured at SS is smaller at FF, so a wire skew that
+       is cancelled at SS is only partly cancelled at FF.
+     - medium
+     - Open: the ECO balances at SS only.
+     - Sign-off hold at FF in both modes; flat timing at FF.
+   * - DR-24
+     - The data-path part of the ECO can turn clock buffers after the
+       clock part has balanced them.
+     - medium
+     - Cells that drive a clock net are left alone.
+     - ECO code; clock skew check after the ECO.
+   * - DR-25
+     - A cell on both a setup-critical and a hold-critical path can be
+       turned back and forth, and a round turned every cell of a path.
+     - medium
+     - Each round turns one cell of each failing path by one flavour, and
+       a cell turned one way is never turned back.
+     - ECO log: the last round turns none, or the rounds run out and
+       sign-off lists what is left.
+   * - DR-26
+     - The ECO can raise the SLVT share without bound.
+     - medium
+     - Turns are one flavour at a time.
+     - ``make check-slvt`` on the routed top.
+   * - DR-27
+     - The clock ECO moves the mean arrival that the port budgets count
+       from, which can bring back the enable setup misses.
+     - medium
+     - The ECO's second session reads the budgets from the new mean, as
+       sign-off does.
+     - Sign-off slack at SS on the clock gate enables from ports.
+   * - DR-28
+     - The copy script, run twice or after the clock tree, makes copies of
+       copies or sorts clock buffers.
+     - medium
+     - It runs once, at the grid stage, on the floorplan's database, before
+       any tree.
+     - Grid stage log: 8 copies of 4 gates.
+   * - DR-29
+     - A chain ECO can pick a cell shared by two branches, and a missing
+       slower twin stalls a branch.
+     - low
+     - Chains are private to their branch point; a cell without a slower
+       twin is skipped.
+     - ECO log of the top's run.
+   * - DR-30
+     - The enable walk passed inverters, which would invert an enable tied
+       straight to its port.
+     - low
+     - The walk follows buffers only.
+     - ``signoff`` equiv on the routed top.
+   * - DR-31
+     - The enable buffer and its net had the same name, which loses the
+       net's parasitics in the timer.
+     - low
+     - The net is named with ``_net`` after the buffer.
+     - ``signoff`` parasitics on the routed top.
+   * - DR-32
+     - The equivalence check may not accept twelve clock gates in the
+       netlist for four in the RTL.
+     - open
+     - A copy has its original's clock, enable and test enable.
+     - ``signoff`` equiv on the routed top.

@@ -613,7 +613,8 @@ one row, placed before global placement. The east zone takes one bit a
 row, level with the bit's pin on tile 7 as far as the rows allow. The 78
 lowest and the 94 highest bits go to the south and north bands over the
 east end of tile 7, a few to a row. Each output port stands on the east
-edge level with its bit's row. The bands are 9.99 um tall because the band
+edge within one row height of its bit's row, so the ports of the band bits
+lie level with the bands rather than with their pins on tile 7. The bands are 9.99 um tall because the band
 bits' wires and the engine buses cross the corners beside the east zone,
 and at 6.75 um their horizontal tracks overflowed there.
 
@@ -653,15 +654,46 @@ flops.
    * - Tile clock pin to any flop
      - 350 ps
    * - Top trunk, port to tile clock pin
-     - 595 - 350 = 245 ps at most
+     - 310 ps
    * - Skew across the array
      - 100 ps
    * - Adjacent tiles' boundary registers, ingress and egress registers
      - 25 ps at the slow corner
 
+The first two limits are the requirements'. The trunk's share is derived
+from the routed tile: in the flat timing of the top's run A12 each tile's
+latest flop came 247 to 255 ps after its clock pin at SS (run T5 of the
+tile). The trunk may take the rest of the 595 ps, less 30 ps kept for later
+runs of the tile, so 595 - 255 - 30 = 310 ps, and a tile then has 285 ps
+from its pin, within its own 350 ps. The 100 ps of skew is held by
+balancing the top's flops to the tiles' boundary flops, as below.
+
 The top's core flops are balanced to the arrival at the tiles' boundary
 flops, which is the tile pin arrival plus the tile's own insertion, and not
-to the tile pins. The 25 ps limit applies between the ingress register and
+to the tile pins.
+
+Each egress delay stage and the merge stage has one clock gate in the RTL,
+and its registers lie in the east zone and in the bands over and under
+tile 7. The layout copies each of these four gates once into each band,
+next to that band's registers. A copy has the same clock, enable and test
+enable as its original and clocks only the registers of its band, so the
+gated clock of every register is the same function of the same inputs as
+in the RTL. Each region's registers then hang from a tree of their own,
+which the clock tree step delays to the common arrival like any other
+gate. With one tree across the three regions, the band registers arrived
+20 to 30 ps after the zone's.
+
+A clock gate's enable that comes from an input port gets a buffer of its
+own from the port's net, and hold repair leaves the nets from the port to
+the enable alone. A gate's clock arrives well before the mean arrival that
+the port budgets count from, so a delay cell on that path costs the enable
+its setup margin.
+
+The delay chains that balance the top's branches are sized on the global
+route's estimate of the wires. After routing, each chain's cells may be
+turned into a slower flavour of the same size (SLVT, LVT, RVT), which
+delays the branch without moving a wire, until every branch arrives with
+the latest one. The 25 ps limit applies between the ingress register and
 tile 0's S0, between each tile's S4 and the next tile's S0, and between
 tile 7's S4 and the egress registers. Between tiles the pin arrivals are
 matched, because the tiles are identical.

@@ -52,11 +52,12 @@ export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 # inverters and merge gates, and needs about 7 um of row. With 86 bits in each band the zone stood
 # at 60.7% after global placement, and with 100 at 52.2%. Every band bit's wires cross the corner
 # between the band and the zone twice, and with 80 bits south and 100 north the corners overflowed
-# in global routing. With 76 and 88 the zone reached 60.9%, so the bands take 78 and 94 bits and the
-# zone 359. Slots stand 18 um apart, which leaves room between them for the port buffers and the
+# in global routing. With 76 and 88 the zone reached 60.9%, and with 78 and 94 it read 60.0% once
+# placement had added the port buffers (run A12), so the bands take 80 and 94 bits and the zone 357.
+# Slots stand 18 um apart, which leaves room between them for the port buffers and the
 # engine retiming.
 export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl flow/pip_array_straps.tcl
-export FLOORPLAN_EGRESS_BAND_BITS = 78 94
+export FLOORPLAN_EGRESS_BAND_BITS = 80 94
 export FLOORPLAN_EGRESS_BAND_PITCH = 18
 
 # power grid
@@ -73,8 +74,9 @@ export FLOORPLAN_PIN_STRAPS = $(GRID_TILE_STRAPS) $(GRID_ZONE_STRAP_INSET)
 # Sign-off feeds the grid at the bumps, each a 16 um pad over one M9 strap (make bumps).
 export BUMP_TOML = signoff/pip_array.bumps.toml
 export BUMP_PAD = 16
-# the egress registers, placed with a gap for the inverter on each output
-export GRID_PREPLACE = flow/pip_array_egress_place.tcl
+# the egress registers, placed with a gap for the inverter on each output, and their clock gates,
+# copied into each band
+export GRID_PREPLACE = flow/pip_array_egress_place.tcl flow/pip_array_egress_gates.tcl
 export GRID_EGRESS_GAP = 0.216
 
 # placement
@@ -116,26 +118,37 @@ export CTS_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 # cells move along it
 export CTS_PLACE_DISPLACEMENT = 30 60
 STAGE_SCRIPT_global_route = flow/pip_array_global_route.tcl
-STAGE_HOOKS = flow/pip_array_repair.tcl flow/pip_array_nets.tcl
+STAGE_HOOKS = flow/pip_array_repair.tcl flow/pip_array_nets.tcl flow/pip_array_arrival.tcl
 # The first global route of the top may end with some overflow in the corners beside the east zone,
 # which detailed routing then clears, rather than stop the flow after many rounds.
 export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 # The router's passes are capped: see flow/pip_array_route.tcl.
 STAGE_SCRIPT_route = flow/pip_array_route.tcl
 export ROUTE_END_ITERATION = 20
-# The ECO stage renames the nets that share their driver's name and turns the drivers of pins over the
-# slew limit SLVT, without routing again (flow/pip_array_eco.tcl); the final stage takes its database.
+# The ECO stage renames the nets that share their driver's name, balances the clock branches and
+# mends slew, setup and hold by turning cells into other flavours, without routing again
+# (flow/pip_array_eco.tcl); the final stage takes its database.
 STAGE_SCRIPT_eco = flow/pip_array_eco.tcl
 export ECO_ROUNDS = 2
+# Delay added at SS by turning a delay cell from SLVT to LVT and from LVT to RVT, in ps, from the
+# kit's Liberty at 20 ps of input slew into 1.44 fF; a step may overshoot the branch's need by the
+# tolerance.
+export ECO_CLOCK_STEPS = HB1xp67 4.7 7.6 HB2xp67 6.7 11.5 HB3xp67 9.0 16.1 HB4xp67 11.4 20.9
+export ECO_CLOCK_TOLERANCE = 2
+export ECO_CLOCK_ROUNDS = 8
+export ECO_GUARD = 10
 export FINAL_SOURCE = eco
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 # The clock tree stage repairs setup only (flow/pip_array_repair.tcl). Global route repairs hold too,
-# save at the egress registers, 1,000 endpoints a pass (flow/pip_array_global_route.tcl).
+# 1,000 endpoints a pass, the egress included since each band has copies of its clock gates
+# (flow/pip_array_global_route.tcl).
 export REPAIR_HOLD = 0
 export GLOBAL_ROUTE_HOLD = 1
-export GLOBAL_ROUTE_HOLD_EXCEPT = u_egress.* ctx_out_*
+export GLOBAL_ROUTE_HOLD_EXCEPT =
 export GLOBAL_ROUTE_HOLD_PER_PASS = 1000
+# the buffer that a clock gate's enable gets from its input port, kept from hold repair
+export GLOBAL_ROUTE_ENABLE_BUFFER = BUFx2_ASAP7_75t_SL
 
 # pictures
 export PICTURE_WIDTH = 900

@@ -29,33 +29,7 @@ rename clock_tree_synthesis stock_clock_tree_synthesis
 
 source flow/pip_array_repair.tcl
 source flow/pip_array_nets.tcl
-
-namespace eval top_tree {
-  variable clock core_clk
-  variable scene ss
-}
-
-# the arrival in ps of the clock's rising edge at a pin, at SS, or nothing
-proc top_tree::arrival {pin} {
-  variable clock
-  variable scene
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $scene \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
+source flow/pip_array_arrival.tcl
 
 # A branch's offset in ps from the registers' target: the first entry of CTS_BRANCH_OFFSETS (pairs of
 # a name part and ps) whose name part its branch point's or first register's name holds, else 0.
@@ -72,10 +46,6 @@ proc top_tree::offset {point registers} {
   return 0
 }
 
-proc top_tree::mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # the tiles' clock pins, as odb terminals
 proc top_tree::tile_pins {} {
   variable clock
@@ -89,10 +59,6 @@ proc top_tree::tile_pins {} {
     error "top tree: [llength $pins] tile clock pins, not 8"
   }
   return $pins
-}
-
-proc top_tree::sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 # The point at which a register's branch is delayed: its own clock pin, or the clock input of the

@@ -3,81 +3,309 @@
 # 1. Nets named like an instance lose their loads' parasitics in the timer (flow/pip_array_nets.tcl):
 #    run A7 left 26 such clock nets in part, which stopped the flat checks and failed the sign-off
 #    parasitics check. Each takes _net after its name.
-# 2. The drivers of pins over the slew limit turn SLVT where a twin of the same width exists; the
-#    flavours share their layout but for the implant, so no net is routed again.
-
+# 2. The clock tree's delay chains were sized on the global route's wires. Extracted, the trunk's M4
+#    and M5 nets came 20 to 35 ps faster and the east zone's feed on M7 10 ps slower, so the egress
+#    registers arrived 40 to 60 ps after the rest at SS (run A12). A cell turned into a slower flavour
+#    keeps its layout, so each round turns one delay cell of every early branch into the next slower
+#    flavour whose step fits what the branch lacks.
+# 3. The drivers of pins over the slew limit, and cells on paths that miss setup, turn faster; cells
+#    on paths that miss hold turn slower.
 source flow/platform.tcl
 source flow/clock_report.tcl
 source flow/pip_array_nets.tcl
+source flow/pip_array_arrival.tcl
 
 set out $::env(FLOW_BUILD)/eco
+set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "clock"}]
 
-read_db $::env(FLOW_BUILD)/route/route.odb
+if {$part eq "clock"} {
+  read_db $::env(FLOW_BUILD)/route/route.odb
+  set renamed [rename_instance_named_nets]
+  puts "eco: $renamed nets renamed after their drivers"
+
+  # parasitics of the routed wires, extracted in a session of their own, since extraction drops the
+  # router's patches from the database that it runs on
+  write_db $out/renamed.odb
+  exec env EXTRACT_ODB=$out/renamed.odb EXTRACT_SPEF=$out/route.spef \
+    openroad -no_init -no_splash -exit flow/extract.tcl >$out/extract.log 2>@1
+} else {
+  read_db $out/clock.odb
+}
 set block [ord::get_db_block]
-set renamed [rename_instance_named_nets]
-puts "eco: $renamed nets renamed after their drivers"
 
-# parasitics of the routed wires, extracted in a session of their own, since extraction drops the
-# router's patches from the database that it runs on
-write_db $out/renamed.odb
-exec env EXTRACT_ODB=$out/renamed.odb EXTRACT_SPEF=$out/route.spef \
-  openroad -no_init -no_splash -exit flow/extract.tcl >$out/extract.log 2>@1
-
+# The port budgets count from the mean clock arrival when the constraints are read, so the
+# parasitics come first.
 setup_design
+read_spef $out/route.spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-read_spef $out/route.spef
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
 if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
   error "eco: drivers left in part without parasitics:\n$annotation"
 }
-report_tree eco "before repair"
+report_tree eco [expr {$part eq "clock" ? "before repair" : "after the clock branches"}]
 
-proc to_slvt {inst} {
-  set master [$inst getMaster]
-  if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} {
+# flavours of a cell that share its layout, fastest first
+proc flavours {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem]} {
+    return {}
+  }
+  set twins {}
+  foreach tag {SL L R} {
+    set twin [[ord::get_db] findMaster $stem$tag]
+    if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
+      lappend twins $twin
+    }
+  }
+  return $twins
+}
+
+# turns a cell the given number of flavours slower (negative: faster), if it has such a twin
+proc to_flavour {inst offset} {
+  set twins [flavours [$inst getMaster]]
+  set index [lsearch $twins [$inst getMaster]]
+  set next [expr {$index + $offset}]
+  if {$index < 0 || $next < 0 || $next >= [llength $twins]} {
     return 0
   }
-  set twin [[ord::get_db] findMaster $name]
-  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
-    return 0
-  }
-  $inst swapMaster $twin
+  $inst swapMaster [lindex $twins $next]
   return 1
 }
 
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e30 : $slack}]
+}
+
+if {$part eq "clock"} {
+  # 2. clock branches balanced by flavour
+  # A branch is the set of registers behind one delay chain, or without one, behind one clock gate or
+  # on their own; a tile counts its clock pin plus the boundary registers' insertion
+  # (CTS_TILE_BOUNDARY). Returns the branch's name and its chain, nearest cell first.
+  proc branch_above {iterm} {
+    set chain {}
+    set point ""
+    set current $iterm
+    while {1} {
+      set driver [[$current getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match top_tree_delay_* [$inst getName]]} {
+        lappend chain $inst
+      } elseif {[llength $chain]} {
+        break
+      }
+      if {[string match ICG* $master]} {
+        if {$point eq ""} {
+          set point [$inst getName]
+        }
+        set current [$inst findITerm CLK]
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
+        set current [$inst findITerm A]
+      } else {
+        break
+      }
+    }
+    if {[llength $chain]} {
+      return [list [[lindex $chain 0] getName] $chain]
+    }
+    return [list [expr {$point eq "" ? [[$iterm getInst] getName] : $point}] {}]
+  }
+
+  set members [dict create]
+  set chains [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq $::env(FLOORPLAN_TILE) || [string match ICG* $master]} {
+      continue
+    }
+    lassign [branch_above $iterm] key chain
+    dict lappend members $key [list $pin 0]
+    dict set chains $key $chain
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(FLOORPLAN_TILE)} {
+      set iterm [$inst findITerm core_clk]
+      lassign [branch_above $iterm] key chain
+      dict lappend members $key [list [top_tree::sta_pin $iterm] $::env(CTS_TILE_BOUNDARY)]
+      dict set chains $key $chain
+    }
+  }
+
+  proc branch_time {entries} {
+    set times {}
+    foreach entry $entries {
+      lassign $entry pin offset
+      set time [top_tree::arrival $pin]
+      if {$time ne ""} {
+        lappend times [expr {$time + $offset}]
+      }
+    }
+    return [expr {[llength $times] ? [top_tree::mean $times] : ""}]
+  }
+
+  proc branch_times {} {
+    upvar members members
+    sta::worst_slack_cmd max
+    set times {}
+    dict for {key entries} $members {
+      set time [branch_time $entries]
+      if {$time ne ""} {
+        dict set times $key $time
+      }
+    }
+    return $times
+  }
+
+  proc report_branches {times} {
+    upvar members members chains chains
+    foreach {key time} [lrange [lsort -stride 2 -index 1 -real $times] 0 5] {
+      puts [format "eco: early branch %s at %.1f ps, %d registers or tiles, chain %s" $key $time \
+        [llength [dict get $members $key]] [join [lmap inst [dict get $chains $key] {[$inst getMaster] getName}] " "]]
+    }
+  }
+
+  set steps [dict create]
+  foreach {cell to_l to_r} $::env(ECO_CLOCK_STEPS) {
+    dict set steps $cell [list $to_l $to_r]
+  }
+  set times [branch_times]
+  set target [tcl::mathfunc::max {*}[dict values $times]]
+  set chained [llength [lmap key [dict keys $chains] {expr {[llength [dict get $chains $key]] ? $key : [continue]}}]]
+  puts [format "eco: %d clock branches from %.1f to %.1f ps at ss, %d of them with delay chains" \
+    [dict size $times] [tcl::mathfunc::min {*}[dict values $times]] $target $chained]
+  report_branches $times
+  set turned 0
+  for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
+    set count 0
+    dict for {key time} $times {
+      set need [expr {$target - $time}]
+      set best ""
+      set best_step 0
+      foreach inst [dict get $chains $key] {
+        if {![regexp {^(HB\dxp67)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> cell tag]} {
+          continue
+        }
+        set step [lindex [dict get $steps $cell] [expr {$tag eq "SL" ? 0 : 1}]]
+        if {$step <= $need + $::env(ECO_CLOCK_TOLERANCE) && $step > $best_step} {
+          set best $inst
+          set best_step $step
+        }
+      }
+      if {$best ne "" && [to_flavour $best 1]} {
+        incr count
+      }
+    }
+    puts "eco: clock round $round, $count delay cells turned slower"
+    incr turned $count
+    if {!$count} {
+      break
+    }
+    set times [branch_times]
+  }
+  puts [format "eco: %d delay cells turned slower; clock branches from %.1f to %.1f ps at ss" \
+    $turned [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
+  report_branches $times
+
+  # After a few hundred cells had turned, the timer's next report stopped on an assertion (an index into
+  # its graph's edge table) in a trial on run A12's database, so the rest runs in a session of its own,
+  # which also reads the port budgets from the new mean arrival.
+  write_db $out/clock.odb
+  exec env ECO_PART=cells openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/pip_array_eco.tcl >@stdout 2>@stderr
+  return
+}
+
+# 3. slew, setup and hold
+# Each round turns one cell of each failing path, one flavour faster for slew or setup or one slower
+# for hold, where the other check keeps ECO_GUARD ps at that cell. The clock network's cells are left
+# as the branches were balanced, and a cell that has moved one way is not moved back.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc candidate {pin side} {
+  upvar moved moved
+  # A port's pin stopped the timer (signal 11) when its properties were read.
+  if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+    return ""
+  }
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [$inst isBlock] || [clock_cell $inst]} {
+    return ""
+  }
+  set name [$inst getName]
+  if {[dict exists $moved $name] && [dict get $moved $name] ne $side} {
+    return ""
+  }
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  if {[pin_slack $pin $other] <= $::env(ECO_GUARD)} {
+    return ""
+  }
+  return $inst
+}
+
+set moved [dict create]
 set swapped 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set cells {}
+  set chosen [dict create]
   report_check_types -max_slew -violators > $out/slew.rpt
   set file [open $out/slew.rpt]
   set lines [split [read $file] "\n"]
   close $file
   foreach line $lines {
     if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
-        lappend cells {*}[get_cells -of_objects $driver]
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} {
+        set pin [get_ports $pin_name]
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [candidate $driver max]
+        if {$inst ne ""} {
+          dict set chosen [$inst getName] [list $inst max]
+        }
+      }
+    }
+  }
+  foreach side {max min} {
+    foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set inst [candidate $pin $side]
+        if {$inst ne "" && ![dict exists $chosen [$inst getName]]} {
+          dict set chosen [$inst getName] [list $inst $side]
+          break
+        }
       }
     }
   }
   set count 0
-  foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
-    set inst [$block findInst $cell]
-    if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && [to_slvt $inst]} {
+  dict for {name entry} $chosen {
+    lassign $entry inst side
+    if {[to_flavour $inst [expr {$side eq "max" ? -1 : 1}]]} {
+      dict set moved $name $side
       incr count
     }
   }
-  puts "eco: round $round, $count drivers turned SLVT"
+  puts "eco: round $round, [dict size $chosen] cells chosen, $count turned"
   incr swapped $count
   if {$count == 0} {
     break
   }
 }
-puts "eco: $swapped drivers turned SLVT"
+puts "eco: $swapped cells turned into another flavour"
 report_tree eco "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
-file delete $out/renamed.odb
+file delete $out/renamed.odb $out/clock.odb
 write_db $out/eco.odb

@@ -22,16 +22,98 @@ source flow/pip_array_repair.tcl
 # call without it wrote to a name made of freed memory (ODB-0269): each call names its report, and
 # this one's name is held in a global variable.
 set ::repair_congestion_report $::env(FLOW_BUILD)/global_route/congestion_repair.rpt
+
+# clock gate enables from input ports
+# A hold cell ahead of a port's input buffer also delayed the response clock gates' enables behind
+# it, whose clock comes about 164 ps before the mean arrival that the port budgets count from, and 9
+# of them missed setup by up to 12.6 ps (run A12). Each such enable gets a buffer of its own on the
+# port's net, and the nets from the port to the enable are kept from the hold repair. Only buffers
+# are followed back from the enable, so that its polarity stays.
+proc enable_nets {} {
+  set block [ord::get_db_block]
+  set kept {}
+  set count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set enable [$gate findITerm ENA]
+    set net [$enable getNet]
+    set port_net ""
+    set chain {}
+    set shared 0
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+      lappend chain [$net getName]
+      if {[llength [$net getBTerms]]} {
+        set port_net $net
+        break
+      }
+      if {[llength [$net getITerms]] > 2} {
+        set shared 1
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inputs {}
+      foreach term [[$driver getInst] getITerms] {
+        if {[$term isInputSignal]} {
+          lappend inputs $term
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$port_net eq ""} {
+      continue
+    }
+    if {!$shared} {
+      lappend kept {*}$chain
+      continue
+    }
+    set name [$gate getName]_enable
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(GLOBAL_ROUTE_ENABLE_BUFFER)] $name]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set enable_net [odb::dbNet_create $block ${name}_net]
+    $enable disconnect
+    $enable connect $enable_net
+    [$buffer findITerm Y] connect $enable_net
+    [$buffer findITerm A] connect $port_net
+    lappend kept [$port_net getName] ${name}_net
+    incr count
+  }
+  global_connect
+  puts "global_route: $count clock gate enables on buffers of their own from their ports"
+  return [lsort -unique $kept]
+}
+
 if {$::env(GLOBAL_ROUTE_HOLD)} {
   proc repair_timing {args} {
     if {"-hold" ni $args} {
       stock_repair_timing -setup {*}$args
     }
-    set held [get_pins -of_objects [get_cells $::env(GLOBAL_ROUTE_HOLD_EXCEPT)] -filter "direction == input"]
-    set_false_path -hold -to $held
+    if {![info exists ::enable_nets]} {
+      set ::enable_nets [enable_nets]
+    }
+    set_dont_touch [get_nets $::enable_nets]
+    set held {}
+    if {[llength $::env(GLOBAL_ROUTE_HOLD_EXCEPT)]} {
+      set held [get_pins -of_objects [get_cells $::env(GLOBAL_ROUTE_HOLD_EXCEPT)] -filter "direction == input"]
+      set_false_path -hold -to $held
+    }
     estimate_parasitics -placement
     stock_repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_repairs_per_pass $::env(GLOBAL_ROUTE_HOLD_PER_PASS)
-    unset_path_exceptions -hold -to $held
+    if {[llength $held]} {
+      unset_path_exceptions -hold -to $held
+    }
+    unset_dont_touch [get_nets $::enable_nets]
     detailed_placement
     global_route -congestion_report_file $::repair_congestion_report {*}$::env(GLOBAL_ROUTE_OPTIONS)
     estimate_parasitics -global_routing

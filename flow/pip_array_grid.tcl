@@ -44,4 +44,6 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # The egress registers are placed here, as the scan flops they become, so every flop is swapped at
 # this stage and global placement finds none left to swap.
 source flow/scan_swap.tcl
-source $::env(GRID_PREPLACE)
+foreach file $::env(GRID_PREPLACE) {
+  source $file
+}

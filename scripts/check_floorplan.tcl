@@ -289,12 +289,21 @@ if {[llength $tiles]} {
   lappend misplaced "core_clk at x [um $x] um, not at the centre"
 }
 
-# At the top a tile's share of a bus lies over or under that tile, and the context and the core
-# chains level with the first tile's inputs and the last tile's outputs.
+# At the top a tile's share of a bus lies over or under that tile, the context inputs and the core
+# chains level with the first tile's inputs and the last tile's outputs, and each context output
+# within a row's height of the row of the egress register that drives it, which may lie in a band
+# beside the last tile.
 if {[llength $tiles]} {
   set widths {}
   foreach iterm [[lindex $tiles 0] getITerms] {
     dict incr widths [lindex [split_name [[$iterm getMTerm] getName]] 0]
+  }
+  set egress {}
+  foreach inst $cells {
+    set name [regsub -all {\\} [regsub {\$_[A-Z0-9_]+$} [$inst getName] {}] {}]
+    if {[string match ctx_out_* $name]} {
+      dict set egress $name $inst
+    }
   }
   foreach bterm $ports {
     set name [$bterm getName]
@@ -307,7 +316,16 @@ if {[llength $tiles]} {
         lappend misplaced "$name not over or under [$tile getName]"
       }
     }
-    if {[regexp {^(ctx|scan)_(in|out)} $base -> - side] && $bit < 16} {
+    if {$base eq "ctx_out_data" || $base eq "ctx_out_ptr" || $base eq "ctx_out_valid"} {
+      if {![dict exists $egress $name]} {
+        lappend misplaced "$name has no egress register"
+        continue
+      }
+      lassign [box [dict get $egress $name]] - y2 - y3
+      if {abs(($y0 + $y1) / 2.0 - ($y2 + $y3) / 2.0) > $y3 - $y2} {
+        lappend misplaced "$name not level with its egress register's row"
+      }
+    } elseif {[regexp {^(ctx|scan)_(in|out)} $base -> - side] && $bit < 16} {
       set tile [lindex $tiles [expr {$side eq "in" ? 0 : "end"}]]
       set pin [$tile findITerm [expr {$bit < 0 ? $base : "$base\[$bit\]"}]]
       if {$pin ne "NULL"} {

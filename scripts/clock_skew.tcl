@@ -3,7 +3,7 @@ source scripts/flat_design.tcl
 
 # limits, ps
 set insertion_limit 595
-set trunk_limit 245
+set trunk_limit 310
 set tile_limit 350
 set skew_limit 100
 set handoff_limit 25

@@ -52,12 +52,12 @@ export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 # inverters and merge gates, and needs about 7 um of row. With 86 bits in each band the zone stood
 # at 60.7% after global placement, and with 100 at 52.2%. Every band bit's wires cross the corner
 # between the band and the zone twice, and with 80 bits south and 100 north the corners overflowed
-# in global routing. With 76 and 88 the zone reached 60.9%, and with 78 and 94 it read 60.0% once
-# placement had added the port buffers (run A12), so the bands take 80 and 94 bits and the zone 357.
-# Slots stand 18 um apart, which leaves room between them for the port buffers and the
+# in global routing. With 76 and 88 the zone reached 60.9%, so the bands take 78 and 94 bits and the
+# zone 359; the zone then read 60.0% once placement had added the port buffers (run A12), and 59.6%
+# with 80 in the south band (run A13), whose first global route overflowed three times as much. Slots stand 18 um apart, which leaves room between them for the port buffers and the
 # engine retiming.
 export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl flow/pip_array_straps.tcl
-export FLOORPLAN_EGRESS_BAND_BITS = 80 94
+export FLOORPLAN_EGRESS_BAND_BITS = 78 94
 export FLOORPLAN_EGRESS_BAND_PITCH = 18
 
 # power grid
@@ -141,11 +141,13 @@ export FINAL_SOURCE = eco
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 # The clock tree stage repairs setup only (flow/pip_array_repair.tcl). Global route repairs hold too,
-# 1,000 endpoints a pass, the egress included since each band has copies of its clock gates
-# (flow/pip_array_global_route.tcl).
+# 1,000 endpoints a pass, save at the egress registers (flow/pip_array_global_route.tcl): with them,
+# in run A13 as in trial H1, the repair's cells pushed the east zone's cells up to 30 um along it,
+# the legalized wire length rose 15%, and the global route that followed had not ended after 25
+# minutes.
 export REPAIR_HOLD = 0
 export GLOBAL_ROUTE_HOLD = 1
-export GLOBAL_ROUTE_HOLD_EXCEPT =
+export GLOBAL_ROUTE_HOLD_EXCEPT = u_egress.* ctx_out_*
 export GLOBAL_ROUTE_HOLD_PER_PASS = 1000
 # the buffer that a clock gate's enable gets from its input port, kept from hold repair
 export GLOBAL_ROUTE_ENABLE_BUFFER = BUFx2_ASAP7_75t_SL

@@ -29,7 +29,7 @@ if {$part eq "clock"} {
   exec env EXTRACT_ODB=$out/renamed.odb EXTRACT_SPEF=$out/route.spef \
     openroad -no_init -no_splash -exit flow/extract.tcl >$out/extract.log 2>@1
 } else {
-  read_db $out/clock.odb
+  read_db $out/[expr {$::env(ECO_ROUND) == 1 ? "clock" : "cells_[expr {$::env(ECO_ROUND) - 1}]"}].odb
 }
 set block [ord::get_db_block]
 
@@ -45,7 +45,7 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
   error "eco: drivers left in part without parasitics:\n$annotation"
 }
-report_tree eco [expr {$part eq "clock" ? "before repair" : "after the clock branches"}]
+report_tree eco [expr {$part eq "clock" ? "before repair" : "before round $::env(ECO_ROUND) of the cells"}]
 
 # flavours of a cell that share its layout, fastest first
 proc flavours {master} {
@@ -213,11 +213,12 @@ if {$part eq "clock"} {
     $turned [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
   report_branches $times
 
-  # After a few hundred cells had turned, the timer's next report stopped on an assertion (an index into
-  # its graph's edge table) in a trial on run A12's database, so the rest runs in a session of its own,
-  # which also reads the port budgets from the new mean arrival.
+  # The port budgets count from the mean arrival, which the turns have moved, so the rest runs in a
+  # session of its own that reads the constraints again, as sign-off does.
   write_db $out/clock.odb
-  exec env ECO_PART=cells openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/pip_array_eco.tcl >@stdout 2>@stderr
+  file delete $out/moved.txt
+  exec env ECO_PART=cells ECO_ROUND=1 openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/pip_array_eco.tcl \
+    >@stdout 2>@stderr
   return
 }
 
@@ -236,7 +237,6 @@ proc clock_cell {inst} {
 
 proc candidate {pin side} {
   upvar moved moved
-  # A port's pin stopped the timer (signal 11) when its properties were read.
   if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
     return ""
   }
@@ -256,10 +256,20 @@ proc candidate {pin side} {
   return $inst
 }
 
+# A session turns cells once: after the turns its timer read setup 1,276 ps worse than a new session
+# on the same database did (trial on run A12's database), so each round reads the last one's
+# database afresh, and the cells turned so far are kept in a file.
+set round $::env(ECO_ROUND)
 set moved [dict create]
-set swapped 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set chosen [dict create]
+if {[file exists $out/moved.txt]} {
+  set file [open $out/moved.txt]
+  foreach {name side} [read $file] {
+    dict set moved $name $side
+  }
+  close $file
+}
+set chosen [dict create]
+if {$round <= $::env(ECO_ROUNDS)} {
   report_check_types -max_slew -violators > $out/slew.rpt
   set file [open $out/slew.rpt]
   set lines [split [read $file] "\n"]
@@ -278,10 +288,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
+  # The paths are kept by pin name, since reading a pin's slack drops the timer's path ends.
   foreach side {max min} {
+    set paths {}
     foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-      foreach pin [[$path_end path] pins] {
-        set inst [candidate $pin $side]
+      lappend paths [lmap pin [[$path_end path] pins] {expr {[$pin is_top_level_port] ? [continue] : [get_full_name $pin]}}]
+    }
+    foreach names $paths {
+      foreach name $names {
+        set inst [candidate [sta::find_pin $name] $side]
         if {$inst ne "" && ![dict exists $chosen [$inst getName]]} {
           dict set chosen [$inst getName] [list $inst $side]
           break
@@ -289,23 +304,26 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
-  set count 0
-  dict for {name entry} $chosen {
-    lassign $entry inst side
-    if {[to_flavour $inst [expr {$side eq "max" ? -1 : 1}]]} {
-      dict set moved $name $side
-      incr count
-    }
-  }
-  puts "eco: round $round, [dict size $chosen] cells chosen, $count turned"
-  incr swapped $count
-  if {$count == 0} {
-    break
+}
+set count 0
+set file [open $out/moved.txt a]
+dict for {name entry} $chosen {
+  lassign $entry inst side
+  if {[to_flavour $inst [expr {$side eq "max" ? -1 : 1}]]} {
+    puts $file [list $name $side]
+    incr count
   }
 }
-puts "eco: $swapped cells turned into another flavour"
-report_tree eco "after repair"
+close $file
+puts "eco: round $round, [dict size $chosen] cells chosen, $count turned"
+if {$count} {
+  write_db $out/cells_$round.odb
+  exec env ECO_PART=cells ECO_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    flow/pip_array_eco.tcl >@stdout 2>@stderr
+  return
+}
+puts "eco: [dict size $moved] cells turned into another flavour"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
-file delete $out/renamed.odb $out/clock.odb
+file delete $out/renamed.odb $out/clock.odb $out/moved.txt {*}[glob -nocomplain $out/cells_*.odb]
 write_db $out/eco.odb

@@ -43,7 +43,7 @@ proc enable_nets {} {
     set chain {}
     set shared 0
     for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
-      lappend chain [$net getName]
+      lappend chain $net
       if {[llength [$net getBTerms]]} {
         set port_net $net
         break
@@ -86,7 +86,7 @@ proc enable_nets {} {
     $enable connect $enable_net
     [$buffer findITerm Y] connect $enable_net
     [$buffer findITerm A] connect $port_net
-    lappend kept [$port_net getName] ${name}_net
+    lappend kept $port_net $enable_net
     incr count
   }
   global_connect
@@ -102,7 +102,9 @@ if {$::env(GLOBAL_ROUTE_HOLD)} {
     if {![info exists ::enable_nets]} {
       set ::enable_nets [enable_nets]
     }
-    set_dont_touch [get_nets $::enable_nets]
+    foreach net $::enable_nets {
+      $net setDoNotTouch 1
+    }
     set held {}
     if {[llength $::env(GLOBAL_ROUTE_HOLD_EXCEPT)]} {
       set held [get_pins -of_objects [get_cells $::env(GLOBAL_ROUTE_HOLD_EXCEPT)] -filter "direction == input"]
@@ -113,7 +115,9 @@ if {$::env(GLOBAL_ROUTE_HOLD)} {
     if {[llength $held]} {
       unset_path_exceptions -hold -to $held
     }
-    unset_dont_touch [get_nets $::enable_nets]
+    foreach net $::enable_nets {
+      $net setDoNotTouch 0
+    }
     detailed_placement
     global_route -congestion_report_file $::repair_congestion_report {*}$::env(GLOBAL_ROUTE_OPTIONS)
     estimate_parasitics -global_routing

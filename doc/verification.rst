@@ -124,7 +124,8 @@ Own checks
      - TT is not timed, and coupling capacitance is read as grounded, so
        there is no crosstalk analysis. The port budgets count from the mean
        arrival over the whole array rather than over the top's own
-       registers as in sign-off.
+       registers as in sign-off. Registers behind a clock gate held closed
+       are not timed.
    * - Insertion and skew (``make check-clock-skew``)
      - Only SS in ``func``. The ``fab_clk`` registers and the clock gates
        are not counted.
@@ -166,6 +167,20 @@ these paths is printed for the inputs and for the outputs of each tile.
 Design review case DR-13 asks for no negative hold on them at FF in both
 modes.
 
+In ``shift`` the SDC holds ``scan_en`` at 1, and with it the SE input of
+every clock gate. OpenSTA then disables the ICG's unconditional arc from
+CLK to GCLK and keeps only a conditional falling arc, or no arc where ENA
+is held at 0 as well (tile 0's response gate). No rising edge reaches
+the registers behind the gate, and their paths go untimed without a
+message. An ENA held at 1 has the same effect in any mode. Both checks
+therefore take the constants off the enables of every clock gate that
+has one held at 1 (``set_logic_dc``) once the SDC is read, and the gate
+passes both edges, as an open gate does in silicon. Flat timing then
+requires both edges of a clock at every register clock pin. A register
+behind a gate whose enables are all held at 0 never takes a clock: such
+registers are counted and left out, and any other register that lacks an
+edge fails the check.
+
 The insertion and skew check takes the arrival of the rising edge of
 ``core_clk`` at each register clock pin as the mean of its early and late
 arrival, so the derates are left out. A tile's pin arrival is read at the
@@ -198,7 +213,8 @@ A check that cannot measure fails too. A missing file, a netlist that does
 not link, a tile count other than ``FLAT_TILE_COUNT``, a Liberty file of
 the other corner, a driver with a load and no parasitics or only part of
 them, or a warning while the SDC is read each end the session with a line
-that starts ``flat timing: FAIL`` or ``clock skew: FAIL``. A clean run ends
+that starts ``flat timing: FAIL`` or ``clock skew: FAIL``, and flat timing
+fails on a register without both edges of its clock. A clean run ends
 with ``flat timing: pass`` or ``clock skew: pass``. The netlists and SPEF
 files are ``build/LEVEL/final/final.v`` and ``final.spef`` unless
 ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` or
@@ -224,6 +240,14 @@ tiles whose pin arrivals are equal.
    * - ``flat_timing_foreign_spef``
      - The top's SPEF names only a net of another design.
      - ``flat timing: FAIL, parasitics:``
+   * - ``flat_timing_shift_late_gated_clock``
+     - The first egress delay register, behind its stage's clock gate, is
+       clocked 150 ps late (FF, ``shift``).
+     - ``flat timing: FAIL, hold in shift at ff``
+   * - ``flat_timing_gate_held_open``
+     - The enable of the first egress delay stage's clock gate is held at
+       1 after the check has taken the constants off (SS, ``shift``).
+     - ``flat timing: FAIL, clock edges in shift at ss``
    * - ``clock_skew_late_launch_clock``
      - The register that launches ``ctx_out_data[0]`` from the first tile
        is clocked 40 ps late.

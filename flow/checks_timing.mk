@@ -45,6 +45,10 @@ check-flat-timing-cases:
 	  FLAT_CASE=tests/cases/flat_timing_late_capture_clock.tcl $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call expect_failure,flat_timing_foreign_spef,$(call flat_session,ss,func) \
 	  FLAT_TOP_SPEF=tests/cases/flat_timing_foreign_spef.spef $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_shift_late_gated_clock,$(call flat_session,ff,shift) \
+	  FLAT_CASE=tests/cases/flat_timing_shift_late_gated_clock.tcl $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_gate_held_open,$(call flat_session,ss,shift) \
+	  FLAT_CASE=tests/cases/flat_timing_gate_held_open.tcl $(FLAT_STA) scripts/flat_timing.tcl)
 
 check-clock-skew-cases:
 	$(call expect_failure,clock_skew_late_launch_clock,$(call flat_session,ss,func) \

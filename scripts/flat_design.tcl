@@ -205,6 +205,35 @@ if {[regexp -line {^Warning.*$} $log warning]} {
 }
 set_propagated_clock [all_clocks]
 
+# clock gates held open
+# A constant 1 on an ICG's ENA or SE disables the cell's unconditional CLK to GCLK arc in the
+# timer, which keeps only a conditional falling arc, or none where the other enable is held at 0.
+# The registers behind the gate then take no rising edge and go untimed. In shift mode scan_en
+# holds every gate open this way. The constants on such a gate's enables are set to unknown for
+# the timer, and the gate passes both edges as it does in silicon. The timer's note that these
+# differ from the propagated values is left out.
+set held 0
+set constants {}
+foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+  set values {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    dict set values $pin [sta::pin_sim_logic_value $pin]
+  }
+  if {"1" in [dict values $values]} {
+    incr held
+    dict for {pin value} $values {
+      if {$value in {0 1}} {
+        lappend constants $pin
+      }
+    }
+  }
+}
+suppress_msg 1521
+if {[llength $constants]} {
+  set_logic_dc $constants
+}
+puts "$check: $held clock gates held open, their enables set to unknown for the timer"
+
 if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
   source $::env(FLAT_CASE)
 }

@@ -26,6 +26,67 @@ file mkdir $::env(FLAT_WORK)
 set stem $::env(FLAT_WORK)/flat_timing_${top}_${mode}_$corner
 file delete $stem.boundary_setup.rpt $stem.boundary_hold.rpt
 
+# register clocks
+# The gate or port that drives a clock pin, back through buffers and inverters, or nothing.
+proc clock_source {pin} {
+  while {1} {
+    set driver ""
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        set driver [$edge from_pin]
+      }
+    }
+    $edges finish
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      return $driver
+    }
+    set cell [$driver instance]
+    if {[get_property $cell is_clock_gate]} {
+      return $driver
+    }
+    set library [$cell liberty_cell]
+    if {$library eq "NULL" || !([$library is_buffer] || [$library is_inverter])} {
+      return ""
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+}
+
+proc gate_closed {gate} {
+  foreach pin [get_pins -of_objects [$gate instance] -filter "direction == input"] {
+    if {![sta::is_clock $pin] && [sta::pin_sim_logic_value $pin] ne "0"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every register must take both edges of its clock, save those behind a clock gate whose enables
+# are all held at 0, which never pulses. Arrivals are read only after a search, because reading
+# them before one crashes the timer.
+worst_slack -max
+set closed {}
+set lacking {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin arrival_min_rise] ne "INF" && [get_property $pin arrival_min_fall] ne "INF"} {
+    continue
+  }
+  set source [clock_source $pin]
+  if {$source ne "" && ![$source is_top_level_port] && [gate_closed $source]} {
+    lappend closed [get_full_name $pin]
+  } else {
+    lappend lacking [get_full_name $pin]
+  }
+}
+if {[llength $closed]} {
+  puts "flat timing: [llength $closed] registers behind clock gates held closed take no clock, the first [lindex $closed 0]"
+}
+if {[llength $lacking]} {
+  fail "clock edges in $mode at $corner: [llength $lacking] registers lack one edge of their clock or both, the first [lindex $lacking 0]"
+}
+
 # whole design
 foreach {delay kind} {max setup min hold} {
   set found [worst -path_delay $delay]

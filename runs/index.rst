@@ -199,6 +199,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0 in 185 windows (sign-off), 7 left by the router
      - 3,984, the top's own cells, 7,439 of them hold cells
      - :doc:`a12-top-second-route`
+   * - F1
+     - both levels, flat
+     - ``fc3946a``, on A12's final databases
+     - own flat timing check, func and shift at SS and FF
+     - -19.1
+     -
+     - -73.8, shift as func
+     -
+     -
+     -
+     - :doc:`f1-flat-timing-shift`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -214,3 +225,5 @@ sign-off's (setup at SS, hold at FF; the final stage read -12.8 and
 -72.4 ps). H1's figures
 are on the placement's estimate after the repair; H2's setup and hold on
 the global route's wires after the repair, before any setup repair there.
+F1's is the own flat timing check's, both levels flat with the sign-off
+SDC of each mode: setup at SS in func, hold at FF in either mode.

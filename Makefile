@@ -4,10 +4,11 @@ SHELL := bash
 .SUFFIXES:
 
 DESIGN ?= pip_tile
-THREADS ?= 8
-export THREADS
 
+# Each level sets its own THREADS, which is part of every stage fingerprint.
 include flow/$(DESIGN).mk
+$(if $(THREADS),,$(error flow/$(DESIGN).mk sets no THREADS))
+export THREADS
 
 export FLOW_BUILD := build/$(DESIGN)
 export FLOW_RTL := $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(DESIGN_JSON))
@@ -17,6 +18,12 @@ SDC_FILES := $(sort $(FLOW_SDC) $(wildcard constraints/$(DESIGN)_*.sdc))
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 PLATFORM_TCL = flow/platform.tcl
 MACRO_VIEWS = $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF)
+# the same views from each block's abstract folder
+MACRO_ABSTRACTS = $(subst /$(FLOW_MACRO_STAGE)/,/abstract/,$(MACRO_VIEWS))
+
+# stage times
+# With TIME_TABLE set (make signoff and make ci set it), each stage adds its row to that table.
+timed = $(if $(TIME_TABLE),scripts/timed.sh $(DESIGN)/$(1) $(2))
 
 .PHONY: synth floorplan grid global_place place abstract ci ci-flow early check check-cases pictures signoff clean FORCE
 
@@ -37,45 +44,60 @@ $(FLOW_BUILD)/$(1)/$(1).sha256: $(2) FORCE
 endef
 
 $(eval $(call fingerprint,synth,flow/synth.tcl $(FLOW_RTL),FLOW_% DESIGN_% SYNTH_%))
-$(eval $(call fingerprint,floorplan,flow/floorplan.tcl $(PLATFORM_TCL) $(FLOORPLAN_OUTLINE) $(FLOORPLAN_PINS) $(FLOORPLAN_SOURCES) $(MACRO_VIEWS) $(FLOW_BUILD)/synth/synth.v,FLOW_% DESIGN_% FLOORPLAN_%))
+$(eval $(call fingerprint,floorplan,flow/floorplan.tcl $(PLATFORM_TCL) $(FLOORPLAN_OUTLINE) $(FLOORPLAN_PINS) $(FLOORPLAN_SOURCES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/synth/synth.v,FLOW_% DESIGN_% FLOORPLAN_%))
 $(eval $(call fingerprint,grid,flow/grid.tcl $(GRID_STRATEGY) $(GRID_PREPLACE) $(FLOORPLAN_SOURCES) $(FLOW_BUILD)/floorplan/floorplan.odb,FLOW_% DESIGN_% GRID_%))
-$(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_swap.tcl $(PLACE_SCAN_STITCH) $(PLACE_REPORT) $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/grid/grid.odb,FLOW_% DESIGN_% PLACE_%))
-$(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/global_place/global_place.odb,FLOW_% DESIGN_% PLACE_%))
+$(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_swap.tcl $(PLACE_SCAN_STITCH) $(PLACE_REPORT) $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/grid/grid.odb,FLOW_% DESIGN_% PLACE_%))
+$(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/global_place/global_place.odb,FLOW_% DESIGN_% PLACE_%))
 
 # views of hardened blocks
-# Each block's flow runs in a make of its own, rid of this level's settings, which would otherwise
-# reach it through the environment.
+# The stages up to detailed routing take each block's abstract and timing models from its clock tree
+# stage (abstract), so that they run beside the block's own routing (make -j). The ECO stage and
+# later ones take the views that FLOW_MACRO_STAGE names. Each block's flow runs in a make of its own,
+# rid of this level's settings, which would otherwise reach it through the environment, and views
+# waits for abstract, so that no two makes work on a block's folder at once.
 ifneq ($(strip $(MACRO_VIEWS)),)
 LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPLAN_% GRID_% PLACE_% CHECK_% CTS_% STAGE_% REPAIR_% GLOBAL_ROUTE_% ROUTE_% ECO_% FINAL_% STREAM_% BUMP_% PICTURE_%,$(.VARIABLES)))
+block_make = for block in $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view))))); do \
+  env $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block $(1); \
+done
+ABSTRACT_STAGES = synth floorplan grid global_place place cts global_route route
+
 .PHONY: views
-views:
-	@for block in $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view))))); do \
-	  env $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block $(FLOW_MACRO_STAGE); \
-	done
-$(MACRO_VIEWS): views ;
+abstract:
+	+@$(call block_make,abstract)
+views: abstract
+	+@$(call block_make,gds views)
+$(MACRO_ABSTRACTS): abstract ;
+$(filter-out $(MACRO_ABSTRACTS),$(MACRO_VIEWS) $(STREAM_MACRO_GDS)): views ;
+
+$(FLOW_BUILD)/synth/synth.v $(foreach stage,$(ABSTRACT_STAGES),$(FLOW_BUILD)/$(stage)/$(stage).sha256) \
+  $(foreach stage,$(filter-out synth,$(ABSTRACT_STAGES)),$(FLOW_BUILD)/$(stage)/$(stage).odb): private FLOW_MACRO_STAGE = abstract
 endif
 
 # stages
 $(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/synth.sha256
-	yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	$(call timed,synth,1) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.sha256
-	$(OPENROAD) $(call stage_script,$(notdir $*)) 2>&1 | tee $(@D)/$(notdir $*).log
+	$(call timed,$(notdir $*),$(THREADS)) $(OPENROAD) $(call stage_script,$(notdir $*)) 2>&1 | tee $(@D)/$(notdir $*).log
 
 # early views for the level above, from the block's clock tree: an abstract, and a timing model for
 # each corner in a session of its own
 # From the placed block, without a tree, the models gave a clock insertion of 3.4 ns, against about
 # 240 ps once the tree is built.
 ABSTRACT = $(FLOW_BUILD)/abstract
+ifeq ($(strip $(MACRO_VIEWS)),)
 abstract: $(ABSTRACT)/$(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(ABSTRACT)/$(DESIGN_NAME)_$(corner).lib)
+endif
 
 $(eval $(call fingerprint,abstract,flow/abstract.tcl flow/timing_model.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_%))
 
 $(ABSTRACT)/$(DESIGN_NAME).lef: $(ABSTRACT)/abstract.sha256
-	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract.log
+	$(call timed,abstract,$(THREADS)) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract.log
 
 $(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(ABSTRACT)/$(DESIGN_NAME).lef
-	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(@D)/timing_model_$*.log
+	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(call timed,timing_model_$*,$(THREADS)) $(OPENROAD) flow/timing_model.tcl 2>&1 \
+	  | tee $(@D)/timing_model_$*.log
 
 # floorplan and scan targets, on the placed database and the flow's settings
 CHECK_ODB ?= $(FLOW_BUILD)/place/place.odb
@@ -117,7 +139,7 @@ ci-flow: $(FLOW_BUILD)/global_place/global_place.odb
 
 EARLY_ODB ?= $(FLOW_BUILD)/global_place/global_place.odb
 early: $(EARLY_ODB) $(MACRO_VIEWS)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_ODB) $(SIGNOFF_DEFINES)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_ODB) $(SIGNOFF_DEFINES) -j $(THREADS)
 
 clean:
 	rm -rf $(FLOW_BUILD)

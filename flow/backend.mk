@@ -18,16 +18,16 @@ final: $(FLOW_BUILD)/final/final.odb
 gds: $(FLOW_BUILD)/final/final.gds
 
 # stage fingerprints
-$(eval $(call fingerprint,cts,$(sort flow/cts.tcl $(STAGE_SCRIPT_cts) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
-$(eval $(call fingerprint,global_route,$(sort flow/global_route.tcl $(STAGE_SCRIPT_global_route) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
-$(eval $(call fingerprint,route,$(sort flow/route.tcl $(STAGE_SCRIPT_route)) $(PLATFORM_TCL) $(MACRO_VIEWS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
+$(eval $(call fingerprint,cts,$(sort flow/cts.tcl $(STAGE_SCRIPT_cts) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
+$(eval $(call fingerprint,global_route,$(sort flow/global_route.tcl $(STAGE_SCRIPT_global_route) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
+$(eval $(call fingerprint,route,$(sort flow/route.tcl $(STAGE_SCRIPT_route)) $(PLATFORM_TCL) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
 $(eval $(call fingerprint,eco,$(call stage_script,eco) $(STAGE_HOOKS) flow/extract.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% ECO_% FINAL_RC_%))
 $(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/$(FINAL_SOURCE)/$(FINAL_SOURCE).odb,FLOW_% DESIGN_% FINAL_%))
 
 # stream, from the DEF that the final stage writes beside its database
 # A block's layout comes after the kit's, so that its own copies of the cells add nothing new.
 $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb flow/stream.py $(STREAM_MACRO_GDS)
-	klayout -zz -r flow/stream.py -rd design=$(DESIGN_NAME) -rd tech=$(STREAM_TECH) \
+	$(call timed,gds,1) klayout -zz -r flow/stream.py -rd design=$(DESIGN_NAME) -rd tech=$(STREAM_TECH) \
 	  -rd lefs="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" -rd cell_gds="$(STREAM_CELL_GDS) $(STREAM_MACRO_GDS)" \
 	  -rd def_file=$(@D)/final.def -rd gds=$@ 2>&1 | tee $(@D)/stream.log
 
@@ -38,19 +38,33 @@ VIEWS = $(FLOW_BUILD)/views
 $(eval $(call fingerprint,views,flow/views.tcl flow/views_timing.tcl $(PLATFORM_TCL) $(SDC_FILES) $(FLOW_BUILD)/final/final.odb,FLOW_% DESIGN_% FINAL_%))
 
 $(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/views.sha256
-	$(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views.log
+	$(call timed,views,$(THREADS)) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views.log
 
 $(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME).lef ;
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).lef
-	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(@D)/views_timing_$*.log
+	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(call timed,views_timing_$*,$(THREADS)) $(OPENROAD) flow/views_timing.tcl 2>&1 \
+	  | tee $(@D)/views_timing_$*.log
 
 # At a level with blocks, views builds theirs instead, and handoff writes the level's own files for
 # the chip: GDS, netlist and SPEF from the final stage, and its constraints in each mode at SS and FF,
 # each corner in a session of its own.
 ifeq ($(strip $(MACRO_VIEWS)),)
-.PHONY: views
-views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+.PHONY: views check-abstract-cases
+views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
+  $(VIEWS)/abstract_diff.log
+
+# The level above places and routes on the abstract, and takes these views only from its ECO stage on,
+# so the routed LEF must equal the abstract: the same pins and the same obstructions.
+$(VIEWS)/abstract_diff.log: $(ABSTRACT)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).lef scripts/abstract_diff.py
+	$(call timed,abstract_diff,1) python3 scripts/abstract_diff.py $(ABSTRACT)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).lef 2>&1 \
+	  | tee $@
+
+# bad input: the abstract against a copy of itself with one pin moved
+check-abstract-cases: $(ABSTRACT)/$(DESIGN_NAME).lef
+	@mkdir -p $(CHECKS_WORK)/cases
+	awk -f tests/cases/abstract_moved_pin.awk $< >$(CHECKS_WORK)/cases/abstract_moved_pin.lef
+	$(call expect_failure,abstract_moved_pin,python3 scripts/abstract_diff.py $< $(CHECKS_WORK)/cases/abstract_moved_pin.lef)
 else
 HANDOFF = $(FLOW_BUILD)/handoff
 .PHONY: handoff
@@ -61,5 +75,5 @@ $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/final/final.spef: $(FLOW_BUILD)/final/
 
 $(HANDOFF)/$(DESIGN_NAME)_func_%.sdc: $(FLOW_BUILD)/final/final.odb flow/handoff.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	FLOW_CORNERS=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_$*.log
+	FLOW_CORNERS=$* $(call timed,handoff_$*,$(THREADS)) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_$*.log
 endif

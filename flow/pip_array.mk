@@ -1,6 +1,9 @@
 export DESIGN_NAME = pip_array
 export DESIGN_JSON = designs/pip_array.json
 
+# threads, beside the tile's 7 (flow/pip_tile.mk)
+THREADS = 8
+
 # libraries and routing layers
 export FLOW_VT = LVT RVT SLVT
 include flow/asap7.mk
@@ -10,10 +13,13 @@ export FLOW_CLOCK_LAYERS = M4-M7
 # has only M7, and its channels and bands are sparse, so it keeps back less.
 export FLOW_LAYER_ADJUSTMENT = 0.15
 
-# tile views, from the routed tile, or from the tile with its clock tree (abstract) for trials and
-# early sign-off
-# Set it in the environment, not on make's command line, which would hand it on to the tile's own
-# make and change the tile's stage fingerprints.
+# tile views
+# The stages up to detailed routing take the tile's abstract and timing models from its clock tree
+# stage (build/pip_tile/abstract), so that they run beside the tile's own routing. The ECO stage and
+# later ones, the hand-off files and sign-off take the routed tile's views (FLOW_MACRO_STAGE = views),
+# whose LEF must equal the abstract, or the abstract again (abstract) for trials and early sign-off.
+# Set FLOW_MACRO_STAGE in the environment, not on make's command line, which would hand it on to the
+# tile's own make and change the tile's stage fingerprints.
 export FLOW_MACRO_STAGE ?= views
 export FLOW_MACRO_LEFS = build/pip_tile/$(FLOW_MACRO_STAGE)/pip_tile.lef
 export FLOW_MACRO_LIBS_SS = build/pip_tile/$(FLOW_MACRO_STAGE)/pip_tile_ss.lib

@@ -1,6 +1,11 @@
 export DESIGN_NAME = pip_tile
 export DESIGN_JSON = designs/pip_tile.json
 
+# threads
+# The tile's flow runs beside the top's (make signoff) on 7 of the 15 cores, the top's on 8. THREADS
+# is part of every stage fingerprint, so a new count reruns the tile from synthesis.
+THREADS = 7
+
 # libraries and routing layers
 export FLOW_VT = LVT RVT SLVT
 include flow/asap7.mk

@@ -4,36 +4,43 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
+export TIME_TABLE=$out/times.tsv
 source scripts/steps.sh
 
 # a run with --only or --early is at best PARTIAL, and anything else is a failure
 partial() {
-  local verdict
+  local log=$1 verdict
+  shift
   "$@"
   verdict=$?
   ((verdict == 0)) || return "$verdict"
-  grep -q '^SIGNOFF PARTIAL' "$out/$current.log"
+  grep -q '^SIGNOFF PARTIAL' "$log"
 }
 
-# tile flow through global placement, with its constraint, supply, floorplan and scan checks,
-# and the floorplan check seen to fail on a bad input
-current=tile_flow
-step tile_flow make ci-flow DESIGN=pip_tile
+# CI takes six cores: four for the flow and its early sign-off, one make at a time on each build
+# folder, and two for the function checks beside it.
+threads=4
 
-# early sign-off: the tile on its placed database, the top on its synthesized netlist with the
-# tile's clock-tree-stage views
-current=tile_early
-step tile_early partial make early DESIGN=pip_tile
-current=array_early
-step array_early partial env FLOW_MACRO_STAGE=abstract make early DESIGN=pip_array
+# tile flow through global placement, with its constraint, supply, floorplan and scan checks, and the
+# floorplan check seen to fail on a bad input; early sign-off of the tile on its placed database and
+# of the top on its synthesized netlist with the tile's clock-tree-stage views; the abstract check
+# seen to fail on a bad input
+{
+  step tile_flow $threads make ci-flow DESIGN=pip_tile THREADS=$threads
+  step tile_early $threads partial "$out/tile_early.log" make early DESIGN=pip_tile THREADS=$threads
+  step array_early $threads partial "$out/array_early.log" \
+    env FLOW_MACRO_STAGE=abstract make early DESIGN=pip_array THREADS=$threads
+  step tile_abstract_cases 1 make check-abstract-cases DESIGN=pip_tile THREADS=$threads
+} &
 
 # function checks at both levels: benches, coverage and mutants
-current=tile_function
-step tile_function partial signoff run signoff/pip_tile.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci_tile_function
-current=array_function
-step array_function partial signoff run signoff/pip_array.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci_array_function
+{
+  step tile_function 2 partial "$out/tile_function.log" signoff run signoff/pip_tile.toml \
+    --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_tile_function
+  step array_function 2 partial "$out/array_function.log" signoff run signoff/pip_array.toml \
+    --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_array_function
+} &
 
 finish

@@ -1,28 +1,48 @@
 #!/usr/bin/env bash
 # Builds both levels to GDS and their hand-off views, then runs the sign-off command and the
-# project's own checks on each. Every step runs, and the run fails if any step failed.
+# project's own checks on each. Every step runs, and the run fails if any step failed. The times of
+# every step and flow stage go to build/signoff_steps/times.rst, ready for a run record.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff_steps
+rm -rf "$out"
 mkdir -p "$out"
+export TIME_TABLE=$out/times.tsv
 source scripts/steps.sh
 
-# tile
-step tile_build make DESIGN=pip_tile gds views
-step tile_signoff signoff run signoff/pip_tile.toml
-grep -h "^SIGNOFF " "$out/tile_signoff.log"
-step tile_checks make -k DESIGN=pip_tile check check-scan-shift check-xprop check-slvt check-ir-phases
-step tile_cases make -k DESIGN=pip_tile check-cases check-scan-shift-cases check-xprop-cases check-slvt-cases \
-  check-ir-phases-cases
+# Threads: the tile's flow takes 7 and the top's 8 (THREADS in flow/pip_tile.mk and flow/pip_array.mk).
+# The tile's sign-off then takes the tile's 7 cores beside the top's last stages, and the own checks
+# the top's 8 (two at a time, up to four threads each). The top's sign-off, last and the longest, takes
+# 11 beside the checks.
 
-# top, on the routed tile's views
-step array_build make DESIGN=pip_array gds handoff
-step array_signoff signoff run signoff/pip_array.toml
+# both levels through detailed routing: the tile to its abstract, then the tile's routing and views
+# beside the top's stages up to detailed routing, which need only the abstract
+step build 15 make -j 3 DESIGN=pip_array route views
+
+# the tile's sign-off, beside the top's ECO, final and stream stages and its hand-off files
+{
+  step tile_signoff 7 signoff run signoff/pip_tile.toml -j 7
+  grep -h "^SIGNOFF " "$out/tile_signoff.log"
+} &
+tile_signoff=$!
+step array_build 8 make -j 2 DESIGN=pip_array gds handoff
+
+# The own checks run one make at a time, since the top's floorplan check reaches into the tile's
+# build folder.
+{
+  step tile_checks 8 make -k -j 2 DESIGN=pip_tile check check-scan-shift check-xprop check-slvt check-ir-phases
+  step tile_cases 8 make -k -j 2 DESIGN=pip_tile check-cases check-scan-shift-cases check-xprop-cases \
+    check-slvt-cases check-ir-phases-cases check-abstract-cases
+  step array_checks 8 make -k -j 2 DESIGN=pip_array check check-scan-shift check-xprop check-slvt \
+    check-flat-timing check-clock-skew
+  step array_cases 8 make -k -j 2 DESIGN=pip_array check-cases check-scan-shift-cases check-xprop-cases \
+    check-slvt-cases check-flat-timing-cases check-clock-skew-cases
+} &
+
+# The top's sign-off follows the tile's, whose report its levels check reads.
+wait "$tile_signoff"
+step array_signoff 11 signoff run signoff/pip_array.toml -j 11
 grep -h "^SIGNOFF " "$out/array_signoff.log"
-step array_checks make -k DESIGN=pip_array check check-scan-shift check-xprop check-slvt check-flat-timing \
-  check-clock-skew
-step array_cases make -k DESIGN=pip_array check-cases check-scan-shift-cases check-xprop-cases check-slvt-cases \
-  check-flat-timing-cases check-clock-skew-cases
 
 finish

@@ -159,7 +159,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
 project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
     make gds views                      # tile: synthesis to GDS and its views for the top
-    make final DESIGN=pip_array         # top, on the routed tile's views
+    make -j 3 route views DESIGN=pip_array   # top to detailed routing, beside the tile's routing
+    make final DESIGN=pip_array         # top's ECO and final stages, on the routed tile's views
     make handoff DESIGN=pip_array       # top's GDS, netlist, SPEF, and SDC at SS and FF
     make signoff                        # both levels to GDS, sign-off and every own check
     make ci                             # what CI runs
@@ -168,18 +169,45 @@ Each stage writes `build/DESIGN/STAGE/STAGE.odb` and reruns only when the
 content of its inputs changes. The tile's stages are synthesis, floorplan,
 grid, global placement, placement, clock tree, global route, detailed
 route, ECO and final; its detailed route took about three hours on eight
-threads (T5). `FLOW_MACRO_STAGE=abstract`, set in the environment, runs
-the top on the tile's clock-tree-stage views instead, as CI's early
-sign-off does. `make signoff` (`scripts/signoff.sh`) has not been run
-from a clean checkout to its end in one go. Its parts, each run on eight
-threads: the tile to GDS, views and sign-off about four hours and a half
-(T5); the top, synthesis apart, 10 minutes from floorplan to placement,
-14 for the clock tree and 15 for global routing with its hold repair,
-2 h 49 min of detailed routing, five minutes for the ECO, final stage and
-GDS, two for the hand-off files, 46 for its sign-off run, and 26 for the
-own checks run side by side (A12): about nine hours in all, an estimate
-from those parts. `.ci/run`
-is the test command; it takes about half an hour.
+threads (T5).
+
+The top's stages up to detailed routing take the tile's abstract and
+timing models, written from the tile's clock tree stage (`make abstract`),
+and its ECO stage and later ones take the routed tile's views. A make of
+the top with `-j` therefore routes the tile beside the top's own stages,
+and the ECO stage waits for the routed tile. The routed tile's LEF must
+equal the abstract in every pin and obstruction: the tile's `make views`
+compares them (`scripts/abstract_diff.py`) and fails on any difference,
+and `make check-abstract-cases` shows it failing on a pin moved by one
+track. `FLOW_MACRO_STAGE=abstract`, set in the environment, keeps the top
+on the abstract in its later stages too, as CI's early sign-off does.
+The abstract's timing models estimate the tile's wires from its placement.
+In T5's, the clock pin's insertion at SS is 229 ps against the routed
+tile's 200 ps and its load 9.9 fF against 2.4 fF, and the top's clock tree
+and hold repair will see those figures up to its ECO stage. The top has
+not yet been routed this way: run A3 went to global routing on the
+abstract, and runs A4 to A12 took the routed tile's views in every stage.
+
+The tile's flow runs on 7 threads and the top's on 8, each level's count
+set with its settings (`THREADS`), so that both fit the machine's 15
+cores side by side. `THREADS` is part of every stage fingerprint. `make
+signoff` (`scripts/signoff.sh`) builds both levels that way, runs the
+tile's sign-off beside the top's last stages and the top's sign-off after
+it, and the own checks of both levels beside them. It writes the start,
+end and duration of every step and stage to
+`build/signoff_steps/times.rst`, a table for the run record. It has not
+yet been run from a clean checkout in one go. Its parts, each run on
+eight threads, add up to about nine hours when run one after another: the
+tile to GDS, views and sign-off about four hours and a half (T5); the top,
+synthesis apart, 10 minutes from floorplan to placement, 14 for the clock
+tree and 15 for global routing with its hold repair, 2 h 49 min of
+detailed routing, five minutes for the ECO, final stage and GDS, two for
+the hand-off files, 46 for its sign-off run, and 26 for the own checks run
+side by side (A12).
+
+`.ci/run` is the test command. Its steps run side by side on six cores:
+the flow and the early sign-off runs on four threads, one make at a time
+on each build folder, and the function runs beside them on two.
 
 The own checks are `make check`, `check-scan-shift`, `check-xprop`,
 `check-slvt`, `check-flat-timing`, `check-clock-skew` and

@@ -207,7 +207,14 @@ side by side (A12).
 
 `.ci/run` is the test command. Its steps run side by side on six cores:
 the flow and the early sign-off runs on four threads, one make at a time
-on each build folder, and the function runs beside them on two.
+on each build folder, and the function runs beside them on two. On a
+clean clone of commit `7b806af` it passed all six steps in 32 min 54 s,
+while other runs kept the machine loaded (load average 12 to 18 on its
+15 cores). The flow's steps ran for all of it, 12 min 46 s of them in
+the tile's global placement, and the function runs for 25 minutes beside
+them. Run one after another, on eight threads for the flow and six for
+the function runs, the same steps but the abstract case had taken about
+half an hour (26 to 33 minutes).
 
 The own checks are `make check`, `check-scan-shift`, `check-xprop`,
 `check-slvt`, `check-flat-timing`, `check-clock-skew` and

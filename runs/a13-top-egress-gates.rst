@@ -171,8 +171,58 @@ behind hold cells (-21.5 ps); no response clock gate enable was among
 them. Hold at FF was left at the egress (tile 7 into the first delay
 stage, -58.8 ps).
 
-Detailed routing was not started: the overflow was three times A12's and
-hold was open at the egress.
+Trial A13c: the bands back at 78 and 94 bits
+---------------------------------------------
+
+The run again from the floorplan, with A13b's settings and the bands'
+egress bits back at A12's 78 and 94, to tell the copies' share of the
+overflow from the two bits'::
+
+    Total          2928753        394913           13.48%             6 /  1 / 69
+    (M2 35, M4 26, M6 7)
+
+.. list-table::
+   :header-rows: 1
+
+   * - First global route
+     - A12
+     - A13b
+     - A13c
+   * - Egress bits in the bands
+     - 78, 94
+     - 80, 94
+     - 78, 94
+   * - Band copies of the egress gates
+     - no
+     - yes
+     - yes
+   * - Overflow
+     - 28
+     - 89
+     - 69
+
+After its repair A13c read setup -13.6 ps at SS and hold -47.7 ps at FF,
+the egress left out (A13b: -21.5 and -58.8 ps).
+
+The two south band bits took 20 of the overflow, and the copies' trees,
+with their enable, test enable and clock nets from the zone into the
+bands, about 40, all at the same corners. The corners are the open item:
+they carry every band bit's two wires, and any structure that adds wires
+across them, as the copies do, overflows there.
+
+Trial: useful skew on the delay stages
+--------------------------------------
+
+The tree step of A13b's placement again, with the delay stages' gates set
+60, 40 and 20 ps before the registers' target at SS
+(``CTS_BRANCH_OFFSETS``), so that the first stage is clocked early enough
+at FF for tile 7's outputs and each later stage a little later. The
+branches then ran from 443.1 to 508.9 ps, but the hold misses before
+repair into the egress stayed at 534 at FF (worst -52.8 ps on the tile
+boundary class), and which hops they lay on was not looked into.
+
+Detailed routing was not started: the overflow was two to three times
+A12's and hold was open at the egress.
 
 The ECO stage, tried on A12's routed database
 ---------------------------------------------

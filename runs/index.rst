@@ -199,6 +199,28 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0 in 185 windows (sign-off), 7 left by the router
      - 3,984, the top's own cells, 7,439 of them hold cells
      - :doc:`a12-top-second-route`
+   * - A13
+     - top
+     - ``49ffa0a``
+     - global route, stopped in the route after hold repair
+     - -66.5
+     - -291.4
+     - -54.4, before repair
+     - not reached
+     - not run
+     - 646 hold cells, egress included
+     - :doc:`a13-top-egress-gates`
+   * - A13b, A13c
+     - top
+     - ``49ffa0a`` with the egress left out of hold repair; A13c with the bands at 78 and 94 bits
+     - global route
+     - -21.5 / -13.6
+     - -90.4 / -19.3
+     - -58.8 / -47.7, repaired save the egress
+     - 89 / 69
+     - not run
+     - 413 hold cells (A13b)
+     - :doc:`a13-top-egress-gates`
    * - F1
      - both levels, flat
      - ``fc3946a``, on A12's final databases
@@ -225,5 +247,6 @@ sign-off's (setup at SS, hold at FF; the final stage read -12.8 and
 -72.4 ps). H1's figures
 are on the placement's estimate after the repair; H2's setup and hold on
 the global route's wires after the repair, before any setup repair there.
-F1's is the own flat timing check's, both levels flat with the sign-off
+A13's figures are on the global route's wires before the repair; A13b's
+and A13c's after it. F1's is the own flat timing check's, both levels flat with the sign-off
 SDC of each mode: setup at SS in func, hold at FF in either mode.

@@ -51,6 +51,20 @@ Crossings and DRC (clean in the 185 of 924 windows that the deck ran on)
 passed every item and failed only on their stale pending rows, which are
 gone. Every open item is listed in `signoff/pending`.
 
+Run A13 took the top to global route with the egress clock gates copied
+into the bands, clock gate enables from input ports on buffers of their
+own, and the egress in the hold repair. With the egress in it, the
+repair's cells pushed the east zone's cells up to 30 um along it and
+global routing did not end; without it (A13b, A13c) the route converged
+with more overflow than A12's at the band corners, so detailed routing
+was not started. The ECO stage now reads the parasitics before the port
+budgets, and on A12's routed database read setup -12.8 ps as the final
+stage and sign-off did (it had read +15.3 ps); turning delay cells into
+slower flavours balanced the clock branches from 433.8-515.9 ps to
+465.7-517.9 ps there and took setup to +1.8 ps. The flat timing check
+now times the registers behind clock gates in shift mode and reads the
+same egress hold misses as sign-off (F1).
+
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
 `ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
 commit `92dc0d3`). Later RTL changes need a reason from a report, a review
@@ -78,13 +92,13 @@ as a miss.
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
 | Top hold at FF | no violation | -73.8 ps, 1,585 endpoints, all but one at the egress registers, which the repair leaves out (miss; sign-off); A7 without repair -120.4 ps, 4,392 | A12 |
-| Top insertion | 595 ps at most | 535.6 ps at SS, routed, both levels (own check) | A12 |
+| Top insertion | 595 ps at most; the trunk's share 310 ps, derived from the routed tile | 535.6 ps at SS, routed, both levels; tile pins at 250.5 to 272.6 ps (own check) | A12 |
 | Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
-| Top global-route overflow | none | 28 after the first global route (miss) | A12 |
+| Top global-route overflow | none | 28 after the first global route (miss); 89 and 69 with the egress gates copied into the bands, all at the band corners beside the east zone (trials, miss) | A12, A13b, A13c |
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T5, A12 |
-| Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails | A12 |
+| Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails (59.6% with two more south band bits, A13) | A12, A13 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
 | Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS 5 shorts in one spot of the north band over tile 7 (miss; sign-off) | A12 |
 | Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF, in func and shift alike (miss); shift passed before the check timed the registers behind clock gates | A12, F1 |
@@ -97,7 +111,11 @@ Figures of run T5 come from the flow at commit `30ec74b`, those of runs
 A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
 commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
 with the ECO stage of commit `23a3eb1`, and those of run A12 from the
-flow at commit `4f62942`, all on the views of the routed tile of T5. The
+flow at commit `4f62942`, all on the views of the routed tile of T5.
+Run A13 and its trials ran the flow of commit `49ffa0a` (A13b and A13c
+with the egress left out of hold repair, A13c with the bands back at 78
+and 94 bits, as committed since); the ECO trial on A12's database ran
+the ECO stage of commit `7e628f9`. The
 trials A8 to A11 ran the tree step of `23a3eb1`, and the hold trials H1
 and H2 scripts on A8's tree.
 The sizing parameter
@@ -124,19 +142,21 @@ signoff`.
 
 Open, each with its figure in `signoff/pending`: the top's hold at the
 egress registers, which the repair leaves out (1,585 endpoints at FF,
-worst -73.8 ps): each delay stage's registers hang from a clock gate of
-their own across the zone and both bands of tile 7, and the band
-registers come 20 to 30 ps later; nine setup endpoints (-12.6 ps) where
-a hold cell sits ahead of an input buffer that also feeds a clock gate;
-port-register skew (46 to 52 ps against 44.5), array skew (101.8 ps
-against 100), two hand-offs (34 and 31 ps against 25) and the tile pins
-over the trunk's share; IR drop under tile 7 (6.55% on VSS); five shorts
-and seven router violations in one spot over tile 7; the east zone at
-60.0% and 25 context output pins off tile 7's heights (floorplan check);
-the hold false path from the held configuration registers, which also
-covers their scan paths inside the fabric clock and has no proof or
-assertion yet (sign-off's exceptions note); the tile's utilization
-(55.2%) and its electrical item.
+worst -73.8 ps, A12): balanced at SS, the first delay stage is clocked
+about 50 ps after tile 7's output registers at FF, since the tile's own
+tree shrinks more from SS to FF than the egress branch's long feed (A13),
+and the hold cells that would close it do not fit the east zone (A13,
+H1); port-register skew (46 to 52 ps against 44.5), array skew
+(101.8 ps against 100) and two hand-offs (34 and 31 ps against 25); IR
+drop under tile 7 (6.55% on VSS); five shorts and seven router
+violations in one spot over tile 7, at the band corners where the global
+route overflows (28; 69 and 89 with the egress gates copied into the
+bands); the east zone at 60.0% (floorplan check); the tile's utilization
+(55.2%) and its electrical item. The nine setup endpoints of A12
+(-12.6 ps), where a hold cell sat ahead of an input buffer that also fed
+a clock gate, were gone at A13's global route, and the held registers'
+exceptions now end at `core_clk` registers only, but neither has been
+through sign-off yet.
 
 ## Layout of the repository
 

@@ -137,6 +137,6 @@ pictures: $(FLOW_BUILD)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb scripts/layout_dum
 # supply feed points for sign-off at a level fed from bumps, from its power grid
 ifdef BUMP_TOML
 .PHONY: bumps
-bumps: $(FLOW_BUILD)/grid/grid.odb scripts/bump_sources.tcl
+bumps: $(FLOW_BUILD)/grid/grid.odb scripts/bump_sources.tcl $(FLOORPLAN_SOURCES)
 	BUMP_ODB=$< $(OPENROAD) scripts/bump_sources.tcl
 endif

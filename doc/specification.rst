@@ -712,9 +712,167 @@ The peak workload is the array testbench's sustained run: back-to-back
 minimum packets on random headers with every slot, the engine port and the
 merge active.
 
-The top's M7 to M9 mesh is fed from a flip-chip bump array at 50 um pitch,
-VDD and VSS alternating. The tile pitch is not a multiple of 50 um, so the
-tile's grid is checked in all eight bump phases by a flat analysis.
+Bumps
+-----
+
+The top is fed from flip-chip bumps on a square array of 50 um pitch, each
+a 16 um pad. On the 655.02 um by 139.86 um die the array has 13 columns and
+3 rows. VDD and VSS alternate along every row and every column, with VDD at
+the south-west bump, so each rail has bumps in all three rows and in every
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pitch, pad
+     - 50 um, 16 um
+   * - Columns, rows
+     - 13, 3
+   * - Bumps
+     - 20 VDD (the four corners among them), 19 VSS
+   * - South-west bump's centre from the die's west and south edges
+     - 27.51 um and 19.93 um, which centres the array on the die
+   * - Range of that position
+     - 8.0 to 47.02 um in x, 8.0 to 31.86 um in y
+
+With rows of one rail, as run A12's map had them, the three rows give one
+rail two rows and the other one, whose bumps then lie 75 um from the die's
+north and south edges: in A12 that rail, VSS, dropped 6.55% against 1.6%.
+In the checkerboard each rail has a bump of its own within 50 um of every
+point inside the array. The odd column count leaves the four corners to one
+rail. VDD takes them: with VSS in the corners, the estimate of the whole
+top below read VDD up to 0.48 points above VSS at the same position of the
+map, 1.64% at the worst, and with VDD in them the worst is 1.40% on VSS.
+
+The range covers every position that keeps each pad on the die, and the
+grid must meet the limit over all of it, since the map's place against the
+die is the package's. The worst position is a corner of the range: at x
+8.0 um and y 31.86 um the east column lies 47 um from the east edge, where
+the egress registers draw the most, and the south row 32 um above the
+south band. The tile pitch is not a multiple of 50 um either, so the tile's
+grid is checked in all eight bump phases by a flat analysis.
+
+Top grid
+--------
+
+The top's grid feeds the tiles' M6 supply pins from above and the top's own
+cells in the zones, channels and bands through their M1 and M2 rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width, spacing (um)
+     - Pitch of one rail (um)
+   * - M9, vertical
+     - VDD and VSS in turn over the whole die; the top's supply pins
+     - 2.0, 1.0
+     - 6.0
+   * - M8, horizontal
+     - VDD and VSS in turn over the whole die
+     - 2.0, 1.0
+     - 6.0
+   * - M7, vertical
+     - Pairs, VSS to the west: one in the middle of each channel, the same
+       pattern over the tiles, bands and zones, and one more at each zone's
+       outer end, 0.5 um inside the core
+     - 0.544, 0.544
+     - 9.99 (an eighth of the tile pitch)
+   * - M6, horizontal
+     - One pair along each band, over the row nearest its middle, each
+       strap centred on a rail of its net
+     - 0.16, 0.11
+     - one a band
+   * - M3, vertical
+     - Pairs halfway between the M7 pairs, in the bands over the tiles'
+       width
+     - 0.09, 0.054
+     - 9.99
+   * - M1, M2
+     - Rails in the zones, channels and bands
+     - 0.018
+     - 0.54
+
+pdngen packs cuts closer than the kit's deck allows, so the via arrays set a
+cut pitch: 0.34 um by 0.08 um between M6 and M7, 0.114 um between M8 and
+M9, and 0.078 um between M7 and M8 and on the stacks down to the rails.
+
+M8 and M9 carry power only. Their straps are the widest that the deck
+allows (2.0 um) at the spacing it wants between long wires (1.0 um), so
+each rail has a third of each layer, and the mesh does not depend on where
+the bumps lie: a pad covers two or three straps of each rail and lands on
+those of its own. The M3 and M6 band straps bring a via within about
+2.4 um of rail of every band cell, as the tile's M5 straps do inside it.
+M5 is left free, since the north and south pins of both levels are on it.
+
+The grid is sized at 1.25 times the workload's power from the sign-off
+power report of run A12, 244.95 mW: the eight tiles 27.58 mW each, the
+top's own cells 24.30 mW (the south band 9.11 mW, the north band 8.98, the
+east zone 4.21, the west zone 1.97, the channels 0.04). At 0.7 V and 1.25
+times that, the die draws 437.4 mA, a tile 49.3 mA and the top's own cells
+43.4 mA. The densest parts are the bands' 10 um over tile 7's east end,
+with 8.3 uA/um\ :sup:`2`, and the east zone with 5.5, against 5.4 over a
+tile and 4.8 on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Current
+     - Model
+     - Drop
+   * - Bump
+     - 21.9 mA on VDD, 23.0 mA on VSS
+     -
+     -
+   * - M9 and M8 mesh
+     - up to 11.5 mA in each of two M9 straps under a pad
+     - 1.2 ohm a square for each rail on each layer (0.4 ohm a square, 6.0 um
+       pitch, 2.0 um straps); a disc of the 5,000 um\ :sup:`2` that a bump
+       serves, 39.9 um in radius, fed over the pad's 8 um radius
+     - 5.1 mV (0.73%), half on each layer
+   * - M7
+     - 6.2 mA in each strap over a tile, at most 0.31 mA between two M8
+       straps of its rail
+     - 0.74 ohm/um over 6 um
+     - 0.2 mV
+   * - Vias M7 to M9
+     - up to 2 mA a crossing (V8), 0.31 mA (V7)
+     - 306 and 182 cuts, 0.021 and 0.045 ohm
+     - 0.05 mV
+   * - Vias M6 to M7, at the tiles
+     - 0.28 mA at each of 176 crossings a rail has over a tile
+     - 6 cuts, 1.4 ohm
+     - 0.4 mV
+   * - Band straps and rails
+     - 2.2 uA per um of rail in the densest band; a BUFx12 clock buffer
+       draws 61 uA
+     - M1 and M2 rails in parallel, 28 ohm/um; an M3 pair 5 um from the M7
+       pairs on either side, reached through up to 4.9 um of M3 (7.3 ohm/um)
+       and 5 um of M6 (2.4 ohm/um)
+     - 0.2 mV over the rails for their spread load and 2.6 mV at a clock
+       buffer at the worst place between the pairs, against 0.8 and 4.3 mV
+       with the rails alone
+   * - Sum
+     -
+     -
+     - 8.1 mV (1.16%) at a band cell, 5.7 mV (0.82%) at a tile, against
+       14 mV (2.0%)
+
+The mesh's figure holds inside the array. At its edges a bump serves more
+of the die, and the static analysis of the whole top carries the rest. On
+run A12's placement with this grid (run G1, a development estimate, not
+sign-off) it reads 1.24% at the workload with the map centred (1.55% at
+1.25 times), where sign-off's ir check on the same database read 1.16% on
+VDD and 1.24% on VSS, both at tile 7; at the worst position of the map it
+reads 1.40% (1.75%) on VSS at an egress clock buffer in the south band
+under tile 7, 1.03% of it in the mesh.
+
+The band straps take 9 of the 278 M3 tracks in every 9.99 um of a band,
+and 10 of its 152 M6 tracks along its length.
 
 Verification
 ============

@@ -236,11 +236,11 @@ The tile pitch is not a multiple of the 50 um bump pitch, so each tile
 sees the bumps at its own offset. ``make check-ir-phases`` loads the
 routed tile once for each of the eight phases, lays the top's M7, M8 and
 M9 straps over it as the top's grid script places them over that tile,
-and feeds VDD and VSS at the bumps of that phase: rows 50 um apart from
-25 um above the die's south edge, alternating between the rails, with a
-bump on every M9 strap of the row's rail, fed at five points along its
-16 um pad. Each cell draws 1.25 times its power in the tile bench's
-workload.
+with M8 and M9 at the 0.4 ohm a square that sign-off takes, and feeds VDD
+and VSS at the bumps of the top's map that lie over it: each pad feeds
+the M9 straps of its rail that it covers at five points along the pad.
+Only those bumps take part, not the ones beside the tile. Each cell
+draws 1.25 times its power in the tile bench's workload.
 
 Zero-power probe cells sit where each M7 strap crosses an M6 strap of its
 rail. A cell's drop is split into the drop at its nearest probe, which is

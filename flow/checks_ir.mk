@@ -17,3 +17,25 @@ check-ir-phases-cases:
 	$(call expect_failure,ir_phases_no_m7,python3 scripts/ir_phases.py $(IR_OPTIONS) --phases 0 \
 	  --power-table $(IR_WORK)/power.tsv --work $(IR_WORK)/cases/ir_phases_no_m7 \
 	  --case tests/cases/ir_phases_no_m7.tcl)
+
+# Static drop of a level fed from bumps, a development estimate on a run's database with that run's
+# sign-off power report (scripts/ir_estimate.tcl), each hardened block at its own recorded sign-off
+# power. ESTIMATE_GRID=1 lays this flow's grid afresh on the database first; ESTIMATE_SOURCES may name
+# several bump maps.
+ifdef BUMP_TOML
+ESTIMATE_ODB ?= $(FLOW_BUILD)/final/final.odb
+ESTIMATE_POWER ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+ESTIMATE_SOURCES ?= $(BUMP_TOML)
+ESTIMATE_GRID ?= 0
+ESTIMATE_SCALE ?= 1
+ESTIMATE_WORK ?= $(FLOW_BUILD)/ir_estimate
+ESTIMATE_BLOCK_MW = $(shell awk -F, '$$1 == "$(FLOORPLAN_TILE)" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+
+.PHONY: ir-estimate
+ir-estimate:
+	@mkdir -p $(ESTIMATE_WORK)
+	ESTIMATE_ODB=$(ESTIMATE_ODB) ESTIMATE_POWER=$(ESTIMATE_POWER) ESTIMATE_SOURCES="$(ESTIMATE_SOURCES)" \
+	  ESTIMATE_GRID=$(ESTIMATE_GRID) ESTIMATE_SCALE=$(ESTIMATE_SCALE) ESTIMATE_WORK=$(ESTIMATE_WORK) \
+	  ESTIMATE_BLOCK_MW=$(ESTIMATE_BLOCK_MW) ESTIMATE_SUPPLY=0.7 \
+	  $(OPENROAD) scripts/ir_estimate.tcl 2>&1 | tee $(ESTIMATE_WORK)/ir_estimate.log
+endif

@@ -60,22 +60,34 @@ export FLOORPLAN_EGRESS_BAND_BITS = 78 94
 export FLOORPLAN_EGRESS_BAND_PITCH = 18
 
 # power grid
-# M8 and M9 alternate VDD and VSS at half the 50 um bump pitch, so that each rail's bumps land on
-# its own straps. M7 straps come in pairs at an eighth of the tile pitch, one pair in the middle of
-# each channel.
+# M7 straps come in pairs at an eighth of the tile pitch, one pair in the middle of each channel, and
+# one more pair at each zone's outer end, GRID_ZONE_STRAP_INSET (um) inside the core. In the bands, M3
+# pairs halfway between the M7 pairs and an M6 pair along each band bring a via within about 2.4 um
+# of rail of every cell. M8 and M9 are a mesh of VDD and VSS in turn, of the widest strap that the
+# deck allows at its spacing for long wires; a bump's pad covers straps of both rails and lands on its
+# own (Packet instruction stage array, Power). Widths and spacings in um.
 export GRID_STRATEGY = flow/pip_array_grid.tcl
-export GRID_BUMP_PITCH = 50
 export GRID_TILE_STRAPS = 8
-# The east zone's own pair ends this far (um) from the core's east edge (flow/pip_array_straps.tcl).
 export GRID_ZONE_STRAP_INSET = 0.5
-# The pins keep off the straps, so the floorplan stage's fingerprint takes the straps' settings too.
+export GRID_BAND_M3 = 0.09 0.054
+export GRID_BAND_M6 = 0.16
+export GRID_MESH = 2.0 1.0
+# The pins keep off the M7 pairs, so the floorplan stage's fingerprint takes their settings too.
 export FLOORPLAN_PIN_STRAPS = $(GRID_TILE_STRAPS) $(GRID_ZONE_STRAP_INSET)
-# Sign-off feeds the grid at the bumps, each a 16 um pad over one M9 strap (make bumps).
-export BUMP_TOML = signoff/pip_array.bumps.toml
-export BUMP_PAD = 16
 # the egress registers, placed with a gap for the inverter on each output
 export GRID_PREPLACE = flow/pip_array_egress_place.tcl
 export GRID_EGRESS_GAP = 0.216
+
+# bumps
+# Sign-off feeds the grid at the flip-chip bumps (make bumps): a square array of BUMP_PITCH, the
+# south-west bump's centre BUMP_OFFSET (um, x and y) from the die's corner, VDD and VSS alternating
+# along every row and column with BUMP_FIRST at that bump. Each BUMP_PAD wide pad feeds the M9
+# straps of its rail that it covers at five points each.
+export BUMP_TOML = signoff/pip_array.bumps.toml
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export BUMP_OFFSET = 27.51 19.93
+export BUMP_FIRST = VDD
 
 # placement
 # The timing-driven placer raises the density by a few points, and port buffers add to the east

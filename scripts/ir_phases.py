@@ -44,7 +44,7 @@ endmodule
 """
 
 
-def run_workload(design, work):
+def run_workload(design, work, threads):
     bench = design["bench"]
     sources = [path for pattern in design["files"] for path in sorted(glob.glob(pattern))]
     vcd = os.path.join(work, "workload.vcd")
@@ -54,8 +54,8 @@ def run_workload(design, work):
     build = os.path.join(work, "bench")
     compiled = subprocess.run(
         ["verilator", "--binary", "--timing", "--timescale", bench["timescale"], "--trace", "-Wno-fatal", "-Wno-lint",
-         "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique", "-j", "4",
-         "--top-module", bench["top"], "-Mdir", build] + sources + bench["files"] + [dump],
+         "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
+         "-j", str(threads), "--top-module", bench["top"], "-Mdir", build] + sources + bench["files"] + [dump],
         capture_output=True, text=True, env=dict(os.environ, MAKEFLAGS="", MAKELEVEL=""))
     with open(os.path.join(work, "bench_build.log"), "w") as out:
         out.write(compiled.stdout + compiled.stderr)
@@ -237,6 +237,7 @@ def main():
     parser.add_argument("--limit", type=float, default=1.0)
     parser.add_argument("--whole-limit", type=float, default=3.0)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--phases", type=int, nargs="+")
     parser.add_argument("--power-table")
     parser.add_argument("--case")
@@ -251,7 +252,8 @@ def main():
     spef = options.spef or os.path.splitext(options.odb)[0] + ".spef"
     top = read_settings(options.top_settings)
     missing = [name for name in ("FLOORPLAN_ZONE", "FLOORPLAN_CHANNEL", "FLOORPLAN_BAND", "FLOORPLAN_MARGIN",
-                                 "GRID_BUMP_PITCH", "GRID_TILE_STRAPS", "BUMP_PAD") if name not in top]
+                                 "GRID_TILE_STRAPS", "GRID_MESH", "BUMP_PITCH", "BUMP_PAD", "BUMP_OFFSET",
+                                 "BUMP_FIRST", "FLOORPLAN_SOURCES") if name not in top]
     if missing:
         print(f"ir: FAIL, {options.top_settings} does not set {' '.join(missing)}")
         return 1
@@ -278,7 +280,7 @@ def main():
         print(f"ir: workload power from {power}, made for this layout")
     else:
         try:
-            vcd = run_workload(design, options.work)
+            vcd = run_workload(design, options.work, options.threads)
             period_ps = 1000 * design["clocks"][0]["period_ns"]
             activity = os.path.join(options.work, "activity.txt")
             cycles = port_activity(vcd, period_ps, activity, design["bench"]["top"], "dut")
@@ -288,7 +290,7 @@ def main():
         print(f"ir: workload activity over {cycles:.0f} cycles of the bench's measuring window")
         environment = dict(os.environ, IR_ODB=options.odb, IR_SPEF=spef, IR_SDC=options.sdc, IR_RC=options.rc,
                            IR_LIBERTY=" ".join(options.liberty), IR_ACTIVITY=activity, IR_POWER=power)
-        result = subprocess.run(OPENROAD + ["-threads", "4", "scripts/ir_power.tcl"], env=environment,
+        result = subprocess.run(OPENROAD + ["-threads", str(options.threads), "scripts/ir_power.tcl"], env=environment,
                                 capture_output=True, text=True, timeout=1800)
         with open(os.path.join(options.work, "power.log"), "w") as out:
             out.write(result.stdout + result.stderr)
@@ -311,8 +313,9 @@ def main():
                            IR_POWER_SCALE=str(options.scale), IR_CASE=options.case or "", IR_TILES=str(options.tiles),
                            IR_ZONE=top["FLOORPLAN_ZONE"], IR_CHANNEL=top["FLOORPLAN_CHANNEL"],
                            IR_BAND=top["FLOORPLAN_BAND"], IR_MARGIN=top["FLOORPLAN_MARGIN"],
-                           IR_BUMP_PITCH=top["GRID_BUMP_PITCH"], IR_BUMP_PAD=top["BUMP_PAD"],
-                           IR_TILE_STRAPS=top["GRID_TILE_STRAPS"])
+                           IR_TILE_STRAPS=top["GRID_TILE_STRAPS"],
+                           **{name: top[name] for name in ("GRID_MESH", "BUMP_PITCH", "BUMP_PAD", "BUMP_OFFSET",
+                                                           "BUMP_FIRST", "FLOORPLAN_SOURCES")})
         try:
             run = subprocess.run(OPENROAD + ["-threads", "1", "scripts/ir_phases.tcl"], env=environment,
                                  capture_output=True, text=True, timeout=1800)

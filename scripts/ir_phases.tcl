@@ -4,7 +4,6 @@ if {![file exists $::env(IR_ODB)]} {
 }
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set phase $::env(IR_PHASE)
 set supply $::env(IR_SUPPLY)
@@ -43,47 +42,57 @@ set tile_x [expr {round(($zone + $phase * $tile_pitch) * $dbu) / double($dbu)}]
 set tile_y $band
 set top_width [expr {2 * $zone + $tiles * $tile_width + ($tiles - 1) * $channel}]
 set top_height [expr {2 * $band + $tile_height}]
-set core_height [expr {$top_height - 2 * $margin_y}]
 puts [format "ir: phase %d, tile %.3f x %.3f um at x %.3f y %.3f in a top of %.3f x %.3f um" \
   $phase $tile_width $tile_height $tile_x $tile_y $top_width $top_height]
 
-# top straps, as flow/pip_array_grid.tcl sets them in the top's core
+# top straps, as flow/pip_array_grid.tcl sets them in the top's core, and its bump map
 # Each entry: layer, width, spacing, pitch, offset of the first strap from the top's core edge, and
 # whether the straps run vertically.
-set bump $::env(IR_BUMP_PITCH)
-set strap_width 0.544
+foreach file $::env(FLOORPLAN_SOURCES) {
+  source $file
+}
 set strap_pitch [expr {$tile_pitch / $::env(IR_TILE_STRAPS)}]
 set channel_middle [expr {$zone + $tile_width + $channel / 2.0}]
-set mesh_width 1.6
-set mesh_spacing [expr {$bump / 2.0 - $mesh_width}]
+lassign $::env(GRID_MESH) mesh_width mesh_spacing
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
+lassign [mesh_offsets] mesh_x mesh_y
 set layers [list \
-  [list M7 $strap_width $strap_width $strap_pitch [expr {fmod($channel_middle - 1.5 * $strap_width - $margin_x, $strap_pitch)}] 1] \
-  [list M8 $mesh_width [expr {$bump / 4.0 - $mesh_width}] [expr {$bump / 2.0}] \
-    [expr {fmod($core_height / 2, $bump / 4.0) - $mesh_width / 2}] 0] \
-  [list M9 $mesh_width $mesh_spacing $bump [expr {$bump / 4.0}] 1]]
+  [list M7 $strap_width $strap_width $strap_pitch [expr {fmod($channel_middle - 1.5 * $strap_width, $strap_pitch)}] 1] \
+  [list M8 $mesh_width $mesh_spacing $mesh_pitch $mesh_y 0] \
+  [list M9 $mesh_width $mesh_spacing $mesh_pitch $mesh_x 1]]
 
-# The kit gives M8 and M9 no resistance, which stops the solver (PSM-0021), so the extraction
-# rules' sheet resistances go into the technology here, in memory. set_layer_rc is not used: it
-# takes a resistance per length in the session's units, and with no Liberty read those are ohms
-# per metre, which leaves the two layers at about 1e-10 ohm a segment.
-[$tech findLayer M8] setResistance 8.4e-3
-[$tech findLayer M9] setResistance 8.9e-3
+# The kit gives M8 and M9 no resistance, which stops the solver (PSM-0021). They take 0.01 kohm/um
+# at their 40 nm minimum width (0.4 ohm a square), as sign-off does; the units are set here, since
+# with no Liberty read they would be ohms and metres.
+set_cmd_units -resistance kOhm -distance um
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
 
 # The grid is laid over the whole die of the tile, as the top's straps cross it. pdngen centres the
 # first strap on the offset and starts with ground, so in the top VSS stands at the offset and VDD
-# one width and spacing further. Here each net is laid on its own from the tile's origin, so that
-# no strap before the first whole pair is lost.
+# one width and spacing further. Here the M7 pairs are laid a net at a time from the tile's origin,
+# so that no strap before the first whole pair is lost. The mesh, whose rails simply alternate, is
+# laid in one go from its first strap on the tile, since pdngen drops the straps of a second net laid
+# between those of the first.
 $block setCoreArea $die
 define_pdn_grid -name top -pins M9
 foreach entry $layers {
   lassign $entry layer width spacing pitch offset vertical
   set origin [expr {$vertical ? $margin_x - $tile_x : $margin_y - $tile_y}]
-  foreach net {VSS VDD} shift [list 0 [expr {$width + $spacing}]] {
+  set step [expr {$width + $spacing}]
+  if {abs($pitch - 2 * $step) < 1e-6} {
+    set first [positive_fmod [expr {$origin + $offset}] $step]
+    set rail [expr {round(($origin + $offset - $first) / $step) % 2 ? "POWER" : "GROUND"}]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $first \
+      -starts_with $rail -extend_to_boundary
+    continue
+  }
+  foreach net {VSS VDD} shift [list 0 $step] {
     add_pdn_stripe -grid top -layer $layer -nets $net -width $width -pitch $pitch \
       -offset [positive_fmod [expr {$origin + $offset + $shift}] $pitch] -extend_to_boundary
   }
 }
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 pdngen
@@ -123,35 +132,38 @@ foreach net {VDD VSS} {
 }
 
 # bump feeds
-# The bumps are those of the top's sign-off sources (scripts/bump_sources.tcl). Rows stand a pitch
-# apart from half a pitch over the die's south edge, VDD and VSS in turn, with a bump on every M9
-# strap of the row's rail. A pad covers its strap over BUMP_PAD and feeds it at five points. The
-# points on the straps over the tile take part.
-set pad $::env(IR_BUMP_PAD)
+# The bumps are those of the top's sign-off sources (scripts/bump_sources.tcl): a pad lands on the
+# M9 straps of its rail that it covers whole and feeds each at five points along it. The points on
+# the straps over the tile take part.
+set half [expr {$::env(BUMP_PAD) / 2.0}]
 set sources [dict create]
 foreach net {VDD VSS} {
   dict set sources $net [open $work/$net.sources.csv w]
 }
 set feeds [dict create VDD 0 VSS 0]
-for {set row 0} {$bump / 2.0 + $row * $bump < $top_height} {incr row} {
-  set net [expr {$row % 2 ? "VSS" : "VDD"}]
-  set y [expr {$bump / 2.0 + $row * $bump}]
+foreach site [bump_sites $top_width $top_height] {
+  lassign $site net x y
+  set points 0
   foreach box [dict get $straps $net,M9] {
-    set x [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2}]
-    set points 0
+    set west [expr {$tile_x + [um [$box xMin]]}]
+    set east [expr {$tile_x + [um [$box xMax]]}]
+    if {$west < $x - $half || $east > $x + $half} {
+      continue
+    }
     foreach step {-2 -1 0 1 2} {
-      set point_y [expr {min(max($y + $step * $pad / 4.0, 0.5), $top_height - 0.5) - $tile_y}]
+      set point_y [expr {min(max($y + $step * $half / 2, $margin_y + 0.5), $top_height - $margin_y - 0.5) - $tile_y}]
       if {$point_y < 0 || $point_y > $tile_height} {
         continue
       }
-      puts [dict get $sources $net] [format "%.4f,%.4f,%.3f,%s" $x $point_y $mesh_width [expr {$net eq "VDD" ? $supply : 0}]]
+      puts [dict get $sources $net] [format "%.4f,%.4f,%.3f,%s" [expr {($west + $east) / 2 - $tile_x}] $point_y \
+        $mesh_width [expr {$net eq "VDD" ? $supply : 0}]]
       incr points
     }
-    if {$points} {
-      puts [format "ir: phase %d %s bump at (%.3f, %.2f) in the top, %d feed points on the tile" $phase $net \
-        [expr {$tile_x + $x}] $y $points]
-      dict incr feeds $net
-    }
+  }
+  if {$points} {
+    puts [format "ir: phase %d %s bump at (%.2f, %.2f) in the top, %d feed points on the tile" \
+      $phase $net $x $y $points]
+    dict incr feeds $net
   }
 }
 foreach net {VDD VSS} {

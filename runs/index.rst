@@ -199,6 +199,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0 in 185 windows (sign-off), 7 left by the router
      - 3,984, the top's own cells, 7,439 of them hold cells
      - :doc:`a12-top-second-route`
+   * - G1
+     - top
+     - ``e9ee3f9`` grid on A12's final database
+     - grid and bump map, static drop estimate; sign-off ir on that database
+     -
+     -
+     -
+     - 111 in a global route of A12's placement (75 on its own grid)
+     - not run
+     -
+     - :doc:`g1-top-grid`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -211,6 +222,7 @@ Slack in the A rows before A7 is on the flow's wire estimates; A7's is
 extracted (final stage; sign-off read +46.96 ps setup and -120.4 ps hold
 at FF). A8's is on the global route's wires before repair. A12's is
 sign-off's (setup at SS, hold at FF; the final stage read -12.8 and
--72.4 ps). H1's figures
+-72.4 ps). G1's overflow is that of a global route without repair of the
+database of A12's global route stage, its grid replaced. H1's figures
 are on the placement's estimate after the repair; H2's setup and hold on
 the global route's wires after the repair, before any setup repair there.

@@ -130,7 +130,8 @@ registers come 20 to 30 ps later; nine setup endpoints (-12.6 ps) where
 a hold cell sits ahead of an input buffer that also feeds a clock gate;
 port-register skew (46 to 52 ps against 44.5), array skew (101.8 ps
 against 100), two hand-offs (34 and 31 ps against 25) and the tile pins
-over the trunk's share; IR drop under tile 7 (6.55% on VSS); five shorts
+over the trunk's share; IR drop under tile 7 (6.55% on VSS), for which
+a new grid and bump map (run G1) wait for the next run; five shorts
 and seven router violations in one spot over tile 7; the east zone at
 60.0% and 25 context output pins off tile 7's heights (floorplan check);
 the hold false path from the held configuration registers, which also
@@ -187,4 +188,7 @@ The own checks are `make check`, `check-scan-shift`, `check-xprop`,
 where it applies, and each has a `-cases` twin that runs it on the bad
 inputs in `tests/cases/`. `FLAT_TOP=pip_tile` times the tile alone in the
 flat checks. `make pictures` redraws the pictures in `runs/pictures/`
-(`PICTURE_STAGE=final` for the routed one).
+(`PICTURE_STAGE=final` for the routed one). `make ir-estimate
+DESIGN=pip_array` estimates the top's static drop from its bumps on a
+database with its sign-off power report, and with `ESTIMATE_GRID=1` on
+this flow's grid laid afresh over it; it judges nothing.

@@ -1,6 +1,7 @@
 # The top's supply straps and bumps, shared by the grid strategy (flow/pip_array_grid.tcl), which lays
 # the straps, the pin placement (flow/pip_array_pins.tcl), which keeps the south and north pins off the
-# M7 pairs, and the bump sources for sign-off (scripts/bump_sources.tcl).
+# M7 pairs, the bump sources for sign-off (scripts/bump_sources.tcl), and the tile's IR check in the
+# bump phases (scripts/ir_phases.tcl), which lays the mesh and the bumps over a tile.
 # An M7 pair is a VSS and a VDD strap of strap_width with as much between them, VSS to the west. One
 # pair lies in the middle of each channel, and GRID_TILE_STRAPS pairs to a tile pitch continue that
 # pattern over the tiles, bands and zones. Each zone has one more pair at its outer end (strap_zones).

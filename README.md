@@ -148,7 +148,9 @@ tree shrinks more from SS to FF than the egress branch's long feed (A13),
 and the hold cells that would close it do not fit the east zone (A13,
 H1); port-register skew (46 to 52 ps against 44.5), array skew
 (101.8 ps against 100) and two hand-offs (34 and 31 ps against 25); IR
-drop under tile 7 (6.55% on VSS); five shorts and seven router
+drop under tile 7 (6.55% on VSS), for which a new grid and bump map
+(run G1) wait for the next run, at the cost of more overflow at the band
+corners in a global route of A12's placement (111 against 75); five shorts and seven router
 violations in one spot over tile 7, at the band corners where the global
 route overflows (28; 69 and 89 with the egress gates copied into the
 bands); the east zone at 60.0% (floorplan check); the tile's utilization
@@ -242,4 +244,7 @@ The own checks are `make check`, `check-scan-shift`, `check-xprop`,
 where it applies, and each has a `-cases` twin that runs it on the bad
 inputs in `tests/cases/`. `FLAT_TOP=pip_tile` times the tile alone in the
 flat checks. `make pictures` redraws the pictures in `runs/pictures/`
-(`PICTURE_STAGE=final` for the routed one).
+(`PICTURE_STAGE=final` for the routed one). `make ir-estimate
+DESIGN=pip_array` estimates the top's static drop from its bumps on a
+database with its sign-off power report, and with `ESTIMATE_GRID=1` on
+this flow's grid laid afresh over it; it judges nothing.

@@ -102,10 +102,10 @@ as a miss.
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
 | Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS 5 shorts in one spot of the north band over tile 7 (miss; sign-off) | A12 |
 | Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF, in func and shift alike (miss); shift passed before the check timed the registers behind clock gates | A12, F1 |
-| Top static IR drop | 1.6% at the workload | 3.78% on VDD at tile 7, 6.55% on VSS in the south band under tile 7 (miss; sign-off) | A12 |
+| Top static IR drop | 1.6% at the workload | 3.78% on VDD at tile 7, 6.55% on VSS in the south band under tile 7 (miss; sign-off); the new grid on A12's placement: 1.40% at the bump map's worst placement (estimate), sign-off's ir 1.16% and 1.24% at the centred map (scratch run, not recorded) | A12, G1 |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
-| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
+| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.961% at most with the new grid and bump map (0.845% on A12's grid); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5, G1 |
 
 Figures of run T5 come from the flow at commit `30ec74b`, those of runs
 A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from

@@ -149,7 +149,9 @@ Trial A13b: the egress left out of hold repair
 ----------------------------------------------
 
 The global route stage alone again, with the egress registers left out
-of hold repair as in A12::
+of hold repair as in A12, and the enable nets kept from the repair through
+the database rather than by name (A13's names, with their escapes, were
+not found: ``STA-0361``), flow of commit ``814333e``::
 
     [INFO RSZ-0046] Found 4762 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 413 hold buffers.

@@ -212,7 +212,7 @@ is global-route overflow. Area is the placed standard-cell area.
      - :doc:`a13-top-egress-gates`
    * - A13b, A13c
      - top
-     - ``49ffa0a`` with the egress left out of hold repair; A13c with the bands at 78 and 94 bits
+     - ``814333e`` (the egress left out of hold repair); A13c with the bands at 78 and 94 bits
      - global route
      - -21.5 / -13.6
      - -90.4 / -19.3

@@ -112,9 +112,9 @@ A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
 commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
 with the ECO stage of commit `23a3eb1`, and those of run A12 from the
 flow at commit `4f62942`, all on the views of the routed tile of T5.
-Run A13 and its trials ran the flow of commit `49ffa0a` (A13b and A13c
-with the egress left out of hold repair, A13c with the bands back at 78
-and 94 bits, as committed since); the ECO trial on A12's database ran
+Run A13 and its trials ran the flow of commit `49ffa0a`, A13b and A13c
+that of commit `814333e` (the egress left out of hold repair) and A13c
+with the bands back at 78 and 94 bits, as committed since; the ECO trial on A12's database ran
 the ECO stage of commit `7e628f9`. The
 trials A8 to A11 ran the tree step of `23a3eb1`, and the hold trials H1
 and H2 scripts on A8's tree.

@@ -212,6 +212,22 @@ bands, about 40, all at the same corners. The corners are the open item:
 they carry every band bit's two wires, and any structure that adds wires
 across them, as the copies do, overflows there.
 
+Trial A14: the copies on the new grid
+-------------------------------------
+
+The flow of commit ``cedc342``, with the grid of run G1 (M3 and M6 straps
+in the bands, the new M8 and M9 mesh) under A13c's settings, from the
+floorplan to the first global route, six threads, on a scratch build::
+
+    regions: east zone               9.996 um wide,  60.0% of  1289.3 um2
+    cts: setup at ss after repair, worst 16.2 ps, total 0.0 ps
+    cts: hold at ff after repair, worst -81.4 ps, total -142184.0 ps
+    Total          2894481        395312           13.66%             6 /  0 / 80
+    (M2 41, M4 34, M6 5)
+
+The band straps took 11 more of the first route's overflow than A13c's
+69. The stage was stopped there.
+
 Trial: useful skew on the delay stages
 --------------------------------------
 

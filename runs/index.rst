@@ -221,6 +221,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      - 413 hold cells (A13b)
      - :doc:`a13-top-egress-gates`
+   * - A14
+     - top
+     - ``cedc342``, scratch build
+     - first global route, with the new grid
+     -
+     -
+     - -81.4, after the tree
+     - 80
+     - not run
+     -
+     - :doc:`a13-top-egress-gates`
    * - F1
      - both levels, flat
      - ``fc3946a``, on A12's final databases

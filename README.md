@@ -57,7 +57,8 @@ own, and the egress in the hold repair. With the egress in it, the
 repair's cells pushed the east zone's cells up to 30 um along it and
 global routing did not end; without it (A13b, A13c) the route converged
 with more overflow than A12's at the band corners, so detailed routing
-was not started. The ECO stage now reads the parasitics before the port
+was not started; with the new grid's band straps as well (trial A14) the
+first global route read 80 against A12's 28. The ECO stage now reads the parasitics before the port
 budgets, and on A12's routed database read setup -12.8 ps as the final
 stage and sign-off did (it had read +15.3 ps); turning delay cells into
 slower flavours balanced the clock branches from 433.8-515.9 ps to

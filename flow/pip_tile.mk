@@ -39,11 +39,17 @@ export PLACE_SCAN_STITCH = flow/scan_stitch.tcl
 include flow/backend_settings.mk
 
 # ECO on the routed tile
-# The extracted wires read up to 28 ps more slew than the global route's estimate on a few pins, and
-# one path was 1 ps short, so the cells that drive them, or lie on it, are turned SLVT.
+# The cells that drive pins over the slew limit, or lie on paths within 3 ps of missing setup, are
+# turned SLVT. Nets with pins still over 300 ps on the extracted wires, 20 ps under the limit, are
+# buffered and routed again. Their extracted slews read up to 1.5 times the global route's estimate,
+# so that repair keeps a 40% margin.
 export FINAL_SOURCE = eco
 export ECO_SETUP_MARGIN = 3
 export ECO_ROUNDS = 4
+export ECO_SLEW_TARGET = 300
+export ECO_SLEW_MARGIN = 40
+# The router stopped on the scan input of s3_ptr[3] in its third pass (DRT-1231, no access point).
+export ECO_REROUTE_NETS = net7447
 
 # pictures
 export PICTURE_WIDTH = 420

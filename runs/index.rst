@@ -199,12 +199,23 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0 in 185 windows (sign-off), 7 left by the router
      - 3,984, the top's own cells, 7,439 of them hold cells
      - :doc:`a12-top-second-route`
+   * - T6
+     - tile
+     - ``c702d68``, on T5's route
+     - slew ECO on the routed tile, GDS, views, full sign-off
+     - +13.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,773 with taps
+     - :doc:`t6-tile-slew-eco`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
 
 ``signoff.csv`` holds the tile's figures as ``signoff run --record`` wrote
-them after run T5, and the top's after run A12. Later sign-off runs
+them after run T6, and the top's after run A12. Later sign-off runs
 compare their figures with it.
 
 Slack in the A rows before A7 is on the flow's wire estimates; A7's is

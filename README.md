@@ -32,11 +32,10 @@ placed array of run A1 is in `runs/pictures/pip_array_place.png`.
 
 ## Status
 
-Not signed off. The tile is routed, repaired by an ECO and streamed to
-GDS at its final outline, and its full `signoff` run (T5) ends with
-SIGNOFF OPEN: 26 checks pass, DRC, LVS, equivalence, gate-level
-simulation, power and IR among them, and electrical stays open on eight
-pins over the slew limit. The top has been routed twice. Its second route
+Not signed off as a whole. The tile is routed, repaired by an ECO that
+buffers and reroutes its last slew misses, and streamed to GDS at its
+final outline, and its full `signoff` run (T6) ends with SIGNOFF PASS.
+The top has been routed twice, on the tile of T5. Its second route
 (A12) has the mended scan stitching, pins clear of the grid's via stacks,
 a strap pair of the east zone's own, and hold repaired at global route
 save at the egress registers; its full `signoff` run ends with SIGNOFF
@@ -62,18 +61,20 @@ or a failing test. The outlines are:
 | Top | 655.020 x 139.860 | 91,611 | eight tiles at a pitch of 79.920 um, zones and bands 9.99 um, channels 4.32 um |
 
 The tile's core is sized for 54% routed utilization with 13% growth from
-the scanned netlist; the routed tile reached 55.2% (T5), which is listed
-as a miss.
+the scanned netlist; the routed tile reached 55.2% (T5, T6), which is
+listed as a miss. Its cell area grew 15.8%, and the hold cells are more
+than half of that growth (run T6's record).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1 packet per cycle | 1.0 | array bench, workload; `52dcb1a` |
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
-| Tile cells | about 26,000 | 26,056 synthesized, 30,760 routed with taps | T5 |
+| Tile cells | about 26,000 | 26,056 synthesized, 30,771 routed with taps | T6 |
 | Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells | A5, A12 |
-| Core clock, tile setup at SS | 889 ps | +14.1 ps routed, extracted, after the ECO | T5 |
-| Tile hold at FF | no violation | +9.5 ps routed, extracted | T5 |
+| Core clock, tile setup at SS | 889 ps | +13.3 ps routed, extracted, after the ECO (T5 +14.1) | T6 |
+| Tile hold at FF | no violation | +9.5 ps routed, extracted | T6 |
+| Tile slew at SS | 320 ps | 299.0 ps at most, routed, extracted | T6 |
 | Top setup at SS | 889 ps | -12.6 ps at 9 endpoints, engine response inputs behind hold cells (miss; sign-off); +47.0 ps before hold repair | A12, A7 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
@@ -81,11 +82,11 @@ as a miss.
 | Top insertion | 595 ps at most | 535.6 ps at SS, routed, both levels (own check) | A12 |
 | Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
-| Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
+| Tile utilization | 54% routed | 55.2% routed (miss) | T6 |
 | Top global-route overflow | none | 28 after the first global route (miss) | A12 |
-| SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T5, A12 |
+| SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T6, A12 |
 | Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails | A12 |
-| Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
+| Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T6 |
 | Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS 5 shorts in one spot of the north band over tile 7 (miss; sign-off) | A12 |
 | Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF (miss); shift passes | A12 |
 | Top static IR drop | 1.6% at the workload | 3.78% on VDD at tile 7, 6.55% on VSS in the south band under tile 7 (miss; sign-off) | A12 |
@@ -93,7 +94,8 @@ as a miss.
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.845% at most (phase 7, VSS); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5 |
 
-Figures of run T5 come from the flow at commit `30ec74b`, those of runs
+Figures of run T5 come from the flow at commit `30ec74b`, those of run
+T6 from the ECO stage of commit `c702d68` on T5's route, those of runs
 A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
 commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
 with the ECO stage of commit `23a3eb1`, and those of run A12 from the
@@ -136,7 +138,7 @@ and seven router violations in one spot over tile 7; the east zone at
 the hold false path from the held configuration registers, which also
 covers their scan paths inside the fabric clock and has no proof or
 assertion yet (sign-off's exceptions note); the tile's utilization
-(55.2%) and its electrical item.
+(55.2%); and a top run on the views of T6's tile.
 
 ## Layout of the repository
 

@@ -296,9 +296,14 @@ wires only (above), not in the stage.
 
 The cause of T5's 1.7 million violations is not found (above).
 
-Of the project's own checks only the SLVT share ran on T6's final
-database (7.7% of 30,771 cells, pass). The floorplan, scan shift, unknown
-outputs, flat timing, insertion and skew and IR phase checks were not run
-again. The top was not routed or signed off on T6's views, which replace
-T5's. The layout picture was not redrawn, since eleven buffers and
-nineteen nets do not show at its scale.
+The project's own checks that ran on T6's final database all passed: the
+SLVT share (7.7% of 30,771 cells), scan shift (16 chains, 5,303 flops),
+unknown outputs after reset, flat timing of the tile alone at SS and FF
+in both modes (func setup +13.3 ps at SS, hold +11.3 ps at FF), and
+insertion and skew (250.2 ps, 36.0 ps, hand-offs -11.7 to +1.4 ps). The
+floorplan check reads the placed database, which T6 did not change, and
+the IR phase check was not run again.
+
+The top was not routed or signed off on T6's views, which replace T5's.
+The layout picture was not redrawn, since eleven buffers and nineteen
+nets do not show at its scale.

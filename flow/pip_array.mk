@@ -1,8 +1,8 @@
 export DESIGN_NAME = pip_array
 export DESIGN_JSON = designs/pip_array.json
 
-# threads, beside the tile's 7 (flow/pip_tile.mk)
-THREADS = 8
+# threads, beside the tile's 8 (flow/pip_tile.mk)
+THREADS = 7
 
 # libraries and routing layers
 export FLOW_VT = LVT RVT SLVT

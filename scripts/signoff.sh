@@ -11,7 +11,7 @@ mkdir -p "$out"
 export TIME_TABLE=$out/times.tsv
 source scripts/steps.sh
 
-# Threads: the tile's flow takes 7 and the top's 8 (THREADS in flow/pip_tile.mk and flow/pip_array.mk).
+# Threads: the tile's flow takes 8 and the top's 7 (THREADS in flow/pip_tile.mk and flow/pip_array.mk).
 # The tile's sign-off then takes the tile's 7 cores beside the top's last stages, and the own checks
 # the top's 8 (two at a time, up to four threads each). The top's sign-off, last and the longest, takes
 # 11 beside the checks.

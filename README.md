@@ -32,11 +32,10 @@ placed array of run A1 is in `runs/pictures/pip_array_place.png`.
 
 ## Status
 
-Not signed off. The tile is routed, repaired by an ECO and streamed to
-GDS at its final outline, and its full `signoff` run (T5) ends with
-SIGNOFF OPEN: 26 checks pass, DRC, LVS, equivalence, gate-level
-simulation, power and IR among them, and electrical stays open on eight
-pins over the slew limit. The top has been routed twice. Its second route
+Not signed off as a whole. The tile is routed, repaired by an ECO that
+buffers and reroutes its last slew misses, and streamed to GDS at its
+final outline, and its full `signoff` run (T6) ends with SIGNOFF PASS.
+The top has been routed twice, on the tile of T5. Its second route
 (A12) has the mended scan stitching, pins clear of the grid's via stacks,
 a strap pair of the east zone's own, and hold repaired at global route
 save at the egress registers; its full `signoff` run ends with SIGNOFF
@@ -77,18 +76,20 @@ or a failing test. The outlines are:
 | Top | 655.020 x 139.860 | 91,611 | eight tiles at a pitch of 79.920 um, zones and bands 9.99 um, channels 4.32 um |
 
 The tile's core is sized for 54% routed utilization with 13% growth from
-the scanned netlist; the routed tile reached 55.2% (T5), which is listed
-as a miss.
+the scanned netlist; the routed tile reached 55.2% (T5, T6), which is
+listed as a miss. Its cell area grew 15.8%, and the hold cells are more
+than half of that growth (run T6's record).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1 packet per cycle | 1.0 | array bench, workload; `52dcb1a` |
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
-| Tile cells | about 26,000 | 26,056 synthesized, 30,760 routed with taps | T5 |
+| Tile cells | about 26,000 | 26,056 synthesized, 30,771 routed with taps | T6 |
 | Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells | A5, A12 |
-| Core clock, tile setup at SS | 889 ps | +14.1 ps routed, extracted, after the ECO | T5 |
-| Tile hold at FF | no violation | +9.5 ps routed, extracted | T5 |
+| Core clock, tile setup at SS | 889 ps | +13.3 ps routed, extracted, after the ECO (T5 +14.1) | T6 |
+| Tile hold at FF | no violation | +9.5 ps routed, extracted | T6 |
+| Tile slew at SS | 320 ps | 299.0 ps at most, routed, extracted | T6 |
 | Top setup at SS | 889 ps | -12.6 ps at 9 endpoints, engine response inputs behind hold cells (miss; sign-off); +47.0 ps before hold repair | A12, A7 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
@@ -96,11 +97,11 @@ as a miss.
 | Top insertion | 595 ps at most; the trunk's share 310 ps, derived from the routed tile | 535.6 ps at SS, routed, both levels; tile pins at 250.5 to 272.6 ps (own check) | A12 |
 | Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
-| Tile utilization | 54% routed | 55.2% routed (miss) | T5 |
+| Tile utilization | 54% routed | 55.2% routed (miss) | T5, T6 |
 | Top global-route overflow | none | 28 after the first global route (miss); 89 and 69 with the egress gates copied into the bands, all at the band corners beside the east zone (trials, miss) | A12, A13b, A13c |
-| SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T5, A12 |
+| SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T6, A12 |
 | Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails (59.6% with two more south band bits, A13) | A12, A13 |
-| Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T5 |
+| Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T6 |
 | Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS 5 shorts in one spot of the north band over tile 7 (miss; sign-off) | A12 |
 | Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF, in func and shift alike (miss); shift passed before the check timed the registers behind clock gates | A12, F1 |
 | Top static IR drop | 1.6% at the workload | 3.78% on VDD at tile 7, 6.55% on VSS in the south band under tile 7 (miss; sign-off); the new grid on A12's placement: 1.40% at the bump map's worst placement (estimate), sign-off's ir 1.16% and 1.24% at the centred map (scratch run, not recorded) | A12, G1 |
@@ -108,7 +109,8 @@ as a miss.
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.961% at most with the new grid and bump map (0.845% on A12's grid); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5, G1 |
 
-Figures of run T5 come from the flow at commit `30ec74b`, those of runs
+Figures of run T5 come from the flow at commit `30ec74b`, those of run
+T6 from the ECO stage of commit `c702d68` on T5's route, those of runs
 A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
 commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
 with the ECO stage of commit `23a3eb1`, and those of run A12 from the
@@ -155,7 +157,7 @@ corners in a global route of A12's placement (111 against 75); five shorts and s
 violations in one spot over tile 7, at the band corners where the global
 route overflows (28; 69 and 89 with the egress gates copied into the
 bands); the east zone at 60.0% (floorplan check); the tile's utilization
-(55.2%) and its electrical item. The nine setup endpoints of A12
+(55.2%); and a top run on the views of T6's tile. The nine setup endpoints of A12
 (-12.6 ps), where a hold cell sat ahead of an input buffer that also fed
 a clock gate, were gone at A13's global route, and the held registers'
 exceptions now end at `core_clk` registers only, but neither has been
@@ -211,9 +213,10 @@ and hold repair will see those figures up to its ECO stage. The top has
 not yet been routed this way: run A3 went to global routing on the
 abstract, and runs A4 to A12 took the routed tile's views in every stage.
 
-The tile's flow runs on 7 threads and the top's on 8, each level's count
+The tile's flow runs on 8 threads and the top's on 7, each level's count
 set with its settings (`THREADS`), so that both fit the machine's 15
-cores side by side. `THREADS` is part of every stage fingerprint. `make
+cores side by side. The tile takes 8, the count of runs T5 and T6, so
+that their stages stand as built. `THREADS` is part of every stage fingerprint. `make
 signoff` (`scripts/signoff.sh`) builds both levels that way, runs the
 tile's sign-off beside the top's last stages and the top's sign-off after
 it, and the own checks of both levels beside them. It writes the start,

@@ -57,7 +57,8 @@ $(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MA
 # waits for abstract, so that no two makes work on a block's folder at once.
 ifneq ($(strip $(MACRO_VIEWS)),)
 LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPLAN_% GRID_% PLACE_% CHECK_% CTS_% STAGE_% REPAIR_% GLOBAL_ROUTE_% ROUTE_% ECO_% FINAL_% STREAM_% BUMP_% PICTURE_%,$(.VARIABLES)))
-block_make = for block in $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view))))); do \
+MACRO_BLOCKS = $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view)))))
+block_make = for block in $(MACRO_BLOCKS); do \
   env $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block $(1); \
 done
 ABSTRACT_STAGES = synth floorplan grid global_place place cts global_route route

@@ -46,9 +46,7 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).lef
 	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" $(call timed,views_timing_$*,$(THREADS)) $(OPENROAD) flow/views_timing.tcl 2>&1 \
 	  | tee $(@D)/views_timing_$*.log
 
-# At a level with blocks, views builds theirs instead, and handoff writes the level's own files for
-# the chip: GDS, netlist and SPEF from the final stage, and its constraints in each mode at SS and FF,
-# each corner in a session of its own.
+# At a level with blocks, views builds theirs instead.
 ifeq ($(strip $(MACRO_VIEWS)),)
 .PHONY: views check-abstract-cases
 views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
@@ -65,15 +63,72 @@ check-abstract-cases: $(ABSTRACT)/$(DESIGN_NAME).lef
 	@mkdir -p $(CHECKS_WORK)/cases
 	awk -f tests/cases/abstract_moved_pin.awk $< >$(CHECKS_WORK)/cases/abstract_moved_pin.lef
 	$(call expect_failure,abstract_moved_pin,python3 scripts/abstract_diff.py $< $(CHECKS_WORK)/cases/abstract_moved_pin.lef)
-else
+endif
+
+# hand-off for the chip
+# Each level gathers its files into HANDOFF and lists their sizes and checksums in HANDOFF/manifest. A
+# block hands off its layout, abstract, netlist and a timing model at each corner; a level with blocks
+# its layout, netlist, parasitics and constraints, and its blocks' hand-offs.
 HANDOFF = $(FLOW_BUILD)/handoff
-.PHONY: handoff
-handoff: $(FLOW_BUILD)/final/final.gds $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/final/final.spef \
-  $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN_NAME)_func_$(corner).sdc)
+HANDOFF_CORNERS = ss tt ff
+view_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
+
+.PHONY: handoff check-handoff check-handoff-cases
+ifeq ($(strip $(MACRO_VIEWS)),)
+HANDOFF_COPIES = $(DESIGN_NAME).gds=$(FLOW_BUILD)/final/final.gds \
+  $(foreach file,$(filter-out %.gds,$(call view_files,$(DESIGN_NAME))),$(file)=$(VIEWS)/$(file))
+handoff: views
+else
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(FLOW_MACRO_STAGE),views)
+$(error the hand-off takes the blocks' routed views, not FLOW_MACRO_STAGE=$(FLOW_MACRO_STAGE))
+endif
+endif
+
+# The kit's extraction rules hold a single model, so the final stage's one SPEF serves every corner.
+HANDOFF_COPIES = $(foreach type,gds v spef,$(DESIGN_NAME).$(type)=$(FLOW_BUILD)/final/final.$(type)) \
+  $(foreach block,$(MACRO_BLOCKS),$(foreach file,$(call view_files,$(block)),$(file)=build/$(block)/handoff/$(file)))
+HANDOFF_WRITTEN = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).sdc))
+
+.PHONY: block-handoff
+block-handoff: views
+	+@$(call block_make,handoff)
+$(foreach block,$(MACRO_BLOCKS),$(addprefix build/$(block)/handoff/,$(call view_files,$(block)))): block-handoff ;
 
 $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/final/final.spef: $(FLOW_BUILD)/final/final.odb ;
 
-$(HANDOFF)/$(DESIGN_NAME)_func_%.sdc: $(FLOW_BUILD)/final/final.odb flow/handoff.tcl $(SDC_FILES)
+# constraints of both modes at one corner, a session each
+$(HANDOFF)/$(DESIGN_NAME)_func_%.sdc $(HANDOFF)/$(DESIGN_NAME)_shift_%.sdc: $(FLOW_BUILD)/final/final.odb flow/handoff.tcl \
+  $(SDC_FILES)
 	@mkdir -p $(@D)
-	FLOW_CORNERS=$* $(call timed,handoff_$*,$(THREADS)) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_$*.log
+	FLOW_CORNERS=$* FLOW_LIB_TT="$(KIT_LIB_TT)" FLOW_MACRO_LIBS_TT="$(FLOW_MACRO_LIBS_SS:_ss.lib=_tt.lib)" \
+	  $(call timed,handoff_$*,$(THREADS)) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/final/handoff_$*.log
 endif
+
+HANDOFF_FILES = $(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(copy)))) $(HANDOFF_WRITTEN)
+handoff_check = python3 scripts/handoff_manifest.py check $(HANDOFF) $(HANDOFF_FILES)
+
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst =, ,$(copy))),$(word 2,$(subst =, ,$(copy))))))
+
+$(HANDOFF)/manifest: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py write $(HANDOFF) $(HANDOFF_FILES)
+
+handoff: $(HANDOFF)/manifest
+	$(handoff_check)
+
+check-handoff:
+	$(handoff_check)
+
+# bad inputs: a file changed after its manifest was written, an empty file, and a file left out
+check-handoff-cases:
+	$(call expect_failure,handoff_changed_file,python3 scripts/handoff_manifest.py check \
+	  tests/cases/handoff_changed_file netlist.txt layout.txt)
+	$(call expect_failure,handoff_empty_file,python3 scripts/handoff_manifest.py check \
+	  tests/cases/handoff_empty_file netlist.txt layout.txt)
+	$(call expect_failure,handoff_missing_file,python3 scripts/handoff_manifest.py check \
+	  tests/cases/handoff_missing_file netlist.txt layout.txt)

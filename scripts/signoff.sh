@@ -37,7 +37,7 @@ step array_build 8 make -j 2 DESIGN=pip_array gds handoff
   step array_checks 8 make -k -j 2 DESIGN=pip_array check check-scan-shift check-xprop check-slvt \
     check-flat-timing check-clock-skew
   step array_cases 8 make -k -j 2 DESIGN=pip_array check-cases check-scan-shift-cases check-xprop-cases \
-    check-slvt-cases check-flat-timing-cases check-clock-skew-cases
+    check-slvt-cases check-flat-timing-cases check-clock-skew-cases check-handoff-cases
 } &
 
 # The top's sign-off follows the tile's, whose report its levels check reads.

@@ -1,0 +1,520 @@
+================
+Chip integration
+================
+
+The packet instruction stage array (``pip_array``) is handed to the chip as
+a hard macro, placed six times. Each array holds eight instances of the
+stage tile (``pip_tile``), which is delivered with it as a macro of its
+own. The array takes one packet context per ``core_clk`` cycle from the
+parser and hands it to the traffic manager 45 cycles later, requests
+lookups from the engine on behalf of each tile, and has its tables written
+over an AHB-Lite slave on ``fab_clk``.
+
+Status
+======
+
+The tile is signed off. Its full sign-off run (run T6) ends with SIGNOFF
+PASS. The array is not signed off. Its latest full run, A12, was built on
+the tile of run T5 with an older flow, and its sign-off ends with SIGNOFF
+FAIL on the items listed under open items below. No run of the array has
+been made with the current flow, its new grid and bump map, or T6's tile.
+Figures of the array in this document are development figures of run
+A12 unless another run is named, and the hand-off files that the current
+flow writes have not yet been built for the array.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Width x height (um)
+     - Pins
+     - Layers
+   * - ``pip_array``
+     - 655.020 x 139.860
+     - M4 on the west and east edges, M5 on the north and south edges
+     - Signals on M1 to M7. M8 and M9 carry the supply mesh over the whole
+       die, and the M9 straps are the supply pins.
+   * - ``pip_tile``
+     - 75.600 x 119.880
+     - M4 on the west and east edges, M5 on the north and south edges
+     - Signals on M1 to M6. The M6 straps are the supply pins.
+
+The tiles stand in one row, unflipped, at a pitch of 79.920 um, with a
+zone of 9.99 um at each end, a channel of 4.32 um between tiles, and a
+band of 9.99 um over and under the row. The array's pins lie on its edges
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``ctx_in_``, each bit level with tile 0's pin. ``scan_in[15:0]``,
+       and ``scan_in[16]`` at the height of the north band.
+   * - East
+     - ``ctx_out_``, each within a row height of its egress register.
+       ``scan_out[15:0]``, and ``scan_out[16]`` at the height of the north
+       band.
+   * - North
+     - ``instr_`` of tile ``i`` over tile ``i``. ``core_clk`` at the centre
+       of the edge, over the channel between tiles 3 and 4, with
+       ``core_rst_n``, ``scan_en`` and ``test_mode`` beside it.
+       ``fab_clk``, ``fab_rst_n`` and the ``ahb_`` ports over the west
+       zone.
+   * - South
+     - ``eng_req_`` and ``eng_rsp_`` of tile ``i`` under tile ``i``.
+
+The ports, their widths and functions are listed in the interface
+specification (Interface, Array ports). The tile's pin edges are in the
+specification (Packet instruction stage array, Floorplan, Tile), and the
+array's regions in the same section under Top. Pin positions are those
+of the layout in the hand-off.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - ``core_clk``, north edge centre
+     - 889 ps
+     - 27 ps, 8 ps
+   * - ``fab_clk``
+     - ``fab_clk``, north edge over the west zone
+     - 2,000 ps, asynchronous to ``core_clk``
+     - 27 ps, 8 ps
+
+Insertion is counted from the clock port to a register's clock pin, on
+extracted wires in the func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of ``core_clk``
+     - Limit
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Array, insertion to the latest register
+     - 595 ps
+     - 535.6 ps
+     - not measured
+     - not measured
+     - A12
+   * - Array, mean arrival at the registers
+     -
+     - 475.4 ps
+     - not measured
+     - 305.8 ps
+     - A12
+   * - Array, skew between any two registers
+     - 100 ps
+     - 101.8 ps (miss)
+     - not measured
+     - not measured
+     - A12
+   * - Array, port registers from the mean arrival
+     - 44.5 ps
+     - 46.2 ps (miss)
+     - 50.1 ps (miss)
+     - 52.1 ps (miss)
+     - A12
+   * - Array, tile clock pins
+     - 310 ps
+     - 250.5 to 272.6 ps
+     - not measured
+     - not measured
+     - A12
+   * - Tile, insertion to the latest register
+     - 350 ps
+     - 250.2 ps
+     - not measured
+     - not measured
+     - T6
+   * - Tile, mean arrival at the registers
+     -
+     - 225.8 ps
+     - not measured
+     - 139.8 ps
+     - T6
+   * - Tile, skew
+     -
+     - 36.0 ps
+     - not measured
+     - not measured
+     - T6
+
+The insertion and mean arrival of ``fab_clk`` have not been measured.
+
+Every ``core_clk`` port budget of the array counts from the mean clock
+arrival at the array's registers, not from the clock port. The parser, the
+program store, the engine and the traffic manager must therefore clock
+the registers that drive and capture the array's ports at that mean
+arrival, which lies 475.4 ps after the edge at the array's ``core_clk``
+port at SS and 305.8 ps after it at FF (A12). At TT it has not been
+measured. Any difference between their clock and the array's mean arrival
+comes out of the budgets below. Inside the array the top's registers are
+balanced to the tiles' boundary registers, so the figure applies to every
+core port alike, within the port register spread above. The ``ahb_``
+ports count from the mean arrival of ``fab_clk`` in the same way.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Assertion
+     - Release
+     - Arrival bound
+   * - ``core_rst_n``
+     - ``core_clk``
+     - asynchronous, active low
+     - after two ``core_clk`` edges, by the array's own synchronizer
+     - 889 ps from the port, without the clock trees
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - asynchronous, active low
+     - after two ``fab_clk`` edges, by the array's own synchronizer
+     - 2,000 ps from the port, without the clock trees
+
+The two resets are independent, and either may be asserted and released
+first. Both clocks must run while a reset is low, since the registers
+behind each synchronizer are reset synchronously. The sequence at power-up
+is:
+
+#. Assert ``core_rst_n`` and ``fab_rst_n`` with both clocks running. The
+   context, instruction, engine and configuration valid bits clear at the
+   first ``core_clk`` edge, and the branch tables, constants and staging
+   registers are cleared. ``ahb_hreadyout`` goes low at once.
+#. Release ``fab_rst_n``. ``ahb_hreadyout`` rises after the second
+   ``fab_clk`` edge at which ``fab_rst_n`` is sampled high.
+#. Release ``core_rst_n``. If the synchronizer first samples it high at
+   edge ``a``, the first instruction for tile 0 is accepted at edge ``a+2``
+   and the first packet at ``a+3``. A packet presented at ``a+2`` is
+   dropped.
+#. Wait until status bit 0 (``core_reset``) reads 0, which takes at least
+   four ``fab_clk`` edges after ``core_rst_n`` rises. Tile accesses before
+   that end with ERROR.
+#. Write the branch tables and constants of every tile. Until then entry
+   0 matches every packet and commits nothing, so packets pass with only
+   their engine responses merged.
+
+A core reset on its own drops the packets in flight and clears the
+tables, which must then be written again. A fabric reset on its own
+leaves the core domain, its packets and its tables alone. The details are
+in the specification (Packet instruction stage array, Clock domains and
+resets).
+
+Power and bumps
+===============
+
+The array runs from one supply of 0.7 V, on the rails VDD and VSS. Its
+sign-off power at the workload is 244.95 mW (A12), and the tile's own
+sign-off reads 27.59 mW (T6).
+
+The grid is fed from flip-chip bumps. The array assumes the following map
+over its die, and the package must place each of the six arrays so that
+its bumps fall as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pitch, pad
+     - 50 um, 16 um
+   * - Columns, rows over the die
+     - 13, 3
+   * - Rails
+     - VDD and VSS alternate along every row and column, VDD at the
+       south-west bump, 20 VDD and 19 VSS bumps
+   * - South-west bump's centre from the die's west and south edges
+     - 8.0 to 47.02 um in x, 8.0 to 31.86 um in y (27.51 and 19.93 um
+       centres the map)
+
+The static IR drop limit is 1.6% of the supply in the array and 0.8% in
+the tile, at the workload's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Worst drop
+     - Run
+   * - Tile, sign-off
+     - 0.384%
+     - T6
+   * - Array, sign-off, on the grid and bump map of its run (rows of one
+       rail)
+     - 3.78% on VDD, 6.55% on VSS (miss)
+     - A12
+   * - Array, current grid and map on A12's placement, estimate, map
+       centred
+     - 1.24% on VSS
+     - G1
+   * - Array, the same, worst position of the map (x 8.0, y 31.86 um)
+     - 1.40% on VSS
+     - G1
+   * - Array, sign-off's ir check on the same database, map centred
+       (not recorded)
+     - 1.16% on VDD, 1.24% on VSS
+     - G1
+
+The G1 figures come from a development estimate and a scratch run of
+sign-off's ir check, both on A12's wires with the current grid laid over
+them. No routed run of the array has the current grid.
+
+Port budgets
+============
+
+Each budget is counted from the mean clock arrival at the array's
+registers (see Clocks). An input budget is the time after that edge by
+which the chip must have the input settled at the pin. An output budget is
+the time left to the chip from the pin to its capturing register, setup
+included. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+   * - ``ctx_in_``, ``scan_in[15:0]``
+     - ``core_clk``
+     - input 400 ps
+     - input 4 ns
+   * - ``ctx_out_``, ``scan_out[15:0]``
+     - ``core_clk``
+     - output 445 ps
+     - output 4 ns
+   * - ``instr_``
+     - ``core_clk``
+     - input 355 ps
+     - input 4 ns
+   * - ``eng_req_``
+     - ``core_clk``
+     - output 480 ps
+     - output 4 ns
+   * - ``eng_rsp_``
+     - ``core_clk``
+     - input 480 ps
+     - input 4 ns
+   * - ``ahb_`` inputs, ``scan_in[16]``
+     - ``fab_clk``
+     - input 800 ps
+     - input 4 ns
+   * - ``ahb_`` outputs, ``scan_out[16]``
+     - ``fab_clk``
+     - output 800 ps
+     - output 4 ns
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints, and
+every output drives 5 fF. ``scan_en`` and ``test_mode`` are constants in
+each mode. The derivation of the budgets is in the specification (Packet
+instruction stage array, Port budgets).
+
+Scan and test mode
+==================
+
+The array has 17 scan chains. Chains 0 to 15 are on ``core_clk`` and run
+from ``scan_in[c]`` on the west edge through the west zone, tiles 0 to 7
+with the band registers between them, and the east zone to ``scan_out[c]``
+on the east edge. Chain 16 holds the ``fab_clk`` registers. No chain mixes
+clocks. Every flip-flop is on a chain except those of the reset
+synchronizers. The scan cells invert, so ``scan_out`` shows the shifted
+pattern inverted once for every flop of the chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 889 ps, ``fab_clk`` 2,000 ps
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns
+
+``scan_en`` is also the test enable of every clock gate, so every register
+shifts. ``test_mode`` bypasses the reset synchronizers, so the reset ports
+act directly, and they must be held inactive while the chains shift. In
+mission mode the chip ties ``scan_en`` and ``test_mode`` to 0.
+
+The shift simulation of run A12 through both levels' final netlists
+shifted 3,053 cycles through the 17 chains (48,296 flops) and passed. The
+constraints time the two modes above only, so capture with ``test_mode``
+at 1 and ``scan_en`` at 0 is not timed.
+
+Configuration port
+==================
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only word transfers are
+taken. Tile words are write-only and read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Access
+     - Contents
+   * - ``0x000 + 0x100*t + 8*e``
+     - write
+     - Tile ``t`` (0 to 7), branch entry ``e`` (0 to 15), match word
+   * - ``0x004 + 0x100*t + 8*e``
+     - write
+     - Tile ``t``, entry ``e``, action word
+   * - ``0x080 + 0x100*t + 4*n``
+     - write
+     - Tile ``t``, constant ``n`` (0 to 7)
+   * - ``0x800``
+     - read
+     - Status: bit 0 ``core_reset``, bit 1 ``write_pending``
+
+A tile write holds ``ahb_hreadyout`` low until it has reached its tile,
+for at most 20 ``fab_clk`` cycles without a reset. The error responses
+and the rules for writes that meet packets are in the interface
+specification (Interface, Configuration registers).
+
+Hand-off files
+==============
+
+``make handoff DESIGN=pip_array`` builds both levels from a clean
+checkout and gathers their files into ``build/pip_array/handoff/``.
+``make handoff`` alone gathers the tile's into ``build/pip_tile/handoff/``.
+Each folder holds a ``manifest`` that lists every file with its size in
+bytes and its SHA-256 checksum, and ``make check-handoff`` (with the same
+``DESIGN``) fails unless every expected file is there, is not empty and
+matches its line, and nothing else is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corners, modes
+   * - ``pip_array.gds``
+     - Layout of the array, the tiles' layouts included
+     -
+   * - ``pip_array.v``
+     - Netlist of the array without fill and taps, with the tiles as
+       instances of ``pip_tile``
+     -
+   * - ``pip_array.spef``
+     - Parasitics of the array's own nets, from the final stage
+     - SS, TT and FF
+   * - ``pip_array_MODE_CORNER.sdc``
+     - Constraints of the array, six files
+     - func and shift at SS, TT and FF
+   * - ``pip_tile.gds``
+     - Layout of the tile
+     -
+   * - ``pip_tile.lef``
+     - Abstract of the tile, with its pins and with obstructions that
+       leave M7 and above free over it
+     -
+   * - ``pip_tile.v``
+     - Netlist of the tile, without fill and taps
+     -
+   * - ``pip_tile_CORNER.lib``
+     - Timing model of the tile, three files
+     - SS, TT and FF
+
+The kit's extraction rules hold a single model, so one extraction of the
+array serves all three corners, as in sign-off. The tile's nets are timed
+through its timing models and are not in the array's SPEF. In each SDC the
+port delays name as reference pin the clock pin of the array register
+nearest the mean arrival at that corner, so the file must be read with the
+array's netlist and parasitics. The hand-off holds no abstract or timing
+model of the whole array.
+
+The tile's hand-off has been built from run T6's database and its
+manifest checked. The array's constraints were written and its folder
+gathered and checked on a copy of run A12's final database, as a test of
+the scripts. Those files belong to A12 and are not a hand-off. The whole
+rule has not yet been run from a clean checkout.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Setup at SS
+     - -12.6 ps at 9 endpoints, engine response inputs behind hold cells
+     - 0
+     - A12
+   * - Hold
+     - -73.8 ps at 1,585 endpoints at FF, all but one at the egress and
+       context output registers
+     - 0
+     - A12
+   * - Array skew
+     - 101.8 ps
+     - 100 ps
+     - A12
+   * - Hand-offs between neighbours
+     - ingress to tile 0 33.9 ps, tile 5 to tile 6 31.1 ps
+     - 25 ps
+     - A12
+   * - Port registers from the mean arrival
+     - 46.2, 50.1 and 52.1 ps at SS, TT and FF
+     - 44.5 ps
+     - A12
+   * - Clock pin slew at TT
+     - 73.6 ps at ``core_reset_seen``
+     - 60 ps
+     - A12
+   * - Static IR drop
+     - 3.78% on VDD and 6.55% on VSS, 1.40% estimated with the current
+       grid
+     - 1.6%
+     - A12, G1
+   * - Routing and LVS
+     - 7 router violations, 5 of them shorts, all but one over tile 7
+     - none
+     - A12
+   * - DRC
+     - clean in the 185 of 924 windows that the deck ran on
+     - clean
+     - A12
+   * - Global route overflow
+     - 28, and 80 with the current grid at the first global route
+     - none
+     - A12, A14
+   * - East zone utilization after placement
+     - 60.0%, which the floorplan check fails
+     - 60%
+     - A12
+   * - Tile utilization
+     - 55.2%
+     - 54%
+     - T6
+   * - Array on the signed-off tile
+     - the array has not been built on T6's views
+     -
+     -
+
+Every open item is listed with its full figure in ``signoff/pending``.

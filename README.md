@@ -167,7 +167,7 @@ through sign-off yet.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, chip integration |
 | `rtl/` | tile (`rtl/tile`), top (`rtl/array`) and shared modules |
 | `model/`, `tb/` | reference model and the two testbenches |
 | `constraints/` | SDC for each level and mode, and the flow's own |
@@ -186,9 +186,22 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
     make gds views                      # tile: synthesis to GDS and its views for the top
     make -j 3 route views DESIGN=pip_array   # top to detailed routing, beside the tile's routing
     make final DESIGN=pip_array         # top's ECO and final stages, on the routed tile's views
-    make handoff DESIGN=pip_array       # top's GDS, netlist, SPEF, and SDC at SS and FF
+    make handoff DESIGN=pip_array       # both levels' hand-off files for the chip, with a manifest
     make signoff                        # both levels to GDS, sign-off and every own check
     make ci                             # what CI runs
+
+The hand-off for the chip is built by `make handoff DESIGN=pip_array`. It
+gathers the top's GDS, netlist and SPEF and its SDC of each mode at SS,
+TT and FF, with the tile's GDS, LEF, netlist and Liberty at the three
+corners, into `build/pip_array/handoff/`. The folder's `manifest` lists
+every file with its size and SHA-256 checksum. `make check-handoff
+DESIGN=pip_array` checks the folder against it and fails on a missing,
+empty, changed or unlisted file, and `make check-handoff-cases` shows it
+failing on the bad inputs in `tests/cases/`. `make handoff` alone gathers
+the tile's part into `build/pip_tile/handoff/`. Each file is described in
+the chip integration guide (Chip integration, Hand-off files). The tile's
+part has been built from T6; the top's has been run only on a copy of
+A12's final database, as a test of its scripts.
 
 Each stage writes `build/DESIGN/STAGE/STAGE.odb` and reruns only when the
 content of its inputs changes. The tile's stages are synthesis, floorplan,

@@ -31,5 +31,8 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-stream.write(gds)
+# no timestamps, so that the same layout always gives the same file and checksum
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+stream.write(gds, options)
 print(f"stream: {gds}, {stream.cells()} cells")

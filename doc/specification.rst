@@ -562,10 +562,11 @@ fixed at RTL freeze from the measured scanned area and is never enlarged.
 With five ALU slots the flow measures 4,121 um\ :sup:`2` after scan, which
 gave a core of 71.442 um by 114.480 um. Routed, that tile held 12.8% more
 cell and tap area than its scanned netlist and reached 56.8%, so the
-outline now takes a growth of 1.13 in place of 1.07. The core is snapped to the site
-(0.054 um) and row (0.27 um) grid. A margin of 1.08 um on every side keeps
-the M5 straps clear of the north and south pins, so the die is 73.602 um
-by 116.640 um.
+outline now takes a growth of 1.13 in place of 1.07, which gives a core of
+73.440 um by 117.720 um, snapped to the site (0.054 um) and row (0.27 um)
+grid. A margin of 1.08 um on every side keeps the M5 straps clear of the
+north and south pins, so the die is 75.600 um by 119.880 um (runs T5 and
+T6).
 
 .. list-table::
    :header-rows: 1

@@ -5,11 +5,7 @@ suppress_msg 1111 1212
 # note that they share no period is left out.
 suppress_msg 1010
 
-# check names the calling script in every line.
-proc stop {message} {
-  puts "$::check: FAIL, $message"
-  exit 1
-}
+source scripts/timing_procs.tcl
 
 foreach name {FLAT_TOP FLAT_TILE FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SDC FLAT_WORK} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -109,85 +105,35 @@ proc tile_port {instance name} {
   return [sta::find_pin [expr {$instance eq "" ? $name : "$instance/$name"}]]
 }
 
-# parasitics
-# Every driver with a load must be annotated in full. Those that are not are counted for each tile
-# and for the top's own nets, so that a SPEF read for the wrong level or instance shows where it
-# missed. Drivers of no load (unread input bits) have no wire to extract and are left out.
-proc annotation {} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  if {![regexp {Found \d+ unannotated drivers} $report] || ![regexp {Found \d+ partially unannotated} $report]} {
-    stop "no summary from report_parasitic_annotation"
-  }
-  set none {}
-  set part {}
-  foreach line [split $report \n] {
-    if {[string match "Found * partially *" $line]} {
-      set section part
-    } elseif {[string match "Found * unannotated drivers*" $line]} {
-      set section none
-    } elseif {[regexp {^ (\S+)$} $line -> pin]} {
-      lappend $section [string map {\\ {}} $pin]
-    }
-  }
-  return [list $none $part]
-}
-
-proc loaded {name} {
-  set driver [sta::find_pin $name]
-  if {$driver eq "NULL"} {
-    return 1
-  }
-  set net [$driver net]
-  if {$net eq "NULL" && [$driver is_top_level_port]} {
-    set net [[$driver term] net]
-  }
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set pins [$net connected_pin_iterator]
-  set loaded 0
-  while {[$pins has_next]} {
-    set pin [$pins next]
-    set direction [get_property $pin direction]
-    if {$pin ne $driver && (([$pin is_leaf] && $direction ne "output")
-                            || ([$pin is_top_level_port] && $direction ne "input"))} {
-      set loaded 1
-    }
-  }
-  $pins finish
-  return $loaded
-}
-
-set drivers [llength [lindex [annotation] 0]]
-read_spef $::env(FLAT_TOP_SPEF)
-if {!$alone} {
-  foreach instance $tiles {
-    read_spef -path $instance $::env(FLAT_TILE_SPEF)
-  }
-}
-lassign [annotation] none part
-set missing [concat $part [lmap pin $none {expr {[loaded $pin] ? $pin : [continue]}}]]
-puts [format "%s: parasitics on %d of %d drivers, %d in part, %d without a load left out" $check \
-  [expr {$drivers - [llength $none] - [llength $part]}] $drivers [llength $part] \
-  [expr {[llength $none] + [llength $part] - [llength $missing]}]]
-if {[llength $missing]} {
-  set regions [dict create]
-  foreach pin $missing {
-    set region $top
-    foreach instance $tiles {
-      if {$instance ne "" && [string first $instance/ $pin] == 0} {
-        set region $instance
+# boundary paths
+# A boundary path crosses a tile port: tile to tile, the ingress into tile 0, tile 7 into the egress,
+# and the bands into the tiles and back. Each tile's inputs and outputs are searched apart, and the
+# five worst paths of each search go to STEM.boundary_setup.rpt and STEM.boundary_hold.rpt. The
+# result holds, for each tile and side, the worst setup and hold that worst finds.
+proc boundary_paths {stem} {
+  file delete $stem.boundary_setup.rpt $stem.boundary_hold.rpt
+  set found {}
+  foreach instance $::tiles {
+    foreach direction {input output} {
+      set ports [tile_ports $instance $direction]
+      lappend found $instance $direction
+      foreach {delay kind} {max setup min hold} {
+        lappend found [worst -through $ports -path_delay $delay]
+        report_checks -through $ports -path_delay $delay -group_path_count 5 -digits 1 >> $stem.boundary_$kind.rpt
       }
     }
-    dict lappend regions $region $pin
   }
-  dict for {region pins} $regions {
-    puts "$check: FAIL, parasitics: [llength $pins] drivers in $region lack them, the first [lindex $pins 0]"
-  }
-  stop "parasitics: [llength $missing] of $drivers drivers lack them in full"
+  return $found
 }
+
+# parasitics
+set files [list {} $::env(FLAT_TOP_SPEF)]
+if {!$alone} {
+  foreach instance $tiles {
+    lappend files $instance $::env(FLAT_TILE_SPEF)
+  }
+}
+read_parasitics $top $files
 
 # constraints
 # The port budgets count from the mean arrival of the built tree. Any warning stops the session,
@@ -205,34 +151,7 @@ if {[regexp -line {^Warning.*$} $log warning]} {
 }
 set_propagated_clock [all_clocks]
 
-# clock gates held open
-# A constant 1 on an ICG's ENA or SE disables the cell's unconditional CLK to GCLK arc in the
-# timer, which keeps only a conditional falling arc, or none where the other enable is held at 0.
-# The registers behind the gate then take no rising edge and go untimed. In shift mode scan_en
-# holds every gate open this way. The constants on such a gate's enables are set to unknown for
-# the timer, and the gate passes both edges as it does in silicon. The timer's note that these
-# differ from the propagated values is left out.
-set held 0
-set constants {}
-foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
-  set values {}
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    dict set values $pin [sta::pin_sim_logic_value $pin]
-  }
-  if {"1" in [dict values $values]} {
-    incr held
-    dict for {pin value} $values {
-      if {$value in {0 1}} {
-        lappend constants $pin
-      }
-    }
-  }
-}
-suppress_msg 1521
-if {[llength $constants]} {
-  set_logic_dc $constants
-}
-puts "$check: $held clock gates held open, their enables set to unknown for the timer"
+open_held_gates
 
 if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
   source $::env(FLAT_CASE)

@@ -7,24 +7,8 @@ proc fail {message} {
   incr ::failures
 }
 
-# The worst slack of a search and its path, or nothing when it finds no constrained path. Path ends
-# live only until the next search, so they are read at once.
-proc worst {args} {
-  set worst {}
-  foreach path_end [find_timing_paths {*}$args -sort_by_slack -group_path_count 1] {
-    set slack [sta::time_sta_ui [$path_end slack]]
-    if {![llength $worst] || $slack < [lindex $worst 0]} {
-      set path [$path_end path]
-      set start [get_full_name [[$path start_path] pin]]
-      set worst [list $slack [format "%.1f ps, %s to %s" $slack $start [get_full_name [$path_end pin]]]]
-    }
-  }
-  return $worst
-}
-
 file mkdir $::env(FLAT_WORK)
 set stem $::env(FLAT_WORK)/flat_timing_${top}_${mode}_$corner
-file delete $stem.boundary_setup.rpt $stem.boundary_hold.rpt
 
 # register clocks
 # The gate or port that drives a clock pin, back through buffers and inverters, or nothing.
@@ -104,30 +88,23 @@ foreach {delay kind} {max setup min hold} {
 }
 
 # boundary paths
-# A boundary path crosses a tile port: tile to tile, the ingress into tile 0, tile 7 into the egress,
-# and the bands into the tiles and back. Each tile's inputs and outputs are searched apart.
 set boundary [dict create setup {} hold {}]
 puts [format "flat timing: %-20s %-7s %10s %10s" boundary side "setup ps" "hold ps"]
-foreach instance $tiles {
-  foreach direction {input output} {
-    set ports [tile_ports $instance $direction]
-    set row {}
-    foreach {delay kind} {max setup min hold} {
-      set found [worst -through $ports -path_delay $delay]
-      if {![llength $found]} {
-        fail "$kind in $mode at $corner: no constrained path through the ${direction}s of [tile_name $instance]"
-        lappend row -
-        continue
-      }
-      lappend row [format %.1f [lindex $found 0]]
-      set least [dict get $boundary $kind]
-      if {![llength $least] || [lindex $found 0] < [lindex $least 0]} {
-        dict set boundary $kind $found
-      }
-      report_checks -through $ports -path_delay $delay -group_path_count 5 -digits 1 >> $stem.boundary_$kind.rpt
+foreach {instance direction setup hold} [boundary_paths $stem] {
+  set row {}
+  foreach kind {setup hold} found [list $setup $hold] {
+    if {![llength $found]} {
+      fail "$kind in $mode at $corner: no constrained path through the ${direction}s of [tile_name $instance]"
+      lappend row -
+      continue
     }
-    puts [format "flat timing: %-20s %-7s %10s %10s" [tile_name $instance] ${direction}s {*}$row]
+    lappend row [format %.1f [lindex $found 0]]
+    set least [dict get $boundary $kind]
+    if {![llength $least] || [lindex $found 0] < [lindex $least 0]} {
+      dict set boundary $kind $found
+    }
   }
+  puts [format "flat timing: %-20s %-7s %10s %10s" [tile_name $instance] ${direction}s {*}$row]
 }
 dict for {kind found} $boundary {
   if {![llength $found]} {

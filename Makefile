@@ -148,6 +148,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/checks_timing.mk
 include flow/checks_ir.mk
+include flow/checks_handoff.mk
 
 # layout pictures for the documents, registers coloured by the unit whose wire they drive
 PICTURE_STAGE ?= place

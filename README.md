@@ -50,6 +50,13 @@ Crossings and DRC (clean in the 185 of 924 windows that the deck ran on)
 passed every item and failed only on their stale pending rows, which are
 gone. Every open item is listed in `signoff/pending`.
 
+The tile's Liberty views, which the top's ECO and later stages and its
+sign-off read, are written without the tile's extracted parasitics.
+`make check-liberty` fails at SS, TT and FF. At SS the clock pin's
+insertion reads 34 to 46 ps short and the clock to output up to 142 ps
+short of the tile's own timing (run H2). A model written with the
+parasitics read passes, but the views' script has not been changed.
+
 Run A13 took the top to global route with the egress clock gates copied
 into the bands, clock gate enables from input ports on buffers of their
 own, and the egress in the hold repair. With the egress in it, the
@@ -187,6 +194,8 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
     make -j 3 route views DESIGN=pip_array   # top to detailed routing, beside the tile's routing
     make final DESIGN=pip_array         # top's ECO and final stages, on the routed tile's views
     make handoff DESIGN=pip_array       # top's GDS, netlist, SPEF, and SDC at SS and FF
+    make timing-handoff DESIGN=pip_array   # top's hand-off timing at SS and FF, the tiles by their Liberty
+    make timing-handoff-tiles-ss DESIGN=pip_array   # the top flat, each tile's boundary paths at SS (and -ff)
     make signoff                        # both levels to GDS, sign-off and every own check
     make ci                             # what CI runs
 
@@ -207,9 +216,11 @@ and `make check-abstract-cases` shows it failing on a pin moved by one
 track. `FLOW_MACRO_STAGE=abstract`, set in the environment, keeps the top
 on the abstract in its later stages too, as CI's early sign-off does.
 The abstract's timing models estimate the tile's wires from its placement.
-In T5's, the clock pin's insertion at SS is 229 ps against the routed
-tile's 200 ps and its load 9.9 fF against 2.4 fF, and the top's clock tree
-and hold repair will see those figures up to its ECO stage. The top has
+In T5's, the clock pin's insertion at SS is 229 ps against 200 ps in the
+routed tile's Liberty, which is written without the tile's parasitics
+(234 ps with them, run H2), and its load 9.9 fF against 2.4 fF, and the
+top's clock tree and hold repair will see those figures up to its ECO
+stage. The top has
 not yet been routed this way: run A3 went to global routing on the
 abstract, and runs A4 to A12 took the routed tile's views in every stage.
 
@@ -243,11 +254,25 @@ the function runs, the same steps but the abstract case had taken about
 half an hour (26 to 33 minutes).
 
 The own checks are `make check`, `check-scan-shift`, `check-xprop`,
-`check-slvt`, `check-flat-timing`, `check-clock-skew` and
-`check-ir-phases` (the tile's), each with `DESIGN=pip_array` for the top
-where it applies, and each has a `-cases` twin that runs it on the bad
-inputs in `tests/cases/`. `FLAT_TOP=pip_tile` times the tile alone in the
-flat checks. `make pictures` redraws the pictures in `runs/pictures/`
+`check-slvt`, `check-flat-timing`, `check-clock-skew`,
+`check-ir-phases` and `check-liberty` (the tile's), each with
+`DESIGN=pip_array` for the top where it applies, and each has a `-cases`
+twin that runs it on the bad inputs in `tests/cases/`. `check-liberty`
+compares the tile's Liberty at SS, TT and FF with the tile's own timing
+on its final database and parasitics. `FLAT_TOP=pip_tile` times the
+tile alone in the flat checks.
+
+`make timing-handoff` writes a level's hand-off timing from its final
+database and SPEF, at SS and FF in both modes, one corner and mode a
+session: the worst setup and hold of every path group with its failing
+endpoints, the five worst paths of each group, and the paths from the
+level's inputs and to its outputs, with a summary table in
+`build/DESIGN/timing_handoff/summary.txt`. The top takes its tiles by
+their Liberty there. `make timing-handoff-tiles-ss DESIGN=pip_array`
+(and `-ff`) times the top flat, each tile with its own netlist and SPEF,
+for the paths through every tile instance's ports (`tiles_ss.txt`).
+
+`make pictures` redraws the pictures in `runs/pictures/`
 (`PICTURE_STAGE=final` for the routed one). `make ir-estimate
 DESIGN=pip_array` estimates the top's static drop from its bumps on a
 database with its sign-off power report, and with `ESTIMATE_GRID=1` on

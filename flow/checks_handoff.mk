@@ -103,24 +103,12 @@ $(LIBERTY_WORK)/timing_%.tsv: FORCE
 	@LIBERTY_TIMING=$@ FLOW_CORNERS=$* $(LIBERTY_OPENROAD) scripts/liberty_timing.tcl >$(@D)/timing_$*.log 2>&1 \
 	  || { grep '^liberty: ' $(@D)/timing_$*.log; echo "liberty: timing at $* failed, see $(@D)/timing_$*.log"; exit 1; }
 
-# The views' script writes a model with its parasitics read (scripts/liberty_model.tcl), which the
-# check must pass, and the bad input shifts one arc of that model.
-LIBERTY_MODEL = $(LIBERTY_WORK)/model/views
-
-$(LIBERTY_MODEL)/$(DESIGN_NAME)_%.lib: FORCE
-	@mkdir -p $(@D)
-	@ln -sf $(abspath $(VIEWS)/views.odb) $(@D)/views.odb
-	@FLOW_BUILD=$(LIBERTY_WORK)/model FLOW_CORNERS=$* $(LIBERTY_OPENROAD) scripts/liberty_model.tcl >$(@D)/model_$*.log 2>&1 \
-	  || { tail -5 $(@D)/model_$*.log; echo "liberty: the model at $* failed, see $(@D)/model_$*.log"; exit 1; }
-
+# bad input: one arc of the views' SS model shifted
 check-liberty-cases: CHECKS_WORK = $(LIBERTY_WORK)
 check-liberty-cases:
-	+@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(LIBERTY_WORK)/timing_ss.tsv $(LIBERTY_MODEL)/$(DESIGN_NAME)_ss.lib
-	@$(call liberty_check,$(LIBERTY_MODEL)/$(DESIGN_NAME)_ss.lib,ss) >$(LIBERTY_WORK)/model_ss.log 2>&1 \
-	  || { tail -5 $(LIBERTY_WORK)/model_ss.log; echo "liberty: the check failed the model written with its parasitics"; exit 1; }
-	@echo "liberty_model: passed as expected: $$(grep '^liberty: pass' $(LIBERTY_WORK)/model_ss.log)"
+	+@$(MAKE) --no-print-directory $(LIBERTY_WORK)/timing_ss.tsv
 	@mkdir -p $(LIBERTY_WORK)/cases
-	awk -f tests/cases/liberty_shifted_setup.awk $(LIBERTY_MODEL)/$(DESIGN_NAME)_ss.lib \
+	awk -f tests/cases/liberty_shifted_setup.awk $(LIBERTY_VIEWS)/$(DESIGN_NAME)_ss.lib \
 	  >$(LIBERTY_WORK)/cases/liberty_shifted_setup.lib
 	$(call expect_failure,liberty_shifted_setup,$(call liberty_check,$(LIBERTY_WORK)/cases/liberty_shifted_setup.lib,ss))
 endif

@@ -265,7 +265,7 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0
      - 4,773 with taps
      - :doc:`t6-tile-slew-eco`
-   * - H2
+   * - V1
      - both levels
      - ``19223d0``, on T6's and A12's final databases
      - hand-off timing at SS and FF; the tile's Liberty against its own timing
@@ -275,7 +275,7 @@ is global-route overflow. Area is the placed standard-cell area.
      -
      -
      -
-     - :doc:`h2-handoff-timing`
+     - :doc:`v1-handoff-timing`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -295,5 +295,5 @@ the global route's wires after the repair, before any setup repair there.
 A13's figures are on the global route's wires before the repair; A13b's
 and A13c's after it. F1's is the own flat timing check's, both levels flat with the sign-off
 SDC of each mode: setup at SS in func, hold at FF in either mode.
-H2's are the hand-off's in ``func``, the tile's (T6) and then the top's
+V1's are the hand-off's in ``func``, the tile's (T6) and then the top's
 with its tiles by their Liberty (A12's final database).

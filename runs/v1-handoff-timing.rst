@@ -1,5 +1,5 @@
 =================================
-H2: hand-off timing at SS and FF
+V1: hand-off timing at SS and FF
 =================================
 
 The array goes to chip integration with its timing at SS and FF. Each
@@ -182,13 +182,18 @@ README gave for the routed tile is that figure.
 A12's sign-off, and the top's ECO and final stages, read these models
 (T5's, from the same script).
 
-The views' script is in the views stage's fingerprint and was not
-changed. ``scripts/liberty_model.tcl`` runs it with the extracted
-parasitics read into the timer, and reads them again with the output
-loads at 0 before the model is written. Without that second read the
-model's clock to output tables carry the SDC's 5 fF on every point,
-13 to 14 ps on ``ctx_out_valid`` at SS, since the timer keeps the load that it first reduced
-the parasitics with. Written that way, the models pass:
+The views' script (``flow/views_timing.tcl``) now writes the extracted
+parasitics to a SPEF and reads them back once the output loads are set to
+0. Without that second step the model's clock to output tables carry the
+SDC's 5 fF on every point, 13 to 14 ps on ``ctx_out_valid`` at SS, since
+the timer keeps the load that it first reduced the parasitics with. The
+tile's views were written again that way from T6's final database
+(stages up to final unchanged; the abstract diff passes), and the check
+passes at every corner::
+
+    liberty: pass, 106 arcs at ss within their tolerance
+    liberty: pass, 106 arcs at tt within their tolerance
+    liberty: pass, 106 arcs at ff within their tolerance
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +224,46 @@ the pin, which the model leaves out (4.0 ps on ``eng_req_valid`` at
 23.04 fF at SS). The model holds the late clock to output alone, and
 the early one is up to 17.0 ps shorter.
 
-``make check-liberty-cases DESIGN=pip_tile`` writes that model at SS,
-requires it to pass, and shifts the setup of ``cfg_we`` by 5 ps::
+``make check-liberty-cases DESIGN=pip_tile`` shifts the setup of
+``cfg_we`` in the views' SS model by 5 ps, and the check fails on it::
 
-    liberty_model: passed as expected: liberty: pass, 106 arcs at ss within their tolerance
     liberty_shifted_setup: failed as expected: liberty: FAIL, ss setup of cfg_we (rise): Liberty 35.1 ps, timing 30.1 ps
+
+A12 timed with the mended views
+-------------------------------
+
+Sign-off's timing group alone (``signoff run signoff/pip_array.toml
+--only timing``, a scratch output folder, not recorded) on A12's final
+top with the tile's mended views in place of T5's, hold misses by kind
+(the tile's clock to output and insertion now match its extracted
+wires, and T6 differs from T5 only by 11 buffers on two nets inside the
+tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF, func
+     - A12 sign-off (T5's views)
+     - Mended views
+   * - Endpoints missing at SS, TT, FF
+     - 913, 1,251, 1,585
+     - 398, 714, 1,187
+   * - Tile 7 into the first delay stage
+     - 512, worst -63.8 ps
+     - 137, worst -12.9 ps
+   * - Between egress registers, data and scan
+     - 934
+     - 394 data, worst -18.8 ps; 558 scan, worst -26.5 ps
+   * - Scan paths from band registers (engine request, instruction) into the egress
+     - 138, worst -73.8 ps
+     - 36, worst -73.8 ps
+
+Most of what A12 read as tile 7's outputs arriving too early at the
+egress came from the model: its clock to output was up to 142 ps short
+at SS. The largest class is now the scan chain through the egress, which
+links registers of different stages, each behind a clock gate of its
+own, and enters the egress from registers of other branches in the
+bands. Setup is unchanged (-12.6 ps at 9 endpoints).
 
 Targets and times
 -----------------
@@ -278,10 +318,11 @@ expected lines, the two of run F1 with its figures::
 Left open
 ---------
 
-- The views' script still writes the tile's Liberty without its
-  parasitics, so ``make check-liberty`` fails at every corner. Mending
-  it changes the views stage's fingerprint and every stage of the top
-  that takes the views.
+- The top has not been run on the mended views. A12's figures above are
+  a scratch sign-off timing run, not a recorded one.
+- The model holds the late clock to output alone; the early one is up to
+  17.0 ps shorter at SS and 8.9 ps at FF, which the top's hold on the
+  views does not see (the flat check does).
 - The top's make rules were checked with ``make -n`` only.
 - The Liberty check compares 106 arcs, not every arc of the model, and
   only at ideal input and clock edges, which is how the model is

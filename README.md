@@ -51,11 +51,14 @@ passed every item and failed only on their stale pending rows, which are
 gone. Every open item is listed in `signoff/pending`.
 
 The tile's Liberty views, which the top's ECO and later stages and its
-sign-off read, are written without the tile's extracted parasitics.
-`make check-liberty` fails at SS, TT and FF. At SS the clock pin's
-insertion reads 34 to 46 ps short and the clock to output up to 142 ps
-short of the tile's own timing (run H2). A model written with the
-parasitics read passes, but the views' script has not been changed.
+sign-off read, were written without the tile's extracted parasitics
+until run V1: at SS the clock pin's insertion read 34 to 46 ps short and
+the clock to output up to 142 ps short of the tile's own timing. The
+views now read them, and `make check-liberty` passes at SS, TT and FF.
+Sign-off's timing of A12's top on the mended views (a scratch run)
+counts 1,187 hold misses at FF against 1,585, and tile 7's outputs into
+the egress miss by 12.9 ps at most, not 63.8; the largest class is now
+the scan chain through the egress (run V1).
 
 Run A13 took the top to global route with the egress clock gates copied
 into the bands, clock gate enables from input ports on buffers of their
@@ -229,12 +232,10 @@ and `make check-abstract-cases` shows it failing on a pin moved by one
 track. `FLOW_MACRO_STAGE=abstract`, set in the environment, keeps the top
 on the abstract in its later stages too, as CI's early sign-off does.
 The abstract's timing models estimate the tile's wires from its placement.
-In T5's, the clock pin's insertion at SS is 229 ps against 200 ps in the
-routed tile's Liberty, which is written without the tile's parasitics
-(234 ps with them, run H2), and its load 9.9 fF against 2.4 fF, and the
-top's clock tree and hold repair will see those figures up to its ECO
-stage. The top has
-not yet been routed this way: run A3 went to global routing on the
+In T5's, the clock pin's insertion at SS is 229 ps against 234 ps in the
+routed tile's Liberty with its parasitics (run V1), and its load 9.9 fF
+against 2.4 fF, and the top's clock tree and hold repair see those
+figures up to its ECO stage. The top has not yet been routed this way: run A3 went to global routing on the
 abstract, and runs A4 to A12 took the routed tile's views in every stage.
 
 The tile's flow runs on 8 threads and the top's on 7, each level's count

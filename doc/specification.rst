@@ -619,15 +619,6 @@ lie level with the bands rather than with their pins on tile 7. The bands are 9.
 bits' wires and the engine buses cross the corners beside the east zone,
 and at 6.75 um their horizontal tracks overflowed there.
 
-Tile 7's engine response registers stand in the south band, and their 64
-bits also reach the merge gates of the egress bits in the north band.
-Each of those nets has a buffer in the top row of the south band and one
-in the bottom row of the north band, both within the last 50 um of tile
-7, joined by a wire that runs over the tile on M7 and that timing repair
-leaves alone. The nets then stay out of the north band's corner beside
-the east zone, which carries every north band bit's wire from its pin on
-tile 7 and its wire to its port.
-
 .. list-table::
    :header-rows: 1
 
@@ -636,11 +627,9 @@ tile 7 and its wire to its port.
    * - West zone
      - Ingress register, AHB slave, handshake and reset synchronizers
    * - North band
-     - Instruction retiming over each tile, configuration pipeline, and the
-       receiving buffers of the response feeds over tile 7
+     - Instruction retiming over each tile, configuration pipeline
    * - South band
-     - Engine request and response retiming under each tile, and the
-       sending buffers of the response feeds over tile 7
+     - Engine request and response retiming under each tile
    * - East zone, and the bands over and under tile 7
      - Egress delay and merge
 

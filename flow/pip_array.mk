@@ -83,17 +83,8 @@ export GRID_MESH = 2.0 1.0
 export FLOORPLAN_PIN_STRAPS = $(GRID_TILE_STRAPS) $(GRID_ZONE_STRAP_INSET)
 # the egress registers, placed with a gap for the inverter on each output, and their clock gates,
 # copied into each band
-export GRID_PREPLACE = flow/pip_array_egress_place.tcl flow/pip_array_egress_gates.tcl \
-  flow/pip_array_egress_feeds.tcl
+export GRID_PREPLACE = flow/pip_array_egress_place.tcl flow/pip_array_egress_gates.tcl
 export GRID_EGRESS_GAP = 0.216
-# The last tile's response nets reach the north band's egress bits through a buffer in each band,
-# placed in the two rows beside the tile over its last GRID_EGRESS_FEED_SPAN um, so that their wires
-# run over the tile rather than through the band's corner beside the east zone.
-export GRID_EGRESS_FEED_SOURCES = g_tile\[7\].u_engine_retime.rsp_data_out*
-export GRID_EGRESS_FEED_DEPTH = 2
-export GRID_EGRESS_FEED_CELL = BUFx4f_ASAP7_75t_SL
-export GRID_EGRESS_FEED_SPAN = 50
-export GRID_EGRESS_FEED_ROWS = 2
 
 # bumps
 # Sign-off feeds the grid at the flip-chip bumps (make bumps): a square array of BUMP_PITCH, the

@@ -232,6 +232,28 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      -
      - :doc:`a13-top-egress-gates`
+   * - A15, A15b
+     - top
+     - ``363ab55``, scratch builds, tile of T6
+     - first global route with the response feeds; A15b the egress in the hold repair, stopped in the route after it
+     - -20.3
+     - -132.2
+     - -51.0, repaired save the egress
+     - 160
+     - not run
+     - 2,672 hold cells; A15b 4,788
+     - :doc:`a15-top-response-feeds`
+   * - A16
+     - top
+     - ``363ab55`` without the band copies, scratch build
+     - first global route
+     -
+     -
+     - -64.9, after the tree
+     - 71
+     - not run
+     -
+     - :doc:`a15-top-response-feeds`
    * - F1
      - both levels, flat
      - ``fc3946a``, on A12's final databases

@@ -159,7 +159,7 @@ export FINAL_SOURCE = eco
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 # The clock tree stage repairs setup only (flow/pip_array_repair.tcl). Global route repairs hold too,
-# 1,000 endpoints a pass, save at the egress registers (flow/pip_array_global_route.tcl): with them,
+# 1,000 endpoints a pass, save at the egress registers' data inputs (flow/pip_array_global_route.tcl): with them,
 # in run A13 as in trial H1, the repair's cells pushed the east zone's cells up to 30 um along it,
 # the legalized wire length rose 15%, and the global route that followed had not ended after 25
 # minutes.

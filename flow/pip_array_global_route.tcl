@@ -106,8 +106,14 @@ if {$::env(GLOBAL_ROUTE_HOLD)} {
       $net setDoNotTouch 1
     }
     set held {}
+    # The registers' scan inputs are repaired: their chains cross from one clock tree to another
+    # only a few times (flow/pip_array_scan_stitch.tcl).
     if {[llength $::env(GLOBAL_ROUTE_HOLD_EXCEPT)]} {
-      set held [get_pins -of_objects [get_cells $::env(GLOBAL_ROUTE_HOLD_EXCEPT)] -filter "direction == input"]
+      foreach pin [get_pins -of_objects [get_cells $::env(GLOBAL_ROUTE_HOLD_EXCEPT)] -filter "direction == input"] {
+        if {![string match */SI [get_full_name $pin]]} {
+          lappend held $pin
+        }
+      }
       set_false_path -hold -to $held
     }
     estimate_parasitics -placement

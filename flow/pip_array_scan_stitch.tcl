@@ -60,6 +60,40 @@ proc serpentine {flops} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# The clock gate behind a clock pin, through buffers and inverters, or "" for none.
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Serpentine order of each clock gate's flops in turn, ungated flops first.
+# Neighbouring flops behind different clock gates hang from different trees, and a scan path between
+# them, a bare wire, missed hold by up to 26.5 ps at FF between the egress stages and by up to
+# 73.8 ps from the band registers into the egress (run V1). Grouped, a chain crosses from one tree
+# to another only once for each gate in its share.
+proc grouped {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate [[lindex $flop 0] findITerm CLK]] $flop
+  }
+  set order {}
+  foreach gate [lsort [dict keys $groups]] {
+    lappend order {*}[serpentine [dict get $groups $gate]]
+  }
+  return $order
+}
+
 # Share c of n of flops given as {inst x y}, cut by height.
 proc share {flops chain chains} {
   set flops [lsort -integer -index 2 $flops]
@@ -181,7 +215,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     # Every stretch ends where the chain leaves the top, into a tile or out of the port, so none may
     # end on a synchronizer's first stage (run A7 had the request's before tile 1).
-    set order [not_last [serpentine [share $flops $chain $chains]]]
+    set order [not_last [grouped [share $flops $chain $chains]]]
     incr stretch
     lappend counts [llength $order]
 

@@ -1,5 +1,6 @@
 # This estimate, on a run's database with that run's sign-off power report, judges nothing: sign-off's
 # ir check on the routed top is the measure.
+source scripts/ir_inputs.tcl
 set work $::env(ESTIMATE_WORK)
 set supply $::env(ESTIMATE_SUPPLY)
 set scale $::env(ESTIMATE_SCALE)
@@ -9,28 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # the grid stage's procedure, on the database's own placement
-# The egress registers already stand in their slots, so the grid strategy's placement of them is
-# left out (GRID_PREPLACE).
 if {$::env(ESTIMATE_GRID)} {
-  foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-      odb::dbSWire_destroy $wire
-    }
-    foreach bterm [[$block findNet $net] getBTerms] {
-      foreach pin [$bterm getBPins] {
-        odb::dbBPin_destroy $pin
-      }
-    }
-  }
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  global_connect
-  set_voltage_domain -name CORE -power VDD -ground VSS
-  set ::env(GRID_PREPLACE) /dev/null
-  source $::env(GRID_STRATEGY)
-  pdngen
-  check_power_grid -net VDD
-  check_power_grid -net VSS
+  source scripts/grid_afresh.tcl
   if {[info exists ::env(ESTIMATE_WRITE)]} {
     write_db $::env(ESTIMATE_WRITE)
   }
@@ -43,21 +24,9 @@ set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
 # instance power
-# The report names instances without the netlist's escapes. A hardened block draws ESTIMATE_BLOCK_MW,
-# its own run's power, which the report does not list by instance.
-set table [open $::env(ESTIMATE_POWER)]
-set header [split [gets $table] \t]
-set column [lsearch $header total_w]
-if {$column < 0} {
-  puts "estimate: FAIL, $::env(ESTIMATE_POWER) has no total_w column"
-  exit 1
-}
-set power [dict create]
-while {[gets $table line] >= 0} {
-  set fields [split $line \t]
-  dict set power [lindex $fields 0] [lindex $fields $column]
-}
-close $table
+# A hardened block draws ESTIMATE_BLOCK_MW, its own run's power, which the report does not list by
+# instance.
+set power [power_report $::env(ESTIMATE_POWER) estimate]
 set total 0.0
 set unlisted 0
 foreach inst [$block getInsts] {
@@ -118,17 +87,10 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 lassign $::env(GRID_MESH) strap
 foreach map $::env(ESTIMATE_SOURCES) {
-  set file [open $map]
-  set text [read $file]
-  close $file
   set name [file rootname [file tail $map]]
   foreach net {VDD VSS} volts [list $supply 0] {
-    if {![regexp "sources\\.$net = \\\[(\[^\n\]*)\\\]" $text -> list]} {
-      puts "estimate: FAIL, no sources.$net in $map"
-      exit 1
-    }
     set sources [open $work/$name.$net.sources.csv w]
-    foreach {- x y} [regexp -all -inline {\["M9", ([-\d.]+), ([-\d.]+)\]} $list] {
+    foreach {x y} [bump_points $map $net estimate] {
       puts $sources "$x,$y,$strap,$volts"
     }
     close $sources

@@ -174,6 +174,49 @@ def port_activity(vcd, period_ps, activity, top, instance):
     return cycles
 
 
+# The table is made again when the layout, the parasitics, the rtl, the bench or the script change.
+def workload_power(odb, spef, design_path, sdc, liberty, rc, work, threads, power):
+    with open(design_path) as handle:
+        design = json.load(handle)
+    sources = [path for pattern in design["files"] for path in sorted(glob.glob(pattern))] + design["bench"]["files"]
+    digest = hashlib.sha256()
+    for path in [odb, spef, design_path, sdc, "scripts/ir_power.tcl"] + sources:
+        if os.path.exists(path):
+            with open(path, "rb") as handle:
+                digest.update(handle.read())
+    digest.update(" ".join(liberty).encode())
+    key = power + ".key"
+    made_for = None
+    if os.path.exists(power) and os.path.exists(key):
+        with open(key) as handle:
+            made_for = handle.read()
+    if made_for == digest.hexdigest():
+        print(f"ir: workload power from {power}, made for this layout")
+        return None
+    try:
+        vcd = run_workload(design, work, threads)
+        period_ps = 1000 * design["clocks"][0]["period_ns"]
+        activity = os.path.join(work, "activity.txt")
+        cycles = port_activity(vcd, period_ps, activity, design["bench"]["top"], "dut")
+    except (RuntimeError, subprocess.TimeoutExpired) as error:
+        return str(error)
+    print(f"ir: workload activity over {cycles:.0f} cycles of the bench's measuring window")
+    environment = dict(os.environ, IR_ODB=odb, IR_SPEF=spef, IR_SDC=sdc, IR_RC=rc, IR_LIBERTY=" ".join(liberty),
+                       IR_ACTIVITY=activity, IR_POWER=power)
+    result = subprocess.run(OPENROAD + ["-threads", str(threads), "scripts/ir_power.tcl"], env=environment,
+                            capture_output=True, text=True, timeout=1800)
+    with open(os.path.join(work, "power.log"), "w") as out:
+        out.write(result.stdout + result.stderr)
+    for line in result.stdout.splitlines():
+        if line.startswith("power:"):
+            print(line)
+    if result.returncode != 0 or not os.path.exists(power):
+        return f"the power run failed, see {work}/power.log"
+    with open(key, "w") as out:
+        out.write(digest.hexdigest())
+    return None
+
+
 # drop map
 # A small PNG of each net's drop from the bumps to the cells' supply pins, VDD on the left and VSS on
 # the right, on one scale from blue (none) to red (the whole 3% of both levels).
@@ -258,50 +301,14 @@ def main():
         print(f"ir: FAIL, {options.top_settings} does not set {' '.join(missing)}")
         return 1
     phases = options.phases if options.phases is not None else list(range(options.tiles))
-    with open(options.design) as handle:
-        design = json.load(handle)
 
     # activity and power of the workload, once for every phase
-    # The table is made again when the layout, the parasitics, the rtl, the bench or the script change.
     power = options.power_table or os.path.join(options.work, "power.tsv")
-    sources = [path for pattern in design["files"] for path in sorted(glob.glob(pattern))] + design["bench"]["files"]
-    digest = hashlib.sha256()
-    for path in [options.odb, spef, options.design, options.sdc, "scripts/ir_power.tcl"] + sources:
-        if os.path.exists(path):
-            with open(path, "rb") as handle:
-                digest.update(handle.read())
-    digest.update(" ".join(options.liberty).encode())
-    key = power + ".key"
-    made_for = None
-    if os.path.exists(power) and os.path.exists(key):
-        with open(key) as handle:
-            made_for = handle.read()
-    if made_for == digest.hexdigest():
-        print(f"ir: workload power from {power}, made for this layout")
-    else:
-        try:
-            vcd = run_workload(design, options.work, options.threads)
-            period_ps = 1000 * design["clocks"][0]["period_ns"]
-            activity = os.path.join(options.work, "activity.txt")
-            cycles = port_activity(vcd, period_ps, activity, design["bench"]["top"], "dut")
-        except (RuntimeError, subprocess.TimeoutExpired) as error:
-            print(f"ir: FAIL, {error}")
-            return 1
-        print(f"ir: workload activity over {cycles:.0f} cycles of the bench's measuring window")
-        environment = dict(os.environ, IR_ODB=options.odb, IR_SPEF=spef, IR_SDC=options.sdc, IR_RC=options.rc,
-                           IR_LIBERTY=" ".join(options.liberty), IR_ACTIVITY=activity, IR_POWER=power)
-        result = subprocess.run(OPENROAD + ["-threads", str(options.threads), "scripts/ir_power.tcl"], env=environment,
-                                capture_output=True, text=True, timeout=1800)
-        with open(os.path.join(options.work, "power.log"), "w") as out:
-            out.write(result.stdout + result.stderr)
-        for line in result.stdout.splitlines():
-            if line.startswith("power:"):
-                print(line)
-        if result.returncode != 0 or not os.path.exists(power):
-            print(f"ir: FAIL, the power run failed, see {options.work}/power.log")
-            return 1
-        with open(key, "w") as out:
-            out.write(digest.hexdigest())
+    error = workload_power(options.odb, spef, options.design, options.sdc, options.liberty, options.rc, options.work,
+                           options.threads, power)
+    if error:
+        print(f"ir: FAIL, {error}")
+        return 1
     powered = time.time()
 
     # phases, each in a session of its own

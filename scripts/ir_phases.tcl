@@ -1,10 +1,5 @@
-if {![file exists $::env(IR_ODB)]} {
-  puts "ir: FAIL, $::env(IR_ODB) does not exist"
-  exit 1
-}
-read_db $::env(IR_ODB)
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
+source scripts/ir_inputs.tcl
+read_database $::env(IR_ODB) ir
 set phase $::env(IR_PHASE)
 set supply $::env(IR_SUPPLY)
 set limit $::env(IR_LIMIT)
@@ -18,10 +13,6 @@ proc snap {value step} {
 proc positive_fmod {value step} {
   set remainder [expr {fmod($value, $step)}]
   return [expr {$remainder < 0 ? $remainder + $step : $remainder}]
-}
-
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
 }
 
 # tile and the top's floorplan around it, as flow/pip_array_floorplan.tcl lays it out
@@ -177,23 +168,10 @@ foreach net {VDD VSS} {
 }
 
 # probes on the top's M7 straps
-# The solver reports voltages at instance pins only, so a probe with a pin on M7 is placed over
-# every via down to the tile's M6 straps. It draws no current.
-# The probes come from a LEF of their own, so that the timer knows their masters.
-set lef [open $work/probes.lef w]
-puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
-foreach net {VDD VSS} type {POWER GROUND} {
-  puts $lef "MACRO ir_probe_$net\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE 0.1 BY 0.1 ;"
-  puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $type ;\n    PORT\n      LAYER M7 ;\n        RECT 0 0 0.1 0.1 ;"
-  puts $lef "    END\n  END $net\nEND ir_probe_$net"
-}
-puts $lef "END LIBRARY"
-close $lef
-read_lef -library $work/probes.lef
-set probe_size [expr {round(0.1 * $dbu)}]
+# A probe with a pin on M7 is placed over every via down to the tile's M6 straps. It draws no current.
+m7_pin_masters $work ir_probe
 set probes [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
-  set master [[ord::get_db] findMaster ir_probe_$net]
   foreach strap [dict get $straps $net,M7] {
     foreach rail [dict get $straps $net,M6] {
       set x1 [expr {max([$strap xMin], [$rail xMin])}]
@@ -203,10 +181,8 @@ foreach net {VDD VSS} {
       if {$x1 >= $x2 || $y1 >= $y2} {
         continue
       }
-      set probe [odb::dbInst_create $block $master ir_probe_${net}_[llength [dict get $probes $net]]]
-      $probe setLocation [expr {($x1 + $x2 - $probe_size) / 2}] [expr {($y1 + $y2 - $probe_size) / 2}]
-      $probe setPlacementStatus FIRM
-      [$probe findITerm $net] connect [$block findNet $net]
+      set probe [m7_pin_instance ir_probe ir_probe_${net}_[llength [dict get $probes $net]] $net \
+        [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
       dict lappend probes $net $probe
     }
   }
@@ -221,36 +197,7 @@ global_connect
 # instance power
 # The workload's power of each instance, from scripts/ir_power.tcl, times the specification's
 # margin (the limit holds at 1.25 times the peak workload).
-if {![file exists $::env(IR_POWER)]} {
-  puts "ir: FAIL, no instance power in $::env(IR_POWER)"
-  exit 1
-}
-set table [open $::env(IR_POWER)]
-gets $table
-set total 0.0
-set powered 0
-set missing {}
-while {[gets $table line] >= 0} {
-  lassign [split $line \t] name watts
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    lappend missing $name
-    continue
-  }
-  set watts [expr {$watts * $power_scale}]
-  psm::set_inst_power $inst [sta::cmd_scene] $watts
-  set total [expr {$total + $watts}]
-  incr powered
-}
-close $table
-if {[llength $missing]} {
-  puts "ir: FAIL, [llength $missing] instances of the power table are not in the layout, the first [lindex $missing 0]"
-  exit 1
-}
-if {$powered == 0 || $total <= 0} {
-  puts "ir: FAIL, the power table gives no power"
-  exit 1
-}
+lassign [workload_power $::env(IR_POWER) $power_scale ir] powered total
 foreach net {VDD VSS} {
   foreach probe [dict get $probes $net] {
     psm::set_inst_power $probe [sta::cmd_scene] 0.0

@@ -38,4 +38,32 @@ ir-estimate:
 	  ESTIMATE_GRID=$(ESTIMATE_GRID) ESTIMATE_SCALE=$(ESTIMATE_SCALE) ESTIMATE_WORK=$(ESTIMATE_WORK) \
 	  ESTIMATE_BLOCK_MW=$(ESTIMATE_BLOCK_MW) ESTIMATE_SUPPLY=0.7 \
 	  $(OPENROAD) scripts/ir_estimate.tcl 2>&1 | tee $(ESTIMATE_WORK)/ir_estimate.log
+
+# Static drop maps of both levels at 1.25 times the workload, over each tile at its own bump phase and
+# over the whole top, with a table of each tile's worst drop (scripts/ir_maps.py), from the level's
+# final database and its sign-off power report, and the tile's final database and the power table of
+# its IR check above. MAPS_GRID=1 lays this flow's grid afresh on the database first; MAPS_SOURCES
+# may name a bump map other than the one that scripts/bump_sources.tcl writes from the database.
+MAPS_ODB ?= $(FLOW_BUILD)/final/final.odb
+MAPS_POWER ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+MAPS_GRID ?= 0
+MAPS_SOURCES ?=
+MAPS_LABEL ?=
+MAPS_WORK ?= $(FLOW_BUILD)/ir_maps
+MAPS_OPTIONS = --top-odb $(MAPS_ODB) --top-power $(MAPS_POWER) --tile-odb $(IR_ODB) --power-table $(IR_WORK)/power.tsv \
+  --liberty $(KIT_LIB_TT) --rc $(FLOW_RC) --threads $(THREADS) $(if $(MAPS_SOURCES),--sources $(MAPS_SOURCES))
+
+.PHONY: ir-maps ir-maps-cases
+ir-maps:
+	@mkdir -p $(MAPS_WORK)
+	python3 scripts/ir_maps.py $(MAPS_OPTIONS) $(if $(filter 1,$(MAPS_GRID)),--grid-afresh) --label "$(MAPS_LABEL)" \
+	  --work $(MAPS_WORK) 2>&1 | tee $(MAPS_WORK)/ir_maps.log
+
+# The first case takes the top's analysis from the run above.
+ir-maps-cases: CHECKS_WORK = $(MAPS_WORK)
+ir-maps-cases:
+	$(call expect_failure,ir_maps_power_x4,python3 scripts/ir_maps.py $(MAPS_OPTIONS) --top-from $(MAPS_WORK)/top \
+	  --tile-case tests/cases/ir_maps_power_x4.tcl --work $(MAPS_WORK)/cases/ir_maps_power_x4)
+	$(call expect_failure,ir_maps_no_vss_bumps,python3 scripts/ir_maps.py $(MAPS_OPTIONS) \
+	  --sources tests/cases/ir_maps_no_vss_bumps.toml --work $(MAPS_WORK)/cases/ir_maps_no_vss_bumps)
 endif

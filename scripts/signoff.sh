@@ -45,4 +45,9 @@ wait "$tile_signoff"
 step array_signoff 11 signoff run signoff/pip_array.toml -j 11
 grep -h "^SIGNOFF " "$out/array_signoff.log"
 
+# The static IR maps of both levels take the top's sign-off power report and the power table of the
+# tile's IR check.
+wait
+step array_ir_maps 7 make -k DESIGN=pip_array ir-maps ir-maps-cases
+
 finish

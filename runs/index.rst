@@ -265,6 +265,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0
      - 4,773 with taps
      - :doc:`t6-tile-slew-eco`
+   * - I1
+     - both levels
+     - ``cc36aea``, on A12's final database and T6's tile
+     - static IR maps and table at 1.25 times the workload, A12's grid and the current one laid afresh
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`i1-ir-maps`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

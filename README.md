@@ -105,9 +105,10 @@ than half of that growth (run T6's record).
 | Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS 5 shorts in one spot of the north band over tile 7 (miss; sign-off) | A12 |
 | Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF, in func and shift alike (miss); shift passed before the check timed the registers behind clock gates | A12, F1 |
 | Top static IR drop | 1.6% at the workload | 3.78% on VDD at tile 7, 6.55% on VSS in the south band under tile 7 (miss; sign-off); the new grid on A12's placement: 1.40% at the bump map's worst placement (estimate), sign-off's ir 1.16% and 1.24% at the centred map (scratch run, not recorded) | A12, G1 |
+| Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.73% at most (tile 7, VSS), the top's part 1.15% and the tile's own 0.78% at most, the top's own cells 1.55%, with the current grid laid on A12's placement and the centred map (development); at the map's worst corner 2.29% in tile 7, and 2.04% at a south band cell against the top's 2.0% (miss); A12 as routed 9.66% (miss) | I1 (A12) |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
-| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.961% at most with the new grid and bump map (0.845% on A12's grid); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T5, G1 |
+| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.962% at most with the new grid and bump map (T5: 0.961%, 0.845% on A12's grid); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T6 (I1), T5, G1 |
 
 Figures of run T5 come from the flow at commit `30ec74b`, those of run
 T6 from the ECO stage of commit `c702d68` on T5's route, those of runs
@@ -140,8 +141,9 @@ synchronizer's first stage (crossings passes); the project's own checks
 of the floorplan, the scan chains (shift simulation), unknown control
 outputs after reset, the SLVT share, flat timing across both levels,
 insertion and skew, and the tile's IR drop in the eight bump phases, each
-seen to fail on a bad input and each run on the routed top; `make
-signoff`.
+seen to fail on a bad input and each run on the routed top; static IR
+maps and a drop table of both levels for the hand-off (`make ir-maps`),
+run on A12 only (I1); `make signoff`.
 
 Open, each with its figure in `signoff/pending`: the top's hold at the
 egress registers, which the repair leaves out (1,585 endpoints at FF,
@@ -152,7 +154,9 @@ and the hold cells that would close it do not fit the east zone (A13,
 H1); port-register skew (46 to 52 ps against 44.5), array skew
 (101.8 ps against 100) and two hand-offs (34 and 31 ps against 25); IR
 drop under tile 7 (6.55% on VSS), for which a new grid and bump map
-(run G1) wait for the next run, at the cost of more overflow at the band
+(run G1) wait for the next run (on A12's placement its maps read 1.73%
+at 1.25 times the workload with the map centred, and 2.04% at a south
+band cell against the top's 2.0% at the map's worst corner, I1), at the cost of more overflow at the band
 corners in a global route of A12's placement (111 against 75); five shorts and seven router
 violations in one spot over tile 7, at the band corners where the global
 route overflows (28; 69 and 89 with the egress gates copied into the
@@ -251,4 +255,10 @@ flat checks. `make pictures` redraws the pictures in `runs/pictures/`
 (`PICTURE_STAGE=final` for the routed one). `make ir-estimate
 DESIGN=pip_array` estimates the top's static drop from its bumps on a
 database with its sign-off power report, and with `ESTIMATE_GRID=1` on
-this flow's grid laid afresh over it; it judges nothing.
+this flow's grid laid afresh over it; it judges nothing. `make ir-maps
+DESIGN=pip_array` draws the static drop of both levels at 1.25 times the
+workload, each rail over each tile at its own bump phase and over the
+whole top, and writes a table of each tile's worst drop, split into the
+top's part and the tile's own; it fails where a drop is over 3%, the
+top's part over 2.0% or the tile's own over 1.0% (run I1).
+`make ir-maps-cases` shows it failing on two bad inputs.

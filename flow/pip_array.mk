@@ -106,8 +106,6 @@ export PLACE_ROUTE_ITERATIONS = 5
 export PLACE_SCAN_CHAINS = 16
 export PLACE_SCAN_COLUMN = 2.7
 export PLACE_SCAN_STITCH = flow/pip_array_scan_stitch.tcl
-# shares of a chain no wider than this (um) are stitched clock gate by clock gate: the zones
-export PLACE_SCAN_GROUP_SPAN = 20
 # A chain ends on no synchronizer's first stage, and on no held register, whose crossing bound would
 # also cover the path to the scan output.
 export PLACE_SCAN_NOT_LAST = *first_stage* held_*

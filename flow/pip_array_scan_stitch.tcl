@@ -77,19 +77,12 @@ proc clock_gate {iterm} {
   return ""
 }
 
-# Serpentine order of each clock gate's flops in turn, ungated flops first, in a share no wider than
-# PLACE_SCAN_GROUP_SPAN (um).
+# Serpentine order of each clock gate's flops in turn, ungated flops first.
 # Neighbouring flops behind different clock gates hang from different trees, and a scan path between
 # them, a bare wire, missed hold by up to 26.5 ps at FF between the egress stages and by up to
 # 73.8 ps from the band registers into the egress (run V1). Grouped, a chain crosses from one tree
-# to another only once for each gate in its share. In a band each group's run crosses the corner
-# beside the east zone again, which cost 50 of overflow there (trial A17), so the bands keep one
-# serpentine, and hold repair pads their scan paths where they cross.
+# to another only once for each gate in its share.
 proc grouped {flops} {
-  set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
-  if {![llength $flops] || [lindex $xs end] - [lindex $xs 0] > round($::env(PLACE_SCAN_GROUP_SPAN) * $::dbu)} {
-    return [serpentine $flops]
-  }
   set groups [dict create]
   foreach flop $flops {
     dict lappend groups [clock_gate [[lindex $flop 0] findITerm CLK]] $flop

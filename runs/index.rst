@@ -254,6 +254,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      -
      - :doc:`a15-top-response-feeds`
+   * - A17, A18
+     - top
+     - ``04dc5a4`` (chains grouped by clock gate, egress scan inputs repaired); A18 ``ca633a7``, the zones grouped only; scratch builds, tile of T6
+     - global route
+     - -19.4 / -21.4
+     - -86.3 / -100.0
+     - -13.0 / -22.8
+     - 130 / 53 first, 214 / 516 after the repair
+     - not run
+     - 6,276 / 6,813 hold cells
+     - :doc:`a17-top-scan-groups`
    * - F1
      - both levels, flat
      - ``fc3946a``, on A12's final databases

@@ -32,23 +32,22 @@ placed array of run A1 is in `runs/pictures/pip_array_place.png`.
 
 ## Status
 
-Not signed off as a whole. The tile is routed, repaired by an ECO that
-buffers and reroutes its last slew misses, and streamed to GDS at its
-final outline, and its full `signoff` run (T6) ends with SIGNOFF PASS.
-The top has been routed twice, on the tile of T5. Its second route
-(A12) has the mended scan stitching, pins clear of the grid's via stacks,
-a strap pair of the east zone's own, and hold repaired at global route
-save at the egress registers; its full `signoff` run ends with SIGNOFF
-FAIL: equivalence, gate-level simulation, power, electrical, parasitics,
-placement, grid and structure pass; slack is open on 9 setup
-endpoints (-12.6 ps at SS, engine response inputs behind hold cells) and
-on hold at the egress registers (1,585 endpoints at FF, worst -73.8 ps;
--73.9 ps at SS and TT; A7: 4,392 and -120.4 ps); routing and LVS on five
-shorts in one spot over tile 7 (seven router violations, A7: 49); IR on
-3.78% and 6.55% against 1.6%, now under tile 7; and the items below.
+Not signed off as a whole, and release 1.0 is not declared: `make
+signoff` has not yet been run from a clean checkout. The tile is routed,
+repaired by an ECO that buffers and reroutes its last slew misses, and
+streamed to GDS at its final outline, and its full `signoff` run (T6)
+ends with SIGNOFF PASS. The top's last full run is A12, on the tile of
+T5; its `signoff` run ends with SIGNOFF FAIL: equivalence, gate-level
+simulation, power, electrical, parasitics, placement, grid and structure
+pass; slack is open on 9 setup endpoints (-12.6 ps at SS, engine response
+inputs behind hold cells) and on hold at the egress registers (1,585
+endpoints at FF, worst -73.8 ps, on the tile views of that time); routing
+and LVS on five shorts in one spot over tile 7 (seven router violations);
+IR on 3.78% and 6.55% against 1.6%, under tile 7; and the items below.
 Crossings and DRC (clean in the 185 of 924 windows that the deck ran on)
 passed every item and failed only on their stale pending rows, which are
-gone. Every open item is listed in `signoff/pending`.
+gone. Every open item is listed in `signoff/pending`. The top has not
+been run on T6's tile past global routing (trials A15 to A18).
 
 The tile's Liberty views, which the top's ECO and later stages and its
 sign-off read, were written without the tile's extracted parasitics
@@ -67,7 +66,19 @@ repair's cells pushed the east zone's cells up to 30 um along it and
 global routing did not end; without it (A13b, A13c) the route converged
 with more overflow than A12's at the band corners, so detailed routing
 was not started; with the new grid's band straps as well (trial A14) the
-first global route read 80 against A12's 28. The ECO stage now reads the parasitics before the port
+first global route read 80 against A12's 28. On T6's tile, trials A15
+to A18 took the top to global route again: feeding tile 7's response data to the north band over the tile moved
+overflow from the north corner to the south one (160 in all); without
+the band copies the first route read 71, and the copies turned out to
+take most of the egress scan hold misses before repair (498 to 62 at
+FF); stitching every share of the chains clock gate by clock gate left
+10, and with the egress scan inputs in the repair hold at FF ended at
+-13.0 ps (-158.8 ps in all, against A15's -21,998 ps, A17), but the
+grouped runs crossed the band corners again, and the route after the
+repair overflowed 214 there, as much as A15's; grouping the zones only
+(A18) gave the lightest first route (53), but padding the bands' scan
+paths took the route after the repair to 516. The flow keeps A17's
+chains, and A17 went on to detailed routing after its record. The ECO stage now reads the parasitics before the port
 budgets, and on A12's routed database read setup -12.8 ps as the final
 stage and sign-off did (it had read +15.3 ps); turning delay cells into
 slower flavours balanced the clock branches from 433.8-515.9 ps to
@@ -157,25 +168,23 @@ run on A12 only (I1); `make signoff`.
 
 Open, each with its figure in `signoff/pending`: the top's hold at the
 egress registers, which the repair leaves out (1,585 endpoints at FF,
-worst -73.8 ps, A12): balanced at SS, the first delay stage is clocked
-about 50 ps after tile 7's output registers at FF, since the tile's own
-tree shrinks more from SS to FF than the egress branch's long feed (A13),
-and the hold cells that would close it do not fit the east zone (A13,
-H1); port-register skew (46 to 52 ps against 44.5), array skew
-(101.8 ps against 100) and two hand-offs (34 and 31 ps against 25); IR
-drop under tile 7 (6.55% on VSS), for which a new grid and bump map
-(run G1) wait for the next run (on A12's placement its maps read 1.73%
-at 1.25 times the workload with the map centred, and 2.04% at a south
-band cell against the top's 2.0% at the map's worst corner, I1), at the cost of more overflow at the band
-corners in a global route of A12's placement (111 against 75); five shorts and seven router
-violations in one spot over tile 7, at the band corners where the global
-route overflows (28; 69 and 89 with the egress gates copied into the
-bands); the east zone at 60.0% (floorplan check); the tile's utilization
-(55.2%); and a top run on the views of T6's tile. The nine setup endpoints of A12
-(-12.6 ps), where a hold cell sat ahead of an input buffer that also fed
-a clock gate, were gone at A13's global route, and the held registers'
-exceptions now end at `core_clk` registers only, but neither has been
-through sign-off yet.
+worst -73.8 ps in A12's sign-off, 1,187 with the tile views mended, most
+of them scan paths between egress registers behind different clock
+trees; at A17's global route -13.0 ps after the repair, the egress data
+inputs still left out); port-register skew (46 to 52 ps against 44.5),
+array skew (101.8 ps against 100) and two hand-offs (34 and 31 ps
+against 25); IR drop under tile 7 (6.55% on VSS), for which the new grid
+and bump map wait for a routed top (on A12's placement its maps read
+1.73% at 1.25 times the workload with the map centred, and 2.04% at a
+south band cell against the top's 2.0% at the map's worst corner, I1);
+the overflow at the band corners beside the east zone (A12 28 at the
+first global route; 71 to 160 in trials A14 to A18 with the new grid's
+band straps, the band copies, the response feeds or the grouped chains),
+and the five shorts and seven router violations of A12 there; the east
+zone at 60.0% after placement (59.0% with the response feeds); the
+tile's utilization (55.2%) and aspect (1.586); the nine setup endpoints
+of A12 (-12.6 ps), gone at A13's global route but not yet through
+sign-off; and a routed top on T6's tile.
 
 ## Layout of the repository
 

@@ -535,8 +535,12 @@ synchronizers. The tile has 16 chains from ``scan_in[15:0]`` on the west
 edge to ``scan_out[15:0]`` on the east edge, stitched by location. In the
 top, core chain ``c`` runs from ``scan_in[c]`` through the west zone, tiles 0
 to 7 in order, picking up the band flops over and under each tile between
-that tile and the next, and the east zone to ``scan_out[c]``. The fabric
-clock flops form chain 16 of their own. No chain mixes clocks. The chains
+that tile and the next, and the east zone to ``scan_out[c]``. Within each
+stretch between tiles, a chain takes the flops behind one clock gate
+after another, ungated flops first, so that a scan path leaves one clock
+tree for another only once for each gate; the egress stages, each behind
+a gate of its own, otherwise missed hold on most of their scan paths. The
+fabric clock flops form chain 16 of their own. No chain mixes clocks. The chains
 use ASAP7's SDFH cells, whose output is inverted, so the data at
 ``scan_out`` is the shifted pattern inverted once for every flop in the
 chain.

@@ -132,4 +132,6 @@ is added there, wires or cells, comes back as overflow.
 The flow keeps A17's chains (A18's change is reverted with this record),
 since it met hold best and its overflow after the repair equals A15's.
 A17's database went on to detailed routing after this record was
-written; its result is not part of it.
+written; its result is not part of it. The scan shift check and the
+floorplan check's chain items have not been run on the grouped chains,
+which only a routed top's netlist gives them.

@@ -15,7 +15,7 @@ placed eight times, and `pip_array`.
 
 <img src="runs/pictures/pip_tile_final.png" alt="Routed tile, registers coloured by unit" width="240">
 
-The routed tile (run T5), 75.600 um by 119.880 um, with its registers
+The routed tile (run T6), 75.600 um by 119.880 um, with its registers
 coloured by unit: the sixteen context words run from the input registers
 on the west edge to the output registers on the east edge, the crossbar,
 ALUs and merge form the central column, the instruction register lies
@@ -114,12 +114,12 @@ than half of that growth (run T6's record).
 | Top setup at SS | 889 ps | -12.6 ps at 9 endpoints, engine response inputs behind hold cells (miss; sign-off); +47.0 ps before hold repair | A12, A7 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
-| Top hold at FF | no violation | -73.8 ps, 1,585 endpoints, all but one at the egress registers, which the repair leaves out (miss; sign-off); A7 without repair -120.4 ps, 4,392 | A12 |
+| Top hold at FF | no violation | -73.8 ps, 1,585 endpoints, all but one at the egress registers, which the repair leaves out (miss; sign-off); 1,187 on the mended tile views (scratch); -13.0 ps at A17's global route after the repair, the egress data inputs left out (trial) | A12, V1, A17 |
 | Top insertion | 595 ps at most; the trunk's share 310 ps, derived from the routed tile | 535.6 ps at SS, routed, both levels; tile pins at 250.5 to 272.6 ps (own check) | A12 |
 | Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5, T6 |
-| Top global-route overflow | none | 28 after the first global route (miss); 89 and 69 with the egress gates copied into the bands, all at the band corners beside the east zone (trials, miss) | A12, A13b, A13c |
+| Top global-route overflow | none | 28 after the first global route (miss); with the new grid 53 to 160 at the first route and 110 to 516 after the hold repair, all at the band corners beside the east zone (trials, miss) | A12, A14 to A18 |
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T6, A12 |
 | Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails (59.6% with two more south band bits, A13) | A12, A13 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T6 |
@@ -142,7 +142,10 @@ that of commit `814333e` (the egress left out of hold repair) and A13c
 with the bands back at 78 and 94 bits, as committed since; the ECO trial on A12's database ran
 the ECO stage of commit `7e628f9`. The
 trials A8 to A11 ran the tree step of `23a3eb1`, and the hold trials H1
-and H2 scripts on A8's tree.
+and H2 scripts on A8's tree. The trials A15 and A16 ran commit `363ab55`
+(A16 without the band copies), A17 commit `04dc5a4` and A18 commit
+`ca633a7`, on the tile of T6; V1 and I1 ran the scripts of commits
+`19223d0` and `cc36aea` on the final databases of T6 and A12.
 The sizing parameter
 `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
 26,072 at five and 28,617 at six (run T1).

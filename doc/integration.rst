@@ -446,6 +446,13 @@ nearest the mean arrival at that corner, so the file must be read with the
 array's netlist and parasitics. The hand-off holds no abstract or timing
 model of the whole array.
 
+The tile's timing models carry its extracted parasitics and match its
+own timing at each corner on the compared arcs, to 0.01 ps on setup,
+hold and insertion and 4.1 ps on clock to output (run V1). They
+hold the late clock to output only: the early one is up to 17.0 ps
+shorter at SS and 8.9 ps at FF, so hold on paths from a tile output
+should be judged flat, with the tile's netlist and SPEF.
+
 The tile's hand-off has been built from run T6's database and its
 manifest checked. The array's constraints were written and its folder
 gathered and checked on a copy of run A12's final database, as a test of
@@ -468,9 +475,10 @@ Open items
      - A12
    * - Hold
      - -73.8 ps at 1,585 endpoints at FF, all but one at the egress and
-       context output registers
+       context output registers; on the tile's mended Liberty 1,187,
+       most of them scan paths between egress registers
      - 0
-     - A12
+     - A12, V1
    * - Array skew
      - 101.8 ps
      - 100 ps

@@ -157,10 +157,14 @@ full size and its freeze; both benches with every run passing, 100% line
 and branch coverage and no surviving mutant; constraints for both levels
 and modes; the tile from RTL to GDS at its final outline, with an ECO
 stage for the last violations, its views for the top (LEF, Liberty at SS,
-TT and FF, netlist) and a full sign-off run; the top from RTL through
-placement, clock tree, global and detailed routing, an ECO stage, GDS and
-its hand-off files (GDS, netlist, SPEF, SDC of each mode at SS and FF),
-with full sign-off runs (A7, A12); scan chains that end no stretch on a
+TT and FF with its parasitics, checked against its own timing by `make
+check-liberty`, and netlist) and a full sign-off run with SIGNOFF PASS
+(T6); the top from RTL through placement, clock tree, global and detailed
+routing, an ECO stage, GDS and its hand-off files (GDS, netlist, SPEF,
+SDC of each mode at SS, TT and FF, gathered with the tile's under a
+manifest of checksums by `make handoff`), with full sign-off runs (A7,
+A12); hand-off timing of both levels at SS and FF (`make
+timing-handoff`, V1) and the integration guide (`doc/integration.rst`); scan chains that end no stretch on a
 synchronizer's first stage (crossings passes); the project's own checks
 of the floorplan, the scan chains (shift simulation), unknown control
 outputs after reset, the SLVT share, flat timing across both levels,

@@ -25,14 +25,15 @@ threads=4
 
 # tile flow through global placement, with its constraint, supply, floorplan and scan checks, and the
 # floorplan check seen to fail on a bad input; early sign-off of the tile on its placed database and
-# of the top on its synthesized netlist with the tile's clock-tree-stage views; the abstract check
-# seen to fail on a bad input
+# of the top on its synthesized netlist with the tile's clock-tree-stage views; the abstract and
+# hand-off manifest checks seen to fail on bad inputs
 {
   step tile_flow $threads make ci-flow DESIGN=pip_tile THREADS=$threads
   step tile_early $threads partial "$out/tile_early.log" make early DESIGN=pip_tile THREADS=$threads
   step array_early $threads partial "$out/array_early.log" \
     env FLOW_MACRO_STAGE=abstract make early DESIGN=pip_array THREADS=$threads
   step tile_abstract_cases 1 make check-abstract-cases DESIGN=pip_tile THREADS=$threads
+  step handoff_cases 1 make check-handoff-cases DESIGN=pip_tile THREADS=$threads
 } &
 
 # function checks at both levels: benches, coverage and mutants

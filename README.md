@@ -279,7 +279,10 @@ side by side (A12).
 `.ci/run` is the test command. Its steps run side by side on six cores:
 the flow and the early sign-off runs on four threads, one make at a time
 on each build folder, and the function runs beside them on two. On a
-clean clone of commit `7b806af` it passed all six steps in 32 min 54 s,
+clean clone of commit `3c38893` with an empty HOME it passed its six
+steps in 22 min 27 s, beside a detailed route on seven threads; the
+seventh step, the hand-off manifest's bad inputs, came after it and
+takes under a second. On commit `7b806af` it had taken 32 min 54 s,
 while other runs kept the machine loaded (load average 12 to 18 on its
 15 cores). The flow's steps ran for all of it, 12 min 46 s of them in
 the tile's global placement, and the function runs for 25 minutes beside

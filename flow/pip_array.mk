@@ -83,18 +83,8 @@ export GRID_MESH = 2.0 1.0
 export FLOORPLAN_PIN_STRAPS = $(GRID_TILE_STRAPS) $(GRID_ZONE_STRAP_INSET)
 # the egress registers, placed with a gap for the inverter on each output, and their clock gates,
 # copied into each band
-export GRID_PREPLACE = flow/pip_array_egress_place.tcl flow/pip_array_egress_gates.tcl \
-  flow/pip_array_egress_copies.tcl
+export GRID_PREPLACE = flow/pip_array_egress_place.tcl flow/pip_array_egress_gates.tcl
 export GRID_EGRESS_GAP = 0.216
-# The last tile's response registers that feed north band merge gates get a copy in the north band's
-# GRID_EGRESS_COPY_ROWS rows next to the tile, nearest their port's column, kept between the two
-# distances (um) west of the tile's east edge of GRID_EGRESS_COPY_SPAN; a row further from the tile
-# counts as GRID_EGRESS_COPY_ROW_COST um (flow/pip_array_egress_copies.tcl).
-export GRID_EGRESS_COPY_SOURCES = g_tile\[7\].u_engine_retime.rsp_data_out*
-export GRID_EGRESS_COPY_DEPTH = 2
-export GRID_EGRESS_COPY_ROWS = 8
-export GRID_EGRESS_COPY_ROW_COST = 2
-export GRID_EGRESS_COPY_SPAN = 40 12
 
 # bumps
 # Sign-off feeds the grid at the flip-chip bumps (make bumps): a square array of BUMP_PITCH, the

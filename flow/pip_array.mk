@@ -85,7 +85,6 @@ export FLOORPLAN_PIN_STRAPS = $(GRID_TILE_STRAPS) $(GRID_ZONE_STRAP_INSET)
 # copied into each band
 export GRID_PREPLACE = flow/pip_array_egress_place.tcl flow/pip_array_egress_gates.tcl
 export GRID_EGRESS_GAP = 0.216
-export GRID_EGRESS_BAND_GAP = 0.432
 
 # bumps
 # Sign-off feeds the grid at the flip-chip bumps (make bumps): a square array of BUMP_PITCH, the

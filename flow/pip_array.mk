@@ -169,6 +169,10 @@ export GLOBAL_ROUTE_HOLD_EXCEPT = u_egress.* ctx_out_*
 export GLOBAL_ROUTE_HOLD_PER_PASS = 1000
 # the buffer that a clock gate's enable gets from its input port, kept from hold repair
 export GLOBAL_ROUTE_ENABLE_BUFFER = BUFx2_ASAP7_75t_SL
+# the delay cell that an input port's buffer becomes on a path that misses hold, and the setup slack
+# (ps) that it leaves at least (flow/pip_array_global_route.tcl)
+export GLOBAL_ROUTE_PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export GLOBAL_ROUTE_PORT_DELAY_SETUP = 100
 
 # pictures
 export PICTURE_WIDTH = 900

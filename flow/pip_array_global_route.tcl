@@ -94,6 +94,53 @@ proc enable_nets {} {
   return [lsort -unique $kept]
 }
 
+# input port buffers as delay cells
+# Before repair, 2,440 endpoints at FF missed hold from an input port (run A17), each by up to 70 ps,
+# and the repair put a delay cell on each side of the port's buffer: at the corners beside the east
+# zone, 179 of the north band's hold cells delayed tile 7's instruction inputs and 128 of the south
+# band's its engine responses (run A21). A port buffer on a path that misses hold becomes the delay
+# cell GLOBAL_ROUTE_PORT_DELAY_CELL, where setup at the buffer keeps GLOBAL_ROUTE_PORT_DELAY_SETUP
+# (ps), so that the delay stands where the buffer stood; the repair adds what is still missing. The
+# ports whose nets reach a clock gate's enable are left out.
+proc port_delay_cells {kept} {
+  set block [ord::get_db_block]
+  set cell $::env(GLOBAL_ROUTE_PORT_DELAY_CELL)
+  set floor $::env(GLOBAL_ROUTE_PORT_DELAY_SETUP)
+  set swapped 0
+  set kept_back 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $kept} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    set hold [get_property $pin slack_min]
+    if {$hold >= 0} {
+      continue
+    }
+    replace_cell [$inst getName] $cell
+    if {[get_property $pin slack_max] < $floor || [get_property $pin slack_min] <= $hold} {
+      replace_cell [$inst getName] $master
+      incr kept_back
+      continue
+    }
+    incr swapped
+  }
+  puts "global_route: $swapped input port buffers turned into $cell, $kept_back kept for setup"
+}
+
 if {$::env(GLOBAL_ROUTE_HOLD)} {
   proc repair_timing {args} {
     if {"-hold" ni $args} {
@@ -101,6 +148,7 @@ if {$::env(GLOBAL_ROUTE_HOLD)} {
     }
     if {![info exists ::enable_nets]} {
       set ::enable_nets [enable_nets]
+      port_delay_cells $::enable_nets
     }
     foreach net $::enable_nets {
       $net setDoNotTouch 1

@@ -65,12 +65,6 @@ export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl flow/pip_array_straps.tcl
 export FLOORPLAN_EGRESS_BAND_BITS = 78 94
 export FLOORPLAN_EGRESS_BAND_PITCH = 18
-# The first band slot starts two pitches west of tile 7's east edge, clear of the corner beside the
-# east zone, where tile 7's instruction and engine response ports bring their buffers, hold cells
-# and registers: with it one pitch west, as in run A22, the corner (x 620 to 630 um) carried about
-# eight times the M2 wiring per um2 of the band at x 560 to 590 um in the global route, and moving
-# the slot 1.7 um further east (trial A20) raised the first route's overflow there.
-export FLOORPLAN_EGRESS_BAND_START = 36
 
 # power grid
 # M7 straps come in pairs at an eighth of the tile pitch, one pair in the middle of each channel, and

@@ -2,8 +2,7 @@
 # Each bit of the last tile's context output keeps its delay and merge registers in one row. The
 # east zone takes one bit a row, at the height of its tile pin as far as the rows allow, and the
 # bits at the bottom and top of the tile go to the bands under and over it (FLOORPLAN_EGRESS_BAND_BITS,
-# south and north), a few to a row, with slots FLOORPLAN_EGRESS_BAND_PITCH apart, the first
-# FLOORPLAN_EGRESS_BAND_START west of the tile's east edge. The output port of a bit lies on the east edge level with its row.
+# south and north), a few to a row, with slots FLOORPLAN_EGRESS_BAND_PITCH apart. The output port of a bit lies on the east edge level with its row.
 
 # Bits as {field bit registers}: the delay registers from the tile side, then the merge register.
 proc egress_bits {} {
@@ -108,13 +107,12 @@ proc egress_plan {} {
 
   # bands: a slot a bit, filled row by row from the zone westwards
   set slot_pitch [expr {round($::env(FLOORPLAN_EGRESS_BAND_PITCH) * $dbu)}]
-  set slot_start [expr {round($::env(FLOORPLAN_EGRESS_BAND_START) * $dbu)}]
   foreach entries [list $lower $upper] band_rows [list $south $north] {
     set index 0
     foreach entry $entries {
       set row [lindex $band_rows [expr {$index % [llength $band_rows]}]]
       set column [expr {$index / [llength $band_rows]}]
-      lappend slots [list {*}[lrange $entry 0 2] $row [expr {[$tile xMax] - $slot_start - $column * $slot_pitch}]]
+      lappend slots [list {*}[lrange $entry 0 2] $row [expr {[$tile xMax] - ($column + 1) * $slot_pitch}]]
       incr index
     }
   }

@@ -320,6 +320,50 @@ is global-route overflow. Area is the placed standard-cell area.
      -
      -
      - :doc:`i1-ir-maps`
+   * - T7
+     - tile
+     - ``1976a95``, clean build folder
+     - ECO's router (final, GDS and sign-off not run)
+     - +11.2 at global route
+     - 0
+     - +14.0 at global route
+     - 21 first, 0 after repair
+     - 0 (router)
+     - as T6
+     - :doc:`t7-tile-clean-build`
+   * - A19
+     - top
+     - ``cfcf8a0`` (reverted), scratch build, tile of T6
+     - first global route
+     -
+     -
+     -
+     - 468
+     - not run
+     -
+     - :doc:`a19-top-corner-trials`
+   * - A20, A23
+     - top
+     - ``74d2faf``, ``e1ac05f`` (both reverted), tile of T7's abstract
+     - first global route
+     - -81.4 / -132.6
+     -
+     - -87.5 / -68.4
+     - 345 / 283
+     - not run
+     -
+     - :doc:`a19-top-corner-trials`
+   * - A21, A22
+     - top
+     - ``5637c72``; A22 ``9fd0de7`` (port buffers as delay cells); tile of T7's abstract
+     - global route (A21's detailed route stopped after 8 minutes)
+     - -16.1 / -15.9
+     - -156.1 / -172.3
+     - -12.0 / -14.5
+     - 131 first, 271 / 254 after the repair
+     - not run
+     - 6,739 / 4,997 hold cells
+     - :doc:`a19-top-corner-trials`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -341,3 +385,5 @@ and A13c's after it. F1's is the own flat timing check's, both levels flat with 
 SDC of each mode: setup at SS in func, hold at FF in either mode.
 V1's are the hand-off's in ``func``, the tile's (T6) and then the top's
 with its tiles by their Liberty (A12's final database).
+T7's slack is the global route stage's. A19's, A20's and A23's are on the
+global route's wires before the repair; A21's and A22's after it.

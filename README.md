@@ -86,6 +86,23 @@ slower flavours balanced the clock branches from 433.8-515.9 ps to
 now times the registers behind clock gates in shift mode and reads the
 same egress hold misses as sign-off (F1).
 
+On a fresh build folder the tile rebuilt by `make` (run T7) printed
+the same figures as T5 and T6 at every stage up to its ECO's router; its
+final stage, GDS and sign-off run were not reached in that session. Its
+detailed route took 2 h 50 min and its ECO's reroute of 19 nets about
+1 h 47 min on eight threads: together they, not the top, set the length
+of `make signoff`. The top in the flow's own order, on that tile's
+abstract (A21), overflowed 131 at its first global route and 271 after
+the hold repair, at the band corners beside the east zone, so its
+detailed route was stopped. Turning input port buffers into delay cells
+where their paths miss hold (A22, kept) took the top's hold cells from
+6,739 to 4,997 and the overflow after the repair to 254. Three trials
+to clear the corners made them worse and are reverted: copies of tile
+7's response registers in the north band (A19, 468 at the first route),
+band slots between the M7 pairs (A20, 345) and band slots one pitch
+further west (A23, 283); the overflow follows the band slots
+(`runs/a19-top-corner-trials.rst`).
+
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
 `ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
 commit `92dc0d3`). Later RTL changes need a reason from a report, a review
@@ -107,7 +124,7 @@ than half of that growth (run T6's record).
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
 | Tile cells | about 26,000 | 26,056 synthesized, 30,771 routed with taps | T6 |
-| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells | A5, A12 |
+| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells; 24,477 at global route, 4,997 of them hold cells, with input port buffers as delay cells | A5, A12, A22 |
 | Core clock, tile setup at SS | 889 ps | +13.3 ps routed, extracted, after the ECO (T5 +14.1) | T6 |
 | Tile hold at FF | no violation | +9.5 ps routed, extracted | T6 |
 | Tile slew at SS | 320 ps | 299.0 ps at most, routed, extracted | T6 |
@@ -119,7 +136,7 @@ than half of that growth (run T6's record).
 | Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5, T6 |
-| Top global-route overflow | none | 28 after the first global route (miss); with the new grid 53 to 160 at the first route and 110 to 516 after the hold repair, all at the band corners beside the east zone (trials, miss) | A12, A14 to A18 |
+| Top global-route overflow | none | 28 after the first global route (miss); with the new grid 53 to 160 at the first route and 110 to 516 after the hold repair, all at the band corners beside the east zone (trials, miss); in the flow's own order 131 at the first route and 254 after the repair (A22), and 283 to 468 in trials A19, A20 and A23 (miss) | A12, A14 to A18, A19 to A23 |
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T6, A12 |
 | Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails (59.6% with two more south band bits, A13) | A12, A13 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T6 |
@@ -137,7 +154,9 @@ A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
 commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
 with the ECO stage of commit `23a3eb1`, and those of run A12 from the
 flow at commit `4f62942`, all on the views of the routed tile of T5.
-Run A13 and its trials ran the flow of commit `49ffa0a`, A13b and A13c
+Run T7 ran the flow of commit `1976a95` (the tile's files since), A21
+that of `5637c72`, A22 `9fd0de7`, A20 `74d2faf`, A23 `e1ac05f` and A19
+`cfcf8a0`. Run A13 and its trials ran the flow of commit `49ffa0a`, A13b and A13c
 that of commit `814333e` (the egress left out of hold repair) and A13c
 with the bands back at 78 and 94 bits, as committed since; the ECO trial on A12's database ran
 the ECO stage of commit `7e628f9`. The
@@ -191,7 +210,9 @@ and the five shorts and seven router violations of A12 there; the east
 zone at 60.0% after placement (59.0% with the response feeds); the
 tile's utilization (55.2%) and aspect (1.586); the nine setup endpoints
 of A12 (-12.6 ps), gone at A13's global route but not yet through
-sign-off; and a routed top on T6's tile.
+sign-off; a routed top on T6's tile; and the tile's detailed route and
+ECO reroute (4 h 37 min together in T7), which keep `make signoff` over
+six hours.
 
 ## Layout of the repository
 
@@ -274,7 +295,10 @@ synthesis apart, 10 minutes from floorplan to placement, 14 for the clock
 tree and 15 for global routing with its hold repair, 2 h 49 min of
 detailed routing, five minutes for the ECO, final stage and GDS, two for
 the hand-off files, 46 for its sign-off run, and 26 for the own checks run
-side by side (A12).
+side by side (A12). On this machine in run T7 the tile took 14 minutes
+to its abstract, 2 h 50 min of detailed routing and about 1 h 47 min
+for its ECO's reroute, and the top about 28 minutes from floorplan to its
+global route's first route (A21).
 
 `.ci/run` is the test command. Its steps run side by side on six cores:
 the flow and the early sign-off runs on four threads, one make at a time

@@ -60,11 +60,16 @@ export FLOORPLAN_PINS = flow/pip_array_pins.tcl
 # between the band and the zone twice, and with 80 bits south and 100 north the corners overflowed
 # in global routing. With 76 and 88 the zone reached 60.9%, so the bands take 78 and 94 bits and the
 # zone 359; the zone then read 60.0% once placement had added the port buffers (run A12), and 59.6%
-# with 80 in the south band (run A13), whose first global route overflowed three times as much. Slots stand 18 um apart, which leaves room between them for the port buffers and the
-# engine retiming.
+# with 80 in the south band (run A13), whose first global route overflowed three times as much.
+# Band slots stand in columns 12 um apart, each column on every second row of the band, the rows of
+# neighbouring columns offset by one (run A24). With every row taken, in columns 18 um apart, the
+# slots stood at 75 to 88% of their area while the band west of them stood at 1 to 3%, and the first
+# global route overflowed 131 there, all of it on horizontal tracks through the slots (run A21);
+# every second row at 12 um overflowed nowhere, at 18 um (reaching 36 um further west) 136.
 export FLOORPLAN_SOURCES = flow/pip_array_egress.tcl flow/pip_array_straps.tcl
 export FLOORPLAN_EGRESS_BAND_BITS = 78 94
-export FLOORPLAN_EGRESS_BAND_PITCH = 18
+export FLOORPLAN_EGRESS_BAND_PITCH = 12
+export FLOORPLAN_EGRESS_BAND_ROW_STEP = 2
 
 # power grid
 # M7 straps come in pairs at an eighth of the tile pitch, one pair in the middle of each channel, and

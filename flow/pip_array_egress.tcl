@@ -105,15 +105,23 @@ proc egress_plan {} {
     incr index
   }
 
-  # bands: a slot a bit, filled row by row from the zone westwards
+  # bands: a slot a bit, in columns FLOORPLAN_EGRESS_BAND_PITCH apart from the zone westwards, each
+  # column filled bottom up on every FLOORPLAN_EGRESS_BAND_ROW_STEP-th row of the band, the rows of
+  # neighbouring columns offset by one
   set slot_pitch [expr {round($::env(FLOORPLAN_EGRESS_BAND_PITCH) * $dbu)}]
+  set step [expr {[info exists ::env(FLOORPLAN_EGRESS_BAND_ROW_STEP)] ? $::env(FLOORPLAN_EGRESS_BAND_ROW_STEP) : 1}]
   foreach entries [list $lower $upper] band_rows [list $south $north] {
-    set index 0
-    foreach entry $entries {
-      set row [lindex $band_rows [expr {$index % [llength $band_rows]}]]
-      set column [expr {$index / [llength $band_rows]}]
+    set places {}
+    for {set column 0} {[llength $places] < [llength $entries]} {incr column} {
+      for {set index 0} {$index < [llength $band_rows]} {incr index} {
+        if {$index % $step == $column % $step} {
+          lappend places [list [lindex $band_rows $index] $column]
+        }
+      }
+    }
+    foreach entry $entries place [lrange $places 0 [llength $entries]-1] {
+      lassign $place row column
       lappend slots [list {*}[lrange $entry 0 2] $row [expr {[$tile xMax] - ($column + 1) * $slot_pitch}]]
-      incr index
     }
   }
   return [list $rows $slots]

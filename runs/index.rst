@@ -323,7 +323,7 @@ is global-route overflow. Area is the placed standard-cell area.
    * - T7
      - tile
      - ``1976a95``, clean build folder
-     - ECO's router (final, GDS and sign-off not run)
+     - sign-off: SIGNOFF PASS (27 passed)
      - +11.2 at global route
      - 0
      - +14.0 at global route
@@ -364,6 +364,17 @@ is global-route overflow. Area is the placed standard-cell area.
      - not run
      - 6,739 / 4,997 hold cells
      - :doc:`a19-top-corner-trials`
+   * - A24, A25
+     - top
+     - ``d3f1e70`` (band slots on every second row, columns 12 um apart); A25 the same at 18 um; tile of T7's abstract
+     - A24 detailed route; A25 global route
+     - -8.2 / -13.2
+     - -16.1 / -316.8
+     - -3.5 / -27.3
+     - A24 0 first and after the repair; A25 136 first
+     - see record
+     - A24 23,870 cells, 4,325 hold cells
+     - :doc:`a24-top-band-rows`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -386,4 +397,5 @@ SDC of each mode: setup at SS in func, hold at FF in either mode.
 V1's are the hand-off's in ``func``, the tile's (T6) and then the top's
 with its tiles by their Liberty (A12's final database).
 T7's slack is the global route stage's. A19's, A20's and A23's are on the
-global route's wires before the repair; A21's and A22's after it.
+global route's wires before the repair; A21's and A22's after it, as
+are A24's and A25's.

@@ -76,11 +76,20 @@ The ECO's router reroutes 19 nets, but its first pass marked 912
 violations and it took nine more passes to clear them, as in T6: the
 incremental route is not local.
 
-Not done
---------
+Final stage, views and sign-off
+-------------------------------
 
-The tile's final stage, GDS, views and its ``signoff`` run had not run
-when this record was written, since the session's time ran out; T6's
-sign-off pass stands for this design, whose stages printed the same
-figures up to the ECO's router. Detailed routing and the ECO's routing
-are the causes to fix for ``make signoff`` within six hours.
+The make that built T7 went on, after the record above was first
+written, through the final stage (1 min 53 s), GDS (16 s), the views (8
+s) and their timing models at SS, TT and FF, one corner a session (about
+a minute each), and the check that the views' LEF equals the abstract
+passed. The next session ran ``signoff run signoff/pip_tile.toml -j 6
+--record`` on those databases (commit ``762deb0``, whose tile files are
+those of ``1976a95``), 19 min 11 s of wall clock::
+
+    SIGNOFF PASS pip_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+It wrote the same figures to ``runs/signoff.csv`` as T6's run (setup
++13.3 ps, hold +11.3 ps, 26,056 synthesised cells, 311,724 um of wire,
+27.589 mW), so that file did not change. Detailed routing and the ECO's
+routing remain the causes to fix for ``make signoff`` within six hours.

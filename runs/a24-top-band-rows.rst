@@ -1,0 +1,165 @@
+=====================================================
+A24 and A25: band egress slots on every second row
+=====================================================
+
+Runs A19 to A23 (``a19-top-corner-trials``) left the top's global route
+overflowing at the band corners over and under tile 7, 131 at the first
+route and 254 after the hold repair, wherever the band slots of the
+egress stood. A24 spreads the slots over the empty band west of them and
+is the first top to reach a global route without overflow. It went on to
+detailed routing.
+
+What A22's global route showed
+------------------------------
+
+Read from the congestion report after A22's repair and from its database
+(scratch scripts, not committed):
+
+- Every one of the 139 gcells over capacity is a horizontal one, over by
+  one or two tracks on a capacity of 16 to 20, in the band slots (gcells
+  are 0.57 um square). Of the nets through them, about 5.6 a gcell are
+  the slots' own register outputs (a merge register's output to its
+  port's inverter on the east edge and its scan neighbour), 5.3 the
+  placement's buffers of the merge gates' broadcast selects and response
+  data, and 4.5 tile 7's context outputs on their way west to slots
+  further from the zone.
+- Cell area over the band's full height, in 5 um columns: in the north
+  band 50 to 88% from x = 590 to 635 um (the three slot columns), and 1
+  to 3% from x = 550 to 585 um; in the south band 64 to 86% in the slot
+  columns and 12 to 24% west of them.
+
+The slots are blocks of registers on every row, 37 rows tall, with their
+inverters, merge gates and the broadcast buffers packed round them, and
+every horizontal track through them carries their own wires as well as
+those of the slots further west. The band beside them was empty.
+
+Change
+------
+
+Each band column now takes every second row of the band, neighbouring
+columns offset by one row, so that a column's registers stand on the rows
+that the next column's wires pass on (``FLOORPLAN_EGRESS_BAND_ROW_STEP =
+2``, ``flow/pip_array_egress.tcl``). With 37 rows, a column holds 18 or 19
+bits, and the north band's 94 bits take six columns, the south band's 78
+five. Two column pitches were run side by side, each in a build folder of
+its own with a copy of run T7's tile stages up to its abstract, seven
+threads each, from the floorplan to the global route:
+
+- A24: columns 12 um apart, from x = 632 um (tile 7's east edge less one
+  pitch) to 572 um (commit ``d3f1e70``);
+- A25: columns 18 um apart, as before, reaching 36 um further west
+  (``d3f1e70`` with ``FLOORPLAN_EGRESS_BAND_PITCH = 18``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - A21 / A22
+     - A25 (18 um)
+     - A24 (12 um)
+   * - Overflow of placement's global route (five rounds)
+     - not kept
+     - 342
+     - 0
+   * - First global route overflow
+     - 131
+     - 136
+     - 0
+   * - Global route after the repair
+     - 271 / 254
+     - not read
+     - 0 (no congestion report; a fresh route of the repaired database: 0)
+   * - Mean clock arrival after the tree, SS / FF
+     -
+     - 541.3 / 346.7 ps
+     - 483.8 / 311.7 ps
+   * - Setup at SS before / after the repair
+     - -71.7 ps / -16.1 (A21), -15.9 (A22)
+     - -91.8 / -13.2 ps
+     - -48.8 / -8.2 ps (-16.1 ps in all)
+   * - Hold at FF before / after the repair
+     - -86.2 ps / -12.0 (A21), -14.5 (A22)
+     - -111.9 / -27.3 ps
+     - -66.3 / -3.5 ps (-29.8 ps in all)
+   * - Cells without taps, hold cells
+     - 26,220 / 24,477; 6,739 / 4,997
+     -
+     - 23,870; 4,325 (441.4 um2), 243 of them in the bands at x 605 to
+       645 um
+   * - Stage times (floorplan, grid, global placement, placement, tree,
+       global route)
+     -
+     - 29, 110, 294, 263, 576, 484 s
+     - 27, 111, 281, 270, 394, 465 s
+
+A25's wider pitch took the slots' wires 36 um further west and its
+placement's route overflowed more than A21's first route; it was stopped
+in its repair. A24's hold misses after the repair are between egress
+delay registers (``delay_data[592]`` into ``delay_data[1104]``, -3.5 ps
+at FF), which the repair leaves out; its setup misses are the engine
+response valid registers of tiles 2 and 0 (-8.2 and -8.0 ps at SS), the
+class of the response clock gates (``pip_array:slack``). Both go to the
+ECO stage. The picture ``pictures/pip_array_global_route.png`` is A24's
+global route stage: the orange columns over and under tile 7 are the band
+slots.
+
+Detailed routing
+----------------
+
+A24's detailed route ran with ``make`` on seven threads, on the tile's
+abstract, with the global route above. Violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations
+     - 9,106
+     - 2,063
+     - 1,780
+     - 272
+     - 120
+     - 75
+     - 54
+     - 51
+     - 47
+     - 47
+     - 45
+     - 45
+   * - Minutes
+     - 21.3
+     - 32.5
+     - 11.8
+     - 8.1
+     - 3.8
+     - 2.4
+     - 6.6
+     - 1.7
+     - 1.7
+     - 1.3
+     - 1.5
+     - 1.5
+
+Pin access before the first pass took about two minutes. Against A12's
+route (8,150 violations after the first pass, seven left after 21 passes
+in 2 h 49 min), A24's passes 0 to 11 took 1 h 34 min. Pass 12, the
+first of the router's stubborn-tile passes, had reached 32 violations at
+60% of its tiles after 17 minutes, on about two of its seven threads,
+when this record was written; the route is capped at 20 passes
+(``ROUTE_END_ITERATION``). Where the last violations lie is read from
+the router's final report, which was not yet written.

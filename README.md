@@ -87,8 +87,8 @@ now times the registers behind clock gates in shift mode and reads the
 same egress hold misses as sign-off (F1).
 
 On a fresh build folder the tile rebuilt by `make` (run T7) printed
-the same figures as T5 and T6 at every stage up to its ECO's router; its
-final stage, GDS and sign-off run were not reached in that session. Its
+the same figures as T5 and T6 at every stage, and its `signoff` run ends
+with SIGNOFF PASS, 27 items passed, with the same figures as T6's. Its
 detailed route took 2 h 50 min and its ECO's reroute of 19 nets about
 1 h 47 min on eight threads: together they, not the top, set the length
 of `make signoff`. The top in the flow's own order, on that tile's
@@ -101,7 +101,13 @@ to clear the corners made them worse and are reverted: copies of tile
 7's response registers in the north band (A19, 468 at the first route),
 band slots between the M7 pairs (A20, 345) and band slots one pitch
 further west (A23, 283); the overflow follows the band slots
-(`runs/a19-top-corner-trials.rst`).
+(`runs/a19-top-corner-trials.rst`). Every gcell over capacity was a
+horizontal one inside the slots, which stood at 75 to 88% of their area
+beside a band at 1 to 3%. With each band column on every second row, in
+columns 12 um apart (A24, kept), the global route overflows nowhere,
+before or after the hold repair, with setup at -8.2 ps and hold at -3.5
+ps after it and 4,325 hold cells; A24 went on to detailed routing
+(`runs/a24-top-band-rows.rst`).
 
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
 `ALU_SLOTS = 5` are frozen as they stand at this commit (unchanged since
@@ -124,19 +130,19 @@ than half of that growth (run T6's record).
 | Tile latency | 6 cycles at most | 5 | tile bench, workload; `52dcb1a` |
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
 | Tile cells | about 26,000 | 26,056 synthesized, 30,771 routed with taps | T6 |
-| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells; 24,477 at global route, 4,997 of them hold cells, with input port buffers as delay cells | A5, A12, A22 |
+| Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells (A12); 23,870 at global route, 4,325 of them hold cells (A24) | A5, A12, A24 |
 | Core clock, tile setup at SS | 889 ps | +13.3 ps routed, extracted, after the ECO (T5 +14.1) | T6 |
 | Tile hold at FF | no violation | +9.5 ps routed, extracted | T6 |
 | Tile slew at SS | 320 ps | 299.0 ps at most, routed, extracted | T6 |
 | Top setup at SS | 889 ps | -12.6 ps at 9 endpoints, engine response inputs behind hold cells (miss; sign-off); +47.0 ps before hold repair | A12, A7 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
-| Top hold at FF | no violation | -73.8 ps, 1,585 endpoints, all but one at the egress registers, which the repair leaves out (miss; sign-off); 1,187 on the mended tile views (scratch); -13.0 ps at A17's global route after the repair, the egress data inputs left out (trial) | A12, V1, A17 |
+| Top hold at FF | no violation | -73.8 ps, 1,585 endpoints, all but one at the egress registers, which the repair leaves out (miss; sign-off); 1,187 on the mended tile views (scratch); -3.5 ps at A24's global route after the repair, between egress delay registers, which the repair leaves out (miss) | A12, V1, A24 |
 | Top insertion | 595 ps at most; the trunk's share 310 ps, derived from the routed tile | 535.6 ps at SS, routed, both levels; tile pins at 250.5 to 272.6 ps (own check) | A12 |
 | Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5, T6 |
-| Top global-route overflow | none | 28 after the first global route (miss); with the new grid 53 to 160 at the first route and 110 to 516 after the hold repair, all at the band corners beside the east zone (trials, miss); in the flow's own order 131 at the first route and 254 after the repair (A22), and 283 to 468 in trials A19, A20 and A23 (miss) | A12, A14 to A18, A19 to A23 |
+| Top global-route overflow | none | none at the first global route and after the hold repair, band slots on every second row (A24); before: 28 (A12), 53 to 160 at the first route and 110 to 516 after the repair (trials A14 to A18), 131 and 254 (A22), 283 to 468 (trials A19, A20, A23) | A24; A12, A14 to A23 |
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T6, A12 |
 | Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails (59.6% with two more south band bits, A13) | A12, A13 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T6 |
@@ -154,7 +160,9 @@ A4 and A5 from the flow at commit `4e4187e`, those of the trial A6 from
 commit `caaba7e`, and those of run A7 from the flow at commit `bc5805b`
 with the ECO stage of commit `23a3eb1`, and those of run A12 from the
 flow at commit `4f62942`, all on the views of the routed tile of T5.
-Run T7 ran the flow of commit `1976a95` (the tile's files since), A21
+Run T7 ran the flow of commit `1976a95` (the tile's files since; its sign-off run
+was on commit `762deb0`), A24 that of `d3f1e70` (A25 the same with
+columns 18 um apart), A21
 that of `5637c72`, A22 `9fd0de7`, A20 `74d2faf`, A23 `e1ac05f` and A19
 `cfcf8a0`. Run A13 and its trials ran the flow of commit `49ffa0a`, A13b and A13c
 that of commit `814333e` (the egress left out of hold repair) and A13c
@@ -203,10 +211,9 @@ against 25); IR drop under tile 7 (6.55% on VSS), for which the new grid
 and bump map wait for a routed top (on A12's placement its maps read
 1.73% at 1.25 times the workload with the map centred, and 2.04% at a
 south band cell against the top's 2.0% at the map's worst corner, I1);
-the overflow at the band corners beside the east zone (A12 28 at the
-first global route; 71 to 160 in trials A14 to A18 with the new grid's
-band straps, the band copies, the response feeds or the grouped chains),
-and the five shorts and seven router violations of A12 there; the east
+the router's last violations on the top (A12 left seven, five of them
+shorts, at the band corner over tile 7; the global route's overflow there
+is gone since A24, whose detailed route is in `runs/a24-top-band-rows.rst`); the east
 zone at 60.0% after placement (59.0% with the response feeds); the
 tile's utilization (55.2%) and aspect (1.586); the nine setup endpoints
 of A12 (-12.6 ps), gone at A13's global route but not yet through

@@ -219,7 +219,7 @@ if {$part eq "clock"} {
   file delete $out/moved.txt
   exec env ECO_PART=cells ECO_ROUND=1 openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/pip_array_eco.tcl \
     >@stdout 2>@stderr
-  return
+  exit
 }
 
 # 3. slew, setup and hold
@@ -258,7 +258,9 @@ proc candidate {pin side} {
 
 # A session turns cells once: after the turns its timer read setup 1,276 ps worse than a new session
 # on the same database did (trial on run A12's database), so each round reads the last one's
-# database afresh, and the cells turned so far are kept in a file.
+# database afresh, and the cells turned so far are kept in a file. A session that hands on to the
+# next one exits once that one has ended: the script is not run as a procedure, so a return there
+# fails the stage (run A24).
 set round $::env(ECO_ROUND)
 set moved [dict create]
 if {[file exists $out/moved.txt]} {
@@ -320,7 +322,7 @@ if {$count} {
   write_db $out/cells_$round.odb
   exec env ECO_PART=cells ECO_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -threads $::env(THREADS) -exit \
     flow/pip_array_eco.tcl >@stdout 2>@stderr
-  return
+  exit
 }
 puts "eco: [dict size $moved] cells turned into another flavour"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

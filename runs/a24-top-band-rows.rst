@@ -155,11 +155,97 @@ abstract, with the global route above. Violations after each pass:
      - 1.5
      - 1.5
 
-Pin access before the first pass took about two minutes. Against A12's
-route (8,150 violations after the first pass, seven left after 21 passes
-in 2 h 49 min), A24's passes 0 to 11 took 1 h 34 min. Pass 12, the
-first of the router's stubborn-tile passes, had reached 32 violations at
-60% of its tiles after 17 minutes, on about two of its seven threads,
-when this record was written; the route is capped at 20 passes
-(``ROUTE_END_ITERATION``). Where the last violations lie is read from
-the router's final report, which was not yet written.
+Passes 12 to 20, the router's stubborn-tile passes and the last ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+   * - Violations
+     - 12
+     - 11
+     - 11
+     - 11
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - Minutes
+     - 28.6
+     - 0.9
+     - 0.6
+     - 0.6
+     - 11.2
+     - 1.1
+     - 0.3
+     - 2.6
+     - 0.3
+
+Pin access before the first pass took about two minutes, and the stage
+2 h 23 min (8,576 s) in all, against A12's 2 h 49 min for 8,150
+violations after its first pass and seven left after its 21st. The route
+is capped at 20 passes (``ROUTE_END_ITERATION``). The router's report
+lists the two that are left, both shorts to VDD on M3, at the same x in
+both bands beside the east zone::
+
+    violation type: Short
+        srcs: net:_07328_ net:VDD
+        bbox = (637.8480, 130.1230) - (637.8660, 130.1570) on Layer M3
+    violation type: Short
+        srcs: net:net1118 net:VDD
+        bbox = (637.6320, 4.3030) - (637.6500, 4.3370) on Layer M3
+
+The top's ECO stage turns flavours and routes nothing, so these two
+stay in the routed database; rerouting those two nets is the next
+step, as an ECO stage of its own.
+
+ECO, final stage and GDS
+------------------------
+
+The ECO stage first failed after its third session: each round of the
+stage runs in a session of its own and hands on to the next, and a
+session that had handed on then ended with ``return`` outside a
+procedure, which OpenROAD counts as an error, so make deleted the
+database that the last session had written. A12's ECO had never turned
+cells in more than one round of that code. The sessions now ``exit``
+once the next one has ended (commit below), and the stage ran again
+(331 s; final stage 95 s, GDS 27 s), on the routed tile's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the extracted wires
+     - Setup at SS
+     - Hold at FF
+   * - ECO stage, before its repair
+     - -7.7 ps, one endpoint
+     - -20.9 ps, -938.6 ps in all
+   * - After balancing the clock branches (401 delay cells turned
+       slower; branches 469.9 to 531.3 ps at SS)
+     - +7.7 ps
+     - -21.0 ps, -485.0 ps in all
+   * - After two rounds of cells (13 turned)
+     - +7.7 ps
+     - -16.5 ps, -457.9 ps in all
+   * - Final stage
+     - +7.7 ps
+     - -16.5 ps, 20 endpoints in its report
+
+The final stage's hold misses are engine response input ports into the
+response registers of tiles 7 and 6 (``eng_rsp_valid[7]`` into tile
+7's ``rsp_valid_out``, -16.5 ps; ``eng_rsp_data[447]`` into tile 6's
+``rsp_data_out[63]``, -12.1 ps): the balancing turned the early
+branches' delay cells slower, so these registers are clocked later
+than at global route, where the repair had met their hold. The final
+stage reads a utilization of 83.9% of the core with the tiles counted
+(76,529.5 of 91,182.2 um2).

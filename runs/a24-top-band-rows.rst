@@ -249,3 +249,34 @@ branches' delay cells slower, so these registers are clocked later
 than at global route, where the repair had met their hold. The final
 stage reads a utilization of 83.9% of the core with the tiles counted
 (76,529.5 of 91,182.2 um2).
+
+Sign-off
+--------
+
+``signoff run signoff/pip_array.toml -j 9 --record`` on A24's final
+database and GDS, with the tile's routed views and T7's tile sign-off
+run (commit ``af62310``), 50 min 58 s of wall clock::
+
+    SIGNOFF FAIL pip_array (not signed off): 23 passed; failed: ir, levels; open: routing, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ir and levels failed only on their pending rows, under which nothing
+  failed any more, and the rows are removed. The static drop at the
+  workload, from the check's voltage tables: 8.1 mV on VDD (1.16%, at
+  tile 7, 607.2, 68.7 um) and 9.6 mV on VSS (1.37%, at an egress clock
+  buffer in the north band, 617.3, 134.7 um), against 1.6%; A12 read
+  3.78% and 6.55% on the old grid.
+- slack: setup met at every corner (+6.9 ps at SS); hold missed at 89
+  of 18,299 endpoints at FF (-15.4 ps, -374.4 ps in all), 9 at TT and 40
+  at SS (-10.9 ps), in func and shift alike, at engine response and
+  instruction inputs into their registers (see the ECO section). A12
+  missed hold at 1,585 endpoints at FF, worst -73.8 ps.
+- clocks: the port registers' distance from the mean arrival passes at
+  every corner (A12 missed it by up to 7.6 ps); 7 of 5,878 clock pins
+  are over the slew limit at TT, worst ``link_data[511]`` at 63.5 ps
+  against 60.
+- routing and lvs: the router's two shorts to VDD on M3, one short net
+  in LVS.
+- drc: passed in the 185 of 924 windows that the deck ran on.
+
+The run wrote its figures to ``runs/signoff.csv`` (setup +6.9 ps, hold
+-15.4 ps, 242,830 um of wire, 244.88 mW, 39,842 timed endpoints).

@@ -367,7 +367,7 @@ is global-route overflow. Area is the placed standard-cell area.
    * - A24, A25
      - top
      - ``d3f1e70`` (band slots on every second row, columns 12 um apart); A25 the same at 18 um; tile of T7's abstract
-     - A24 detailed route; A25 global route
+     - A24 sign-off: SIGNOFF FAIL (23 passed; open: routing, lvs, slack, clocks); A25 global route
      - -8.2 / -13.2
      - -16.1 / -316.8
      - -3.5 / -27.3

@@ -46,8 +46,9 @@ and LVS on five shorts in one spot over tile 7 (seven router violations);
 IR on 3.78% and 6.55% against 1.6%, under tile 7; and the items below.
 Crossings and DRC (clean in the 185 of 924 windows that the deck ran on)
 passed every item and failed only on their stale pending rows, which are
-gone. Every open item is listed in `signoff/pending`. The top has not
-been run on T6's tile past global routing (trials A15 to A18).
+gone. Every open item is listed in `signoff/pending`. Since then the
+top has been routed once more, on the tile of T7 (its abstract up to
+detailed routing, its routed views from the ECO stage on): run A24, below.
 
 The tile's Liberty views, which the top's ECO and later stages and its
 sign-off read, were written without the tile's extracted parasitics
@@ -106,7 +107,16 @@ horizontal one inside the slots, which stood at 75 to 88% of their area
 beside a band at 1 to 3%. With each band column on every second row, in
 columns 12 um apart (A24, kept), the global route overflows nowhere,
 before or after the hold repair, with setup at -8.2 ps and hold at -3.5
-ps after it and 4,325 hold cells; A24 went on to detailed routing
+ps after it and 4,325 hold cells. A24's detailed route (2 h 23 min on
+seven threads, 20 passes) left two shorts to VDD on M3 in the bands
+beside the east zone, against A12's seven violations, and its ECO and
+final stages read setup +7.7 ps at SS and hold -16.5 ps at FF at engine
+response inputs of tiles 7 and 6. Its `signoff` run ends with SIGNOFF
+FAIL, not signed off: 23 checks pass, IR drop among them (1.16% on VDD
+and 1.37% on VSS against 1.6%), and the port registers' skew; open are
+hold at 89 endpoints at FF (-15.4 ps, input ports into tile 7's and 6's
+response and the instruction registers), 7 clock pins at 63.5 ps of
+slew at TT against 60, and the two shorts in routing and LVS
 (`runs/a24-top-band-rows.rst`).
 
 RTL freeze is declared: the RTL in `rtl/` and the sizing parameter
@@ -134,21 +144,21 @@ than half of that growth (run T6's record).
 | Core clock, tile setup at SS | 889 ps | +13.3 ps routed, extracted, after the ECO (T5 +14.1) | T6 |
 | Tile hold at FF | no violation | +9.5 ps routed, extracted | T6 |
 | Tile slew at SS | 320 ps | 299.0 ps at most, routed, extracted | T6 |
-| Top setup at SS | 889 ps | -12.6 ps at 9 endpoints, engine response inputs behind hold cells (miss; sign-off); +47.0 ps before hold repair | A12, A7 |
+| Top setup at SS | 889 ps | +6.9 ps, routed, extracted (sign-off) | A24 |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
-| Top hold at FF | no violation | -73.8 ps, 1,585 endpoints, all but one at the egress registers, which the repair leaves out (miss; sign-off); 1,187 on the mended tile views (scratch); -3.5 ps at A24's global route after the repair, between egress delay registers, which the repair leaves out (miss) | A12, V1, A24 |
+| Top hold at FF | no violation | -15.4 ps at 89 endpoints, engine response and instruction inputs (miss; sign-off); A12: -73.8 ps at 1,585 | A24, A12 |
 | Top insertion | 595 ps at most; the trunk's share 310 ps, derived from the routed tile | 535.6 ps at SS, routed, both levels; tile pins at 250.5 to 272.6 ps (own check) | A12 |
 | Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
-| Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 46.2 ps at SS, 50.1 at TT, 52.1 at FF, 39 to 148 of 4,002 registers over (miss; sign-off) | A12 |
+| Port registers against the mean clock arrival | 44.5 ps (5% of the period) | within at every corner (sign-off); A12: 46.2 to 52.1 ps (miss) | A24, A12 |
 | Tile utilization | 54% routed | 55.2% routed (miss) | T5, T6 |
 | Top global-route overflow | none | none at the first global route and after the hold repair, band slots on every second row (A24); before: 28 (A12), 53 to 160 at the first route and 110 to 516 after the repair (trials A14 to A18), 131 and 254 (A22), 283 to 468 (trials A19, A20, A23) | A24; A12, A14 to A23 |
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T6, A12 |
 | Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails (59.6% with two more south band bits, A13) | A12, A13 |
 | Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T6 |
-| Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS 5 shorts in one spot of the north band over tile 7 (miss; sign-off) | A12 |
+| Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS one short net, the router's two shorts to VDD on M3 (miss; sign-off) | A24 |
 | Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF, in func and shift alike (miss); shift passed before the check timed the registers behind clock gates | A12, F1 |
-| Top static IR drop | 1.6% at the workload | 3.78% on VDD at tile 7, 6.55% on VSS in the south band under tile 7 (miss; sign-off); the new grid on A12's placement: 1.40% at the bump map's worst placement (estimate), sign-off's ir 1.16% and 1.24% at the centred map (scratch run, not recorded) | A12, G1 |
+| Top static IR drop | 1.6% at the workload | 1.16% on VDD at tile 7, 1.37% on VSS in the north band (sign-off); A12 on the old grid 3.78% and 6.55% | A24, A12 |
 | Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.73% at most (tile 7, VSS), the top's part 1.15% and the tile's own 0.78% at most, the top's own cells 1.55%, with the current grid laid on A12's placement and the centred map (development); at the map's worst corner 2.29% in tile 7, and 2.04% at a south band cell against the top's 2.0% (miss); A12 as routed 9.66% (miss) | I1 (A12) |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
@@ -205,19 +215,18 @@ egress registers, which the repair leaves out (1,585 endpoints at FF,
 worst -73.8 ps in A12's sign-off, 1,187 with the tile views mended, most
 of them scan paths between egress registers behind different clock
 trees; at A17's global route -13.0 ps after the repair, the egress data
-inputs still left out); port-register skew (46 to 52 ps against 44.5),
-array skew (101.8 ps against 100) and two hand-offs (34 and 31 ps
-against 25); IR drop under tile 7 (6.55% on VSS), for which the new grid
-and bump map wait for a routed top (on A12's placement its maps read
-1.73% at 1.25 times the workload with the map centred, and 2.04% at a
-south band cell against the top's 2.0% at the map's worst corner, I1);
-the router's last violations on the top (A12 left seven, five of them
-shorts, at the band corner over tile 7; the global route's overflow there
-is gone since A24, whose detailed route is in `runs/a24-top-band-rows.rst`); the east
+inputs still left out; in A24's sign-off the egress passes and 89
+endpoints at input ports miss by up to 15.4 ps at FF); clock pin slew
+at TT (7 pins at 63.5 ps against 60, A24); array skew (101.8 ps against 100) and two hand-offs (34 and 31 ps
+against 25); the static IR maps of both levels on a routed top with the new grid (sign-off's drop passes on A24: 1.37% against 1.6%);
+the router's last violations on the top (A24 left two shorts to VDD on
+M3 in the bands beside the east zone, to be rerouted by an ECO stage;
+A12 left seven, five of them shorts, at the band corner over tile 7; the
+global route's overflow there is gone since A24); the east
 zone at 60.0% after placement (59.0% with the response feeds); the
-tile's utilization (55.2%) and aspect (1.586); the nine setup endpoints
-of A12 (-12.6 ps), gone at A13's global route but not yet through
-sign-off; a routed top on T6's tile; and the tile's detailed route and
+tile's utilization (55.2%) and aspect (1.586); the top's sign-off (A24
+fails on the items above; setup, which A12 missed by 12.6 ps, is met);
+and the tile's detailed route and
 ECO reroute (4 h 37 min together in T7), which keep `make signoff` over
 six hours.
 

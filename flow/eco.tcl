@@ -92,12 +92,19 @@ foreach inst [$block getInsts] {
 
 # buffers on those nets alone, on the global route's estimates
 # Every other net is held, so that its wires stay.
-global_route -start_incremental
-estimate_parasitics -global_routing
-set_dont_touch [get_nets *]
-unset_dont_touch [dict values $slow_nets]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-unset_dont_touch [get_nets *]
+# With no such net, nothing is buffered and, unless the settings name nets to route again, the
+# router does not run: the routed wires stand as they are.
+set reroute [expr {[dict size $slow_nets] > 0 || [llength $::env(ECO_REROUTE_NETS)] > 0}]
+if {$reroute} {
+  global_route -start_incremental
+}
+if {[dict size $slow_nets] > 0} {
+  estimate_parasitics -global_routing
+  set_dont_touch [get_nets *]
+  unset_dont_touch [dict values $slow_nets]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  unset_dont_touch [get_nets *]
+}
 
 # legalize the new and resized cells alone
 set locked {}
@@ -147,24 +154,29 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-estimate_parasitics -global_routing
-foreach name [dict keys $touched] {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [sta::find_net $name]] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+if {$reroute} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  foreach name [dict keys $touched] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [sta::find_net $name]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts [format "eco: %s, worst slew %.1f ps on the global route" $name $worst]
   }
-  puts [format "eco: %s, worst slew %.1f ps on the global route" $name $worst]
 }
-
-detailed_route -output_drc $out/drc.rpt -verbose 1
-set violations 0
-if {[file exists $out/drc.rpt]} {
-  set report [open $out/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $out/drc.rpt -verbose 1
+  set violations 0
+  if {[file exists $out/drc.rpt]} {
+    set report [open $out/drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  puts "eco: $violations violations left by the router"
+} else {
+  puts "eco: no cell new, resized or moved, so the router is not run and the routed wires stand"
 }
-puts "eco: $violations violations left by the router"
 
 write_db $out/eco.odb
 

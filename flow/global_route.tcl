@@ -9,6 +9,13 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
 
+# Per-layer adjustments, where a level sets them, replace the common one (flow/pip_tile.mk).
+if {[info exists ::env(GLOBAL_ROUTE_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(GLOBAL_ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # global route
 global_route -congestion_report_file $out/congestion.rpt -verbose {*}$::env(GLOBAL_ROUTE_OPTIONS)
 estimate_parasitics -global_routing

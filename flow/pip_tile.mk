@@ -44,6 +44,17 @@ export PLACE_SCAN_STITCH = flow/scan_stitch.tcl
 
 include flow/backend_settings.mk
 
+# repair on the global route
+# The extracted slews of the tile's slowest nets read up to 1.5 times the global route's estimate
+# (run T6), so the repair before routing aims 40% under the 320 ps limit: 192 ps there covers 288 ps
+# extracted, under the ECO's 300 ps. Those nets then need no buffering on the routed tile, and its
+# ECO turns cells SLVT in place without routing again (run T8).
+export GLOBAL_ROUTE_SLEW_MARGIN = 40
+# GLOBAL_ROUTE_LAYER_ADJUSTMENTS (pairs of a layer and its adjustment) may replace the common
+# adjustment at this stage. Run T9 set M2 0.4, M3 0.35, M4 0.2, M5 0.2 and M6 0.1, which took the
+# global route's demand on M2 and M3 down by 18% and 11%, but the router's first pass still left 18,672
+# violations (T8: 20,915) and took 10 minutes (T8: 9), for 71 um2 more repair buffers: not kept.
+
 # ECO on the routed tile
 # The cells that drive pins over the slew limit, or lie on paths within 3 ps of missing setup, are
 # turned SLVT. Nets with pins still over 300 ps on the extracted wires, 20 ps under the limit, are
@@ -54,8 +65,9 @@ export ECO_SETUP_MARGIN = 3
 export ECO_ROUNDS = 4
 export ECO_SLEW_TARGET = 300
 export ECO_SLEW_MARGIN = 40
-# The router stopped on the scan input of s3_ptr[3] in its third pass (DRT-1231, no access point).
-export ECO_REROUTE_NETS = net7447
+# No net is routed again by name: T6's ECO router stopped on a scan net that the ECO had not
+# touched (DRT-1231), which that run named here; the name belonged to that netlist alone.
+export ECO_REROUTE_NETS =
 
 # pictures
 export PICTURE_WIDTH = 420

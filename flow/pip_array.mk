@@ -149,8 +149,9 @@ export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 STAGE_SCRIPT_route = flow/pip_array_route.tcl
 export ROUTE_END_ITERATION = 20
 # The ECO stage renames the nets that share their driver's name, balances the clock branches and
-# mends slew, setup and hold by turning cells into other flavours, without routing again
-# (flow/pip_array_eco.tcl); the final stage takes its database.
+# mends slew, setup and hold by turning cells into other flavours, which keeps every wire; then it
+# gives the hold misses that are left delay cells and routes their nets and the route stage's
+# violations again (flow/pip_array_eco.tcl); the final stage takes its database.
 STAGE_SCRIPT_eco = flow/pip_array_eco.tcl
 export ECO_ROUNDS = 2
 # Delay added at SS by turning a delay cell from SLVT to LVT and from LVT to RVT, in ps, from the
@@ -160,6 +161,23 @@ export ECO_CLOCK_STEPS = HB1xp67 4.7 7.6 HB2xp67 6.7 11.5 HB3xp67 9.0 16.1 HB4xp
 export ECO_CLOCK_TOLERANCE = 2
 export ECO_CLOCK_ROUNDS = 8
 export ECO_GUARD = 10
+# Hold misses left after the flavour rounds get delay cells with this margin (ps), and the router then
+# routes their nets and the nets that the route stage left in violation, in as many passes as that
+# stage had (flow/pip_array_eco.tcl, part 4).
+export ECO_HOLD_MARGIN = 5
+# delay cells for the endpoints that the repair leaves, smallest first, and the setup slack (ps) that
+# an endpoint needs to get one
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export ECO_HOLD_SETUP = 60
+# setup paths within this margin (ps) on the routed and extracted wires turn one cell faster
+export ECO_SETUP_MARGIN = 3
+# Clock pins over this slew (ps) at SS on the extracted wires move to a buffer of their own.
+# Sign-off's limit is 60 ps at TT. On A26's routed wires the worst clock pins read 68.2 ps at SS and
+# 64.5 ps at TT: a slew that the wire sets reads about 1.06 times as much at SS as at TT, so 60 ps at
+# SS stands for about 57 ps at TT.
+export ECO_CLOCK_SLEW = 60
+export ECO_VIOLATION_REPORT = $(FLOW_BUILD)/route/drc.rpt
+export ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 export FINAL_SOURCE = eco
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds

@@ -10,6 +10,8 @@
 #    flavour whose step fits what the branch lacks.
 # 3. The drivers of pins over the slew limit, and cells on paths that miss setup, turn faster; cells
 #    on paths that miss hold turn slower.
+# 4. Hold misses that no flavour can mend get delay cells, and those cells' nets, with the nets that
+#    the router left in violation, are routed again; every other wire stays (run A26).
 source flow/platform.tcl
 source flow/clock_report.tcl
 source flow/pip_array_nets.tcl
@@ -28,6 +30,12 @@ if {$part eq "clock"} {
   write_db $out/renamed.odb
   exec env EXTRACT_ODB=$out/renamed.odb EXTRACT_SPEF=$out/route.spef \
     openroad -no_init -no_splash -exit flow/extract.tcl >$out/extract.log 2>@1
+} elseif {$part eq "route"} {
+  read_db $out/cells_done.odb
+} elseif {$part eq "report"} {
+  read_db $out/eco.odb
+  exec env EXTRACT_ODB=$out/eco.odb EXTRACT_SPEF=$out/eco.spef \
+    openroad -no_init -no_splash -exit flow/extract.tcl >$out/extract_eco.log 2>@1
 } else {
   read_db $out/[expr {$::env(ECO_ROUND) == 1 ? "clock" : "cells_[expr {$::env(ECO_ROUND) - 1}]"}].odb
 }
@@ -36,7 +44,7 @@ set block [ord::get_db_block]
 # The port budgets count from the mean clock arrival when the constraints are read, so the
 # parasitics come first.
 setup_design
-read_spef $out/route.spef
+read_spef $out/[expr {$part eq "report" ? "eco" : "route"}].spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 sta::redirect_string_begin
@@ -45,7 +53,8 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
   error "eco: drivers left in part without parasitics:\n$annotation"
 }
-report_tree eco [expr {$part eq "clock" ? "before repair" : "before round $::env(ECO_ROUND) of the cells"}]
+set when [dict create clock "before repair" route "before the delay cells" report "after repair"]
+report_tree eco [expr {[dict exists $when $part] ? [dict get $when $part] : "before round $::env(ECO_ROUND) of the cells"}]
 
 # flavours of a cell that share its layout, fastest first
 proc flavours {master} {
@@ -222,6 +231,229 @@ if {$part eq "clock"} {
   exit
 }
 
+
+# 4. delay cells and routing
+# Hold misses left after the flavour rounds lie on paths whose cells are already the slowest flavour,
+# mostly input ports' delay cells into the tiles, so they get delay cells, with setup kept. The new
+# cells are legalized with every other cell locked; the nets whose pins changed or moved, and the
+# nets that the router left in violation (ECO_VIOLATION_REPORT), lose their wires and are routed
+# again, and every other wire stays. The router can stop on a pin without an access point (DRT-1231)
+# on a net that the ECO left alone, whose wires a later pass ripped up: the stage then starts again
+# from the flavour rounds' database with that net's wires destroyed as well (ECO_EXTRA_NETS).
+if {$part eq "route"} {
+  unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+
+  # Clock pins over the slew limit: a leaf net of the tree can gather registers far apart (run A24:
+  # seven link registers 73 um north of their leaf buffer, 63.5 ps at TT against 60). Those pins move
+  # to a buffer of the tree's kind placed halfway between the leaf buffer and them.
+  set slow [dict create]
+  set slow_nets [dict create]
+  # The tiles' clock pins stay on their branches, balanced as they are.
+  foreach pin [all_registers -clock_pins] {
+    if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]
+        && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      set net [get_nets -of_objects $pin]
+      dict lappend slow [get_full_name $net] $pin
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+  set index 0
+  dict for {name pins} $slow {
+    set net [dict get $slow_nets $name]
+    # A net with no other load gains nothing from a buffer.
+    if {[llength $pins] == [llength [get_pins -of_objects $net -filter "direction == input"]]} {
+      puts "eco: [llength $pins] clock pins of $name over $::env(ECO_CLOCK_SLEW) ps are all its loads, and stay"
+      continue
+    }
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set origin [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set dbu [$block getDefUnits]
+    set x [expr {([lindex $origin 0] + $x / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {([lindex $origin 1] + $y / [llength $pins]) / 2.0 / $dbu}]
+    incr index
+    insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
+    # The new net's name gets a number appended, so it is found from a moved pin.
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts [format "eco: %d clock pins of %s over %.1f ps moved to a buffer at (%.1f, %.1f)" \
+      [llength $pins] $name $::env(ECO_CLOCK_SLEW) $x $y]
+  }
+
+  # The repair keeps ECO_GUARD ps of setup: without it, A26's repair put a second delay cell on an
+  # engine response input, whose setup sign-off then read at -0.05 ps.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_GUARD)
+
+  # The repair leaves some endpoints (RSZ-0064), among them register inputs behind a port's buffer
+  # that also feeds a clock gate's enable, whose net the repair does not split (run A26). Each such
+  # input with setup to spare gets a delay cell of its own right ahead of it: the first of
+  # ECO_HOLD_CELLS, then the next while hold is short of the margin and setup keeps ECO_GUARD ps.
+  proc worst_slack {pin side} {
+    set worst 1e30
+    foreach scene {ss ff} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $scene] 0]
+      if {$path ne ""} {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    return $worst
+  }
+  set ends [dict create]
+  foreach scene {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $::env(ECO_HOLD_MARGIN) \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      dict set ends [get_full_name [$path_end pin]] [$path_end pin]
+    }
+  }
+  set cells [lmap name $::env(ECO_HOLD_CELLS) {[ord::get_db] findMaster $name}]
+  set index 0
+  set skipped 0
+  dict for {name pin} $ends {
+    if {[worst_slack $pin max] < $::env(ECO_HOLD_SETUP)} {
+      incr skipped
+      continue
+    }
+    incr index
+    insert_buffer -buffer_cell [[lindex $cells 0] getName] -load_pins $pin -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index
+    set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set previous [lindex $cells 0]
+    foreach master [lrange $cells 1 end] {
+      if {[worst_slack $pin min] >= $::env(ECO_HOLD_MARGIN)} {
+        break
+      }
+      $inst swapMaster $master
+      if {[worst_slack $pin max] < $::env(ECO_GUARD)} {
+        $inst swapMaster $previous
+        break
+      }
+      set previous $master
+    }
+    puts [format "eco: %s gets %s, hold %.1f ps, setup %.1f ps" $name [$previous getName] \
+      [worst_slack $pin min] [worst_slack $pin max]]
+  }
+  puts "eco: [dict size $ends] endpoints within the hold margin after the repair, $index given a delay cell of their own, $skipped left for setup"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "eco: $changed cells new or moved, on [dict size $touched] nets"
+
+  # nets that the router's report names in a violation, supplies aside
+  # The route stage writes no report when its router leaves nothing.
+  set report ""
+  if {[file exists $::env(ECO_VIOLATION_REPORT)]} {
+    set file [open $::env(ECO_VIOLATION_REPORT)]
+    set report [read $file]
+    close $file
+  }
+  set flagged [dict create]
+  foreach {-> names} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $report] {
+    foreach source $names {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set flagged $name $net
+        }
+      }
+    }
+  }
+  puts "eco: [regexp -all -line {^\s*violation type:} $report] violations left by the route stage, on nets [dict keys $flagged]"
+  foreach name [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $::env(ECO_EXTRA_NETS) : {}}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    dict set flagged $name $net
+  }
+  set touched [dict merge $touched $flagged]
+  # With ECO_ROUTE_ALL set, every signal and clock net is routed again within its guides.
+  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again: [dict keys $touched]"
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  if {[catch {detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: the router found no access point on $pin_name, whose net is not found"
+    }
+    set extra [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $::env(ECO_EXTRA_NETS) : {}}]
+    if {[[$iterm getNet] getName] in $extra} {
+      error "eco: the router found no access point on $pin_name again"
+    }
+    lappend extra [[$iterm getNet] getName]
+    puts "eco: the router found no access point on $pin_name; the stage starts again with nets $extra"
+    exec env ECO_PART=route ECO_EXTRA_NETS=$extra openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+      flow/pip_array_eco.tcl >@stdout 2>@stderr
+    exit
+  }
+  set violations 0
+  if {[file exists $out/drc.rpt]} {
+    set file [open $out/drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "eco: $violations violations left by the router"
+
+  write_db $out/eco.odb
+  file delete $out/renamed.odb $out/clock.odb $out/moved.txt $out/cells_done.odb {*}[glob -nocomplain $out/cells_*.odb]
+  exec env ECO_PART=report openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/pip_array_eco.tcl \
+    >@stdout 2>@stderr
+  exit
+}
+
 # 3. slew, setup and hold
 # Each round turns one cell of each failing path, one flavour faster for slew or setup or one slower
 # for hold, where the other check keeps ECO_GUARD ps at that cell. The clock network's cells are left
@@ -254,6 +486,44 @@ proc candidate {pin side} {
     return ""
   }
   return $inst
+}
+
+# 5. the stage's figures on the extracted wires of its database, as the final stage and sign-off read
+# them. Setup paths within ECO_SETUP_MARGIN ps of missing first turn one cell faster, where hold keeps
+# ECO_GUARD ps at it: the hold repair leaves setup as low as it may, and a path that this timer read
+# at +0.1 ps read -0.05 ps in sign-off's (run A26).
+if {$part eq "report"} {
+  set moved [dict create]
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 2000 \
+      -endpoint_path_count 1] {
+    lappend paths [lmap pin [[$path_end path] pins] {expr {[$pin is_top_level_port] ? [continue] : [get_full_name $pin]}}]
+  }
+  set turned 0
+  foreach names $paths {
+    foreach name [lreverse $names] {
+      set inst [candidate [sta::find_pin $name] max]
+      if {$inst ne "" && [to_flavour $inst -1]} {
+        puts "eco: [$inst getName] turned [[$inst getMaster] getName] for setup after routing"
+        incr turned
+        break
+      }
+    }
+  }
+  puts "eco: [llength $paths] setup paths within $::env(ECO_SETUP_MARGIN) ps after routing, $turned cells turned faster"
+  if {$turned} {
+    write_db $out/eco.odb
+  }
+  foreach scene {ss ff} {
+    puts [format "eco: %s, setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps, %d endpoints" \
+      $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] \
+      [llength [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $out/hold.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $out/setup.rpt
+  exit
 }
 
 # A session turns cells once: after the turns its timer read setup 1,276 ps worse than a new session
@@ -325,7 +595,6 @@ if {$count} {
   exit
 }
 puts "eco: [dict size $moved] cells turned into another flavour"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
-
-file delete $out/renamed.odb $out/clock.odb $out/moved.txt {*}[glob -nocomplain $out/cells_*.odb]
-write_db $out/eco.odb
+write_db $out/cells_done.odb
+exec env ECO_PART=route openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/pip_array_eco.tcl \
+  >@stdout 2>@stderr

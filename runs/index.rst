@@ -375,6 +375,50 @@ is global-route overflow. Area is the placed standard-cell area.
      - see record
      - A24 23,870 cells, 4,325 hold cells
      - :doc:`a24-top-band-rows`
+   * - T8
+     - tile
+     - ``864507f``
+     - routed, ECO without routing, full sign-off: SIGNOFF PASS
+     - +16.7
+     - 0
+     - +11.2
+     - 0
+     - 0 (router); clean in 36 of 96 windows
+     - 4,809
+     - :doc:`t8-tile-slew-margin`
+   * - T9
+     - tile
+     - T8 with layer adjustments
+     - detailed route, first pass (stopped)
+     - +4.8
+     - 0
+     - +14.6
+     - 0
+     - 18,672 after the first pass
+     - 4,918 with taps
+     - :doc:`t8-tile-slew-margin`
+   * - A26
+     - top
+     - ``a17fc01`` (its ECO stage; the rest as ``864507f``)
+     - routed, ECO with delay cells and routing, full sign-off: SIGNOFF PASS
+     - +5.8
+     - 0
+     - +1.8
+     - 0
+     - 0 (router); clean in 185 of 924 windows
+     - 3,773
+     - :doc:`a26-top-eco-route`
+   * - A27, A28
+     - top
+     - A26's ECO, every net routed again (A27); with a setup margin on the hold repair (A28)
+     - ECO's router (stopped)
+     -
+     -
+     -
+     -
+     - A27 64 after nine passes; A28 565 after the first, as A26
+     -
+     - :doc:`a26-top-eco-route`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -399,3 +443,5 @@ with its tiles by their Liberty (A12's final database).
 T7's slack is the global route stage's. A19's, A20's and A23's are on the
 global route's wires before the repair; A21's and A22's after it, as
 are A24's and A25's.
+T8's, A26's are sign-off's (setup at SS, hold at its worst corner);
+T9's are the global route stage's after the repair.

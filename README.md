@@ -15,7 +15,7 @@ placed eight times, and `pip_array`.
 
 <img src="runs/pictures/pip_tile_final.png" alt="Routed tile, registers coloured by unit" width="240">
 
-The routed tile (run T6), 75.600 um by 119.880 um, with its registers
+The routed tile (run T8), 75.600 um by 119.880 um, with its registers
 coloured by unit: the sixteen context words run from the input registers
 on the west edge to the output registers on the east edge, the crossbar,
 ALUs and merge form the central column, the instruction register lies
@@ -24,7 +24,7 @@ edge.
 
 <img src="runs/pictures/pip_array_final.png" alt="Routed top, registers coloured by unit" width="600">
 
-The routed top (run A12), 655.020 um by 139.860 um: the eight tiles as
+The routed top (run A26), 655.020 um by 139.860 um: the eight tiles as
 outlines, the top's registers coloured by unit in the bands over and under
 the tiles and in the west and east zones; the orange columns over and
 under tile 7 and in the east zone are the egress delay registers. The
@@ -32,8 +32,32 @@ placed array of run A1 is in `runs/pictures/pip_array_place.png`.
 
 ## Status
 
-Not signed off as a whole, and release 1.0 is not declared: `make
-signoff` has not yet been run from a clean checkout. The tile is routed,
+Both levels end with SIGNOFF PASS from the `signoff` command on the
+databases of runs T8 (tile) and A26 (top), built by `make` from an empty
+build folder, commits `864507f` and `a17fc01`: the tile with 27 items
+passed (setup +16.7 ps, hold +11.2 ps), the top with 29 (setup +5.8 ps,
+hold +1.8 ps, static IR drop 1.18% on VDD and 1.38% on VSS against 1.6%,
+DRC clean in the 185 of 924 windows that the deck ran on). A26's ECO
+stage gave the hold misses that no flavour turn could mend delay cells,
+split two clock leaf nets whose far registers were over the slew limit,
+and routed the changed nets again with the router's last violations;
+its last part was run by hand on A26's ECO database with the committed
+script (`runs/a26-top-eco-route.rst`). T8 repairs slews before routing
+with a 40% margin, so the tile's ECO routes nothing and takes two minutes
+(`runs/t8-tile-slew-margin.rst`).
+
+The design is not yet signed off as a whole, and release 1.0 is not
+declared: `make signoff` has not been run from a clean checkout in one
+go, and the project's own checks miss on these items (each in
+`signoff/pending`): two clock hand-offs (ingress to tile 0 53.3 ps apart
+and tile 0 to tile 1 27.3 ps, against 25), flat timing across both
+levels (setup -9.8 ps at SS at an engine response input, hold -1.2 ps at
+SS on a boundary path), five context output pins not level with their
+egress rows in the floorplan check, the tile's own IR drop in two of the
+eight bump phases (1.057% and 1.006% against 1.0%), and the tile's
+utilization (56.1% against 54%) and aspect (1.586 against 1.6).
+
+The history before runs T8 and A26 follows. The tile is routed,
 repaired by an ECO that buffers and reroutes its last slew misses, and
 streamed to GDS at its final outline, and its full `signoff` run (T6)
 ends with SIGNOFF PASS. The top's last full run is A12, on the tile of
@@ -141,28 +165,28 @@ than half of that growth (run T6's record).
 | Array latency | 52 cycles at most | 45 | array bench, workload; `52dcb1a` |
 | Tile cells | about 26,000 | 26,056 synthesized, 30,771 routed with taps | T6 |
 | Top cells | about 15,000 of its own | 13,391 synthesized, 18,028 placed; 26,847 routed, 7,439 of them hold cells (A12); 23,870 at global route, 4,325 of them hold cells (A24) | A5, A12, A24 |
-| Core clock, tile setup at SS | 889 ps | +13.3 ps routed, extracted, after the ECO (T5 +14.1) | T6 |
-| Tile hold at FF | no violation | +9.5 ps routed, extracted | T6 |
-| Tile slew at SS | 320 ps | 299.0 ps at most, routed, extracted | T6 |
-| Top setup at SS | 889 ps | +6.9 ps, routed, extracted (sign-off) | A24 |
+| Core clock, tile setup at SS | 889 ps | +16.7 ps (sign-off); T6 +13.3 | T8, `864507f` |
+| Tile hold | no violation | +11.2 ps at the worst corner (sign-off) | T8, `864507f` |
+| Tile slew at SS | 320 ps | 275.4 ps at most, routed, extracted, with no buffering ECO (T6: 299.0 ps after one) | T8, `864507f` |
+| Top setup at SS | 889 ps | +5.8 ps (sign-off); A24 +6.9 | A26, `a17fc01` |
 | Tile insertion delay | 350 ps at most | 250.1 ps at SS (own check) | T5 |
 | Tile clock skew | part of 100 ps | 36.0 ps at SS (own check) | T5 |
-| Top hold at FF | no violation | -15.4 ps at 89 endpoints, engine response and instruction inputs (miss; sign-off); A12: -73.8 ps at 1,585 | A24, A12 |
-| Top insertion | 595 ps at most; the trunk's share 310 ps, derived from the routed tile | 535.6 ps at SS, routed, both levels; tile pins at 250.5 to 272.6 ps (own check) | A12 |
-| Array skew, hand-offs | 100 ps, 25 ps | 101.8 ps across the array (miss); ingress 33.9 ps and tile 5 to 6 31.1 ps apart (miss); tile 7 to egress and the other tile hand-offs within 25; routed, both levels (own check) | A12 |
-| Port registers against the mean clock arrival | 44.5 ps (5% of the period) | within at every corner (sign-off); A12: 46.2 to 52.1 ps (miss) | A24, A12 |
-| Tile utilization | 54% routed | 55.2% routed (miss) | T5, T6 |
-| Top global-route overflow | none | none at the first global route and after the hold repair, band slots on every second row (A24); before: 28 (A12), 53 to 160 at the first route and 110 to 516 after the repair (trials A14 to A18), 131 and 254 (A22), 283 to 468 (trials A19, A20, A23) | A24; A12, A14 to A23 |
+| Top hold | no violation | +1.8 ps at the worst corner, met at SS, TT and FF (sign-off); A24 -15.4 ps at 89 endpoints, A12 -73.8 ps at 1,585 | A26, `a17fc01` |
+| Top insertion | 595 ps at most; the trunk's share 310 ps, derived from the routed tile | 548.8 ps at SS, routed, both levels; tile pins at 244.5 to 257.1 ps of insertion (own check) | A26, `a17fc01` |
+| Array skew, hand-offs | 100 ps, 25 ps | 82.9 ps across the array; ingress to tile 0 53.3 ps and tile 0 to tile 1 27.3 ps apart (miss); tile 7 to the egress and the other tile hand-offs within 25; routed, both levels (own check); A12 101.8 ps | A26, `a17fc01` |
+| Port registers against the mean clock arrival | 44.5 ps (5% of the period) | within at every corner (sign-off); A12: 46.2 to 52.1 ps (miss) | A26, A24, A12 |
+| Tile utilization | 54% routed | 56.1% routed (miss), 0.9 points for the slew repair before routing; T6 55.2% | T8, `864507f` |
+| Top global-route overflow | none | none at the first global route and after the hold repair, and the detailed route ends at 0 violations (A26, A24); before: 28 (A12), 53 to 516 in trials A14 to A23 | A26, A24 |
 | SLVT share | 32% of cells at most | tile 7.7% routed, top 4.8% routed | T6, A12 |
-| Region utilization | 60% at most after global placement | 56.2% at most; the east zone at 60.0% after placement's port buffers, which the floorplan check fails (59.6% with two more south band bits, A13) | A12, A13 |
-| Tile DRC, LVS | clean | clean: DRC 0, LVS pass | T6 |
-| Top DRC, LVS | clean | DRC clean in the 185 of 924 windows that the deck ran on; LVS one short net, the router's two shorts to VDD on M3 (miss; sign-off) | A24 |
-| Top flat timing, both levels | no violation | setup -19.1 ps at SS (engine response input); hold -73.9 ps at SS, -73.8 ps at FF at the egress, boundary paths -17.2 ps at FF, in func and shift alike (miss); shift passed before the check timed the registers behind clock gates | A12, F1 |
-| Top static IR drop | 1.6% at the workload | 1.16% on VDD at tile 7, 1.37% on VSS in the north band (sign-off); A12 on the old grid 3.78% and 6.55% | A24, A12 |
+| Region utilization | 60% at most after global placement | 59.9% at most, the east zone after placement; five context output pins not level with their egress rows (miss; own floorplan check) | A26, `a17fc01` |
+| Tile DRC, LVS | clean | clean: DRC in the 36 of 96 windows that the deck ran on, LVS pass (sign-off) | T8, `864507f` |
+| Top DRC, LVS | clean | clean: the router and the ECO's router end at 0 violations, DRC clean in the 185 of 924 windows that the deck ran on, LVS pass (sign-off); A24 two shorts | A26, `a17fc01` |
+| Top flat timing, both levels | no violation | setup -9.8 ps at SS (engine response input), hold -1.2 ps at SS on a boundary path and -0.0 ps at FF, in func and shift (miss; own check); A12 -19.1 and -73.9 ps | A26, `a17fc01` |
+| Top static IR drop | 1.6% at the workload | 1.18% on VDD, 1.38% on VSS (sign-off); A12 on the old grid 3.78% and 6.55% | A26, `a17fc01` |
 | Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.73% at most (tile 7, VSS), the top's part 1.15% and the tile's own 0.78% at most, the top's own cells 1.55%, with the current grid laid on A12's placement and the centred map (development); at the map's worst corner 2.29% in tile 7, and 2.04% at a south band cell against the top's 2.0% (miss); A12 as routed 9.66% (miss) | I1 (A12) |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
-| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.962% at most with the new grid and bump map (T5: 0.961%, 0.845% on A12's grid); sign-off's drop over the tile's own pins 0.38% at the workload, against 0.8% | T6 (I1), T5, G1 |
+| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 1.057% at most (phase 4, VDD) and 1.006% (phase 7, VSS) (miss; T6 0.962%); from the bumps 2.553% at most against 3.0% | T8, `864507f` |
 
 Figures of run T5 come from the flow at commit `30ec74b`, those of run
 T6 from the ECO stage of commit `c702d68` on T5's route, those of runs
@@ -183,6 +207,9 @@ and H2 scripts on A8's tree. The trials A15 and A16 ran commit `363ab55`
 (A16 without the band copies), A17 commit `04dc5a4` and A18 commit
 `ca633a7`, on the tile of T6; V1 and I1 ran the scripts of commits
 `19223d0` and `cc36aea` on the final databases of T6 and A12.
+Runs T8 and A26 ran the flow of commit `864507f`, A26's ECO stage that
+of `a17fc01` (its last part run by hand on the stage's database, see its
+record), on a new machine about 2.5 times as fast as the earlier one.
 The sizing parameter
 `ALU_SLOTS` is 5: the first synthesis gave 23,583 cells at four slots,
 26,072 at five and 28,617 at six (run T1).
@@ -210,25 +237,18 @@ seen to fail on a bad input and each run on the routed top; static IR
 maps and a drop table of both levels for the hand-off (`make ir-maps`),
 run on A12 only (I1); `make signoff`.
 
-Open, each with its figure in `signoff/pending`: the top's hold at the
-egress registers, which the repair leaves out (1,585 endpoints at FF,
-worst -73.8 ps in A12's sign-off, 1,187 with the tile views mended, most
-of them scan paths between egress registers behind different clock
-trees; at A17's global route -13.0 ps after the repair, the egress data
-inputs still left out; in A24's sign-off the egress passes and 89
-endpoints at input ports miss by up to 15.4 ps at FF); clock pin slew
-at TT (7 pins at 63.5 ps against 60, A24); array skew (101.8 ps against 100) and two hand-offs (34 and 31 ps
-against 25); the static IR maps of both levels on a routed top with the new grid (sign-off's drop passes on A24: 1.37% against 1.6%);
-the router's last violations on the top (A24 left two shorts to VDD on
-M3 in the bands beside the east zone, to be rerouted by an ECO stage;
-A12 left seven, five of them shorts, at the band corner over tile 7; the
-global route's overflow there is gone since A24); the east
-zone at 60.0% after placement (59.0% with the response feeds); the
-tile's utilization (55.2%) and aspect (1.586); the top's sign-off (A24
-fails on the items above; setup, which A12 missed by 12.6 ps, is met);
-and the tile's detailed route and
-ECO reroute (4 h 37 min together in T7), which keep `make signoff` over
-six hours.
+Open, each with its figure in `signoff/pending`: the clock hand-offs
+from the ingress to tile 0 (53.3 ps apart) and from tile 0 to tile 1
+(27.3 ps) against 25 ps; flat timing across both levels (setup -9.8 ps
+and hold -1.2 ps at SS), where sign-off, with the tiles by their
+Liberty, passes; five context output pins off their egress rows in the
+floorplan check; the tile's own IR drop in two bump phases (1.057% and
+1.006% against 1.0%) and the static IR maps of both levels,
+drawn on A12 only (run I1); the tile's utilization (56.1%) and aspect
+(1.586); and `make signoff` from a clean checkout in one session, which
+T8's and A26's stage times (tile route 60 min, ECO 2 min; top route 60
+min, ECO 37 min, sign-off runs 11 and 22 min on this machine) now put
+at about three hours, but which has not been run.
 
 ## Layout of the repository
 

@@ -419,6 +419,28 @@ is global-route overflow. Area is the placed standard-cell area.
      - A27 64 after nine passes; A28 565 after the first, as A26
      -
      - :doc:`a26-top-eco-route`
+   * - I2
+     - both
+     - ``2f480fb``
+     - static IR maps of A26 with T8's tile
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`i2-ir-maps-a26`
+   * - V2
+     - both
+     - ``2f480fb``
+     - hand-off files, Liberty check and hand-off timing of T8 and A26
+     - +5.8
+     - 0
+     - -6.1 (shift, FF)
+     -
+     -
+     -
+     - :doc:`v2-handoff-a26`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

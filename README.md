@@ -30,6 +30,12 @@ the tiles and in the west and east zones; the orange columns over and
 under tile 7 and in the east zone are the egress delay registers. The
 placed array of run A1 is in `runs/pictures/pip_array_place.png`.
 
+<img src="runs/pictures/pip_array_ir_tile7_vss_a26.png" alt="Static VSS drop over tile 7, the worst of the IR maps" width="200">
+
+The worst of the static IR maps (run I2): VSS drop over tile 7 at its bump
+phase, 1.25 times the workload, on A26 with T8's tile; the dots are the
+rail's bumps, and the scale runs to the 3% limit (21 mV).
+
 ## Status
 
 Both levels end with SIGNOFF PASS from the `signoff` command on the
@@ -37,7 +43,11 @@ databases of runs T8 (tile) and A26 (top), built by `make` from an empty
 build folder, commits `864507f` and `a17fc01`: the tile with 27 items
 passed (setup +16.7 ps, hold +11.2 ps), the top with 29 (setup +5.8 ps,
 hold +1.8 ps, static IR drop 1.18% on VDD and 1.38% on VSS against 1.6%,
-DRC clean in the 185 of 924 windows that the deck ran on). A26's ECO
+DRC clean in the 185 of 924 windows that the deck ran on). The static
+IR maps of both levels at 1.25 times the workload pass in every tile's
+bump phase, 1.76% at worst against 3% (run I2, `runs/i2-ir-maps-a26.rst`),
+and the hand-off files, the tile's Liberty check and the hand-off timing
+ran on these databases (run V2). A26's ECO
 stage gave the hold misses that no flavour turn could mend delay cells,
 split two clock leaf nets whose far registers were over the slew limit,
 and routed the changed nets again with the router's last violations;
@@ -183,7 +193,7 @@ than half of that growth (run T6's record).
 | Top DRC, LVS | clean | clean: the router and the ECO's router end at 0 violations, DRC clean in the 185 of 924 windows that the deck ran on, LVS pass (sign-off); A24 two shorts | A26, `a17fc01` |
 | Top flat timing, both levels | no violation | setup -9.8 ps at SS (engine response input), hold -1.2 ps at SS on a boundary path and -0.0 ps at FF, in func and shift (miss; own check); A12 -19.1 and -73.9 ps | A26, `a17fc01` |
 | Top static IR drop | 1.6% at the workload | 1.18% on VDD, 1.38% on VSS (sign-off); A12 on the old grid 3.78% and 6.55% | A26, `a17fc01` |
-| Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.73% at most (tile 7, VSS), the top's part 1.15% and the tile's own 0.78% at most, the top's own cells 1.55%, with the current grid laid on A12's placement and the centred map (development); at the map's worst corner 2.29% in tile 7, and 2.04% at a south band cell against the top's 2.0% (miss); A12 as routed 9.66% (miss) | I1 (A12) |
+| Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.76% at most (tile 7, VSS), the top's part 1.17% and the tile's own 0.78% at most, the top's own cells 1.70% (north band, VSS); every tile at its own bump phase (`make ir-maps`); A12 as routed 9.66% | I2 (A26, T8), `2f480fb` |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 1.057% at most (phase 4, VDD) and 1.006% (phase 7, VSS) (miss; T6 0.962%); from the bumps 2.553% at most against 3.0% | T8, `864507f` |
@@ -243,8 +253,9 @@ from the ingress to tile 0 (53.3 ps apart) and from tile 0 to tile 1
 and hold -1.2 ps at SS), where sign-off, with the tiles by their
 Liberty, passes; five context output pins off their egress rows in the
 floorplan check; the tile's own IR drop in two bump phases (1.057% and
-1.006% against 1.0%) and the static IR maps of both levels,
-drawn on A12 only (run I1); the tile's utilization (56.1%) and aspect
+1.006% against 1.0%) where the static IR maps of both levels on A26 read 0.78% at most
+(run I2); the hand-off timing's 23 hold misses in shift at FF (-6.1 ps),
+where sign-off passes shift (run V2); the tile's utilization (56.1%) and aspect
 (1.586); and `make signoff` from a clean checkout in one session, which
 T8's and A26's stage times (tile route 60 min, ECO 2 min; top route 60
 min, ECO 37 min, sign-off runs 11 and 22 min on this machine) now put

@@ -13,14 +13,17 @@ over an AHB-Lite slave on ``fab_clk``.
 Status
 ======
 
-The tile is signed off. Its full sign-off run (run T6) ends with SIGNOFF
-PASS. The array is not signed off. Its latest full run, A12, was built on
-the tile of run T5 with an older flow, and its sign-off ends with SIGNOFF
-FAIL on the items listed under open items below. No run of the array has
-been made with the current flow, its new grid and bump map, or T6's tile.
-Figures of the array in this document are development figures of run
-A12 unless another run is named, and the hand-off files that the current
-flow writes have not yet been built for the array.
+Both levels end with SIGNOFF PASS from the sign-off command: the tile on
+run T8's database (27 items passed, setup +16.7 ps, hold +11.2 ps) and
+the array on run A26's, built on T8's tile (29 items passed, setup +5.8
+ps, hold +1.8 ps, static drop 1.18% on VDD and 1.38% on VSS against
+1.6%). The design is not yet signed off as a whole: the project's own
+checks miss on the items listed under open items below, and the whole
+flow has not yet been run from a clean checkout in one go. Figures in
+this document are of runs T8 and A26 where they are named, and
+development figures of earlier runs (A12 and before) elsewhere. The
+hand-off files below were built from T8 and A26 and checked against
+their manifest (run V2).
 
 Outline and pins
 ================
@@ -107,34 +110,34 @@ extracted wires in the func mode.
      - Run
    * - Array, insertion to the latest register
      - 595 ps
-     - 535.6 ps
+     - 548.8 ps
      - not measured
      - not measured
-     - A12
+     - A26
    * - Array, mean arrival at the registers
      -
-     - 475.4 ps
+     - 502.1 ps
      - not measured
-     - 305.8 ps
-     - A12
+     - 313.1 ps
+     - A26
    * - Array, skew between any two registers
      - 100 ps
-     - 101.8 ps (miss)
+     - 82.9 ps
      - not measured
      - not measured
-     - A12
+     - A26
    * - Array, port registers from the mean arrival
      - 44.5 ps
-     - 46.2 ps (miss)
-     - 50.1 ps (miss)
-     - 52.1 ps (miss)
-     - A12
+     - within (sign-off)
+     - within (sign-off)
+     - within (sign-off)
+     - A26
    * - Array, tile clock pins
      - 310 ps
-     - 250.5 to 272.6 ps
+     - 244.5 to 257.1 ps of insertion below the pins
      - not measured
      - not measured
-     - A12
+     - A26
    * - Tile, insertion to the latest register
      - 350 ps
      - 250.2 ps
@@ -143,10 +146,10 @@ extracted wires in the func mode.
      - T6
    * - Tile, mean arrival at the registers
      -
-     - 225.8 ps
+     - 227.1 ps
      - not measured
-     - 139.8 ps
-     - T6
+     - 140.8 ps
+     - T8
    * - Tile, skew
      -
      - 36.0 ps
@@ -160,8 +163,8 @@ Every ``core_clk`` port budget of the array counts from the mean clock
 arrival at the array's registers, not from the clock port. The parser, the
 program store, the engine and the traffic manager must therefore clock
 the registers that drive and capture the array's ports at that mean
-arrival, which lies 475.4 ps after the edge at the array's ``core_clk``
-port at SS and 305.8 ps after it at FF (A12). At TT it has not been
+arrival, which lies 502.1 ps after the edge at the array's ``core_clk``
+port at SS and 313.1 ps after it at FF (A26). At TT it has not been
 measured. Any difference between their clock and the array's mean arrival
 comes out of the budgets below. Inside the array the top's registers are
 balanced to the tiles' boundary registers, so the figure applies to every
@@ -222,8 +225,8 @@ Power and bumps
 ===============
 
 The array runs from one supply of 0.7 V, on the rails VDD and VSS. Its
-sign-off power at the workload is 244.95 mW (A12), and the tile's own
-sign-off reads 27.59 mW (T6).
+sign-off power at the workload is 248.16 mW (A26), and the tile's own
+sign-off reads 27.99 mW (T8).
 
 The grid is fed from flip-chip bumps. The array assumes the following map
 over its die, and the package must place each of the six arrays so that
@@ -254,6 +257,13 @@ the tile, at the workload's power.
    * - Case
      - Worst drop
      - Run
+   * - Array, sign-off, on its routed grid and the map above
+     - 1.18% on VDD, 1.38% on VSS
+     - A26
+   * - Both levels at 1.25 times the workload, every tile at its own
+       bump phase (``make ir-maps``), against 3%
+     - 1.76% (tile 7, VSS); the top's part 1.17%, the tile's own 0.78%
+     - I2
    * - Tile, sign-off
      - 0.384%
      - T6
@@ -275,7 +285,7 @@ the tile, at the workload's power.
 
 The G1 figures come from a development estimate and a scratch run of
 sign-off's ir check, both on A12's wires with the current grid laid over
-them. No routed run of the array has the current grid.
+them. Runs A24 and A26 are routed with the current grid.
 
 Port budgets
 ============
@@ -453,11 +463,9 @@ hold the late clock to output only: the early one is up to 17.0 ps
 shorter at SS and 8.9 ps at FF, so hold on paths from a tile output
 should be judged flat, with the tile's netlist and SPEF.
 
-The tile's hand-off has been built from run T6's database and its
-manifest checked. The array's constraints were written and its folder
-gathered and checked on a copy of run A12's final database, as a test of
-the scripts. Those files belong to A12 and are not a hand-off. The whole
-rule has not yet been run from a clean checkout.
+The hand-off of both levels has been built from the final databases of
+runs T8 and A26 and its manifest checked (run V2). The whole rule has not
+yet been run from a clean checkout.
 
 Open items
 ==========
@@ -469,60 +477,32 @@ Open items
      - Figure
      - Limit
      - Run
-   * - Setup at SS
-     - -12.6 ps at 9 endpoints, engine response inputs behind hold cells
-     - 0
-     - A12
-   * - Hold
-     - -73.8 ps at 1,585 endpoints at FF, all but one at the egress and
-       context output registers; on the tile's mended Liberty 1,187,
-       most of them scan paths between egress registers
-     - 0
-     - A12, V1
-   * - Array skew
-     - 101.8 ps
-     - 100 ps
-     - A12
    * - Hand-offs between neighbours
-     - ingress to tile 0 33.9 ps, tile 5 to tile 6 31.1 ps
+     - ingress to tile 0 53.3 ps, tile 0 to tile 1 27.3 ps (the others
+       within 25 ps; array skew 82.9 ps against 100)
      - 25 ps
-     - A12
-   * - Port registers from the mean arrival
-     - 46.2, 50.1 and 52.1 ps at SS, TT and FF
-     - 44.5 ps
-     - A12
-   * - Clock pin slew at TT
-     - 73.6 ps at ``core_reset_seen``
-     - 60 ps
-     - A12
-   * - Static IR drop
-     - 3.78% on VDD and 6.55% on VSS, 1.40% estimated with the current
-       grid
-     - 1.6%
-     - A12, G1
-   * - Routing and LVS
-     - 7 router violations, 5 of them shorts, all but one over tile 7
-     - none
-     - A12
-   * - DRC
-     - clean in the 185 of 924 windows that the deck ran on
-     - clean
-     - A12
-   * - Global route overflow
-     - 28, and 80 with the current grid at the first global route
-     - none
-     - A12, A14
-   * - East zone utilization after placement
-     - 60.0%, which the floorplan check fails
-     - 60%
-     - A12
-   * - Tile utilization
-     - 55.2%
-     - 54%
-     - T6
-   * - Array on the signed-off tile
-     - the array has not been built on T6's views
-     -
-     -
+     - A26
+   * - Flat timing of both levels
+     - setup -9.8 ps and hold -1.2 ps at SS, hold -0.0 ps at FF, where
+       sign-off with the tiles' Liberty passes
+     - 0
+     - A26
+   * - Hand-off timing, shift at FF
+     - 23 hold misses, -6.1 ps, where sign-off passes shift
+     - 0
+     - A26, V2
+   * - Context output pins against their egress rows
+     - 5 pins not level with their register's row (floorplan check)
+     - level
+     - A26
+   * - Tile's own IR drop in the eight bump phases (own check)
+     - 1.057% and 1.006% in two phases; the array's maps read the tile's
+       own part at 0.78% at most
+     - 1.0%
+     - T8, I2
+   * - Tile utilization and aspect
+     - 56.1%; 1.586
+     - 54%; 1.6
+     - T8
 
 Every open item is listed with its full figure in ``signoff/pending``.

@@ -345,7 +345,14 @@ the hand-off files, 46 for its sign-off run, and 26 for the own checks run
 side by side (A12). On this machine in run T7 the tile took 14 minutes
 to its abstract, 2 h 50 min of detailed routing and about 1 h 47 min
 for its ECO's reroute, and the top about 28 minutes from floorplan to its
-global route's first route (A21).
+global route's first route (A21). On the machine of runs T8 and A26,
+about 2.5 times as fast, the tile took 6 minutes to its abstract, 3 for
+its global route, 60 for detailed routing, 2 for the ECO (no routing
+since T8) and 3 for the final stage and views; the top 9 minutes from
+floorplan to the tree, 3 for its global route, 60 for detailed routing
+and 37 for the ECO with its routing; the sign-off runs took 11 minutes
+(tile) and 22 (top). Side by side as `make signoff` runs them, that is
+about three hours, which has not yet been measured in one run.
 
 `.ci/run` is the test command. Its steps run side by side on six cores:
 the flow and the early sign-off runs on four threads, one make at a time

@@ -68,6 +68,13 @@ ps, hold +1.8 ps). In shift at FF this table counts 23 hold misses, the
 worst -6.1 ps from ``eng_rsp_data[417]`` through two HB4xp67 delay cells
 into the D input of tile 6's response register ``rsp_data_out[33]``,
 whose clock comes 81.7 ps after the port budget's reference there.
-Sign-off's slack check passes shift at FF on the same database. Why the
-two differ on these paths was not found in this run; until it is, the
-hand-off's shift hold is listed as open, with these figures.
+Sign-off's slack check passes shift at FF on the same database. Its
+report of the same path (``build/signoff/pip_array/timing/shift/FF/hold.rpt``)
+reads +5.3 ps: the data arrive at 376.1 ps in both, but sign-off counts
+the input budget from a clock arrival of 298.4 ps, that of
+``g_tile[0].instr_q[152]``, where the hand-off session counts it from
+287.0 ps. The two pick a different register as the port budgets'
+reference in shift at FF, 11.4 ps apart. Which of them the
+specification's budget means, and why the choice differs, is not
+settled in this run; until it is, the hand-off's shift hold is listed as
+open, with these figures.

@@ -255,7 +255,8 @@ Liberty, passes; five context output pins off their egress rows in the
 floorplan check; the tile's own IR drop in two bump phases (1.057% and
 1.006% against 1.0%) where the static IR maps of both levels on A26 read 0.78% at most
 (run I2); the hand-off timing's 23 hold misses in shift at FF (-6.1 ps),
-where sign-off passes shift (run V2); the tile's utilization (56.1%) and aspect
+where sign-off passes shift, counting the input budgets from a reference
+register 11.4 ps later (run V2); the tile's utilization (56.1%) and aspect
 (1.586); and `make signoff` from a clean checkout in one session, which
 T8's and A26's stage times (tile route 60 min, ECO 2 min; top route 60
 min, ECO 37 min, sign-off runs 11 and 22 min on this machine) now put

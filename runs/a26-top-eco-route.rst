@@ -196,8 +196,10 @@ check-flat-timing DESIGN=pip_array``):
   (``g_tile[4].instr_q[160]`` into tile 4's decode register). A12 read
   -19.1 ps of setup and -73.9 ps of hold. Sign-off times the tiles by
   their Liberty and passes; the flat check counts the port budgets from
-  the mean arrival of every register of both levels, which is one cause
-  of the difference on port paths, not yet measured.
+  the mean arrival of every register of both levels: on the setup path
+  its input budget starts at 553.6 ps, sign-off's at 537.7 ps, which
+  accounts for the setup miss. The hold misses on tile boundary paths
+  are not yet explained.
 
 A27: every net routed again (stopped)
 -------------------------------------

@@ -134,6 +134,8 @@ Own checks
        neighbouring tiles and the top's own cells draw nothing. Cell power
        comes from the tile bench's workload activity on the ports and
        registers, carried through the logic by the timer without glitches.
+       The tile's part starts at the M7 nodes, so it holds the M6 to M7
+       vias, which the specification's top grid counts as the top's.
 
 Flat timing
 ===========
@@ -267,10 +269,16 @@ Only those bumps take part, not the ones beside the tile. Each cell
 draws 1.25 times its power in the tile bench's workload.
 
 Zero-power probe cells sit where each M7 strap crosses an M6 strap of its
-rail. A cell's drop is split into the drop at its nearest probe, which is
-the top's part, and the drop from there down to the cell, which is the
-tile's part and must stay within 1.0% of the supply. The check fails on a
-phase over that share, on a missing database or strap layer, and on an
+rail, and the worst of them gives the top's part. The tile's part of a
+cell's drop is its drop with every one of those nodes held at the supply,
+from one more analysis of the tile under the same M7 straps
+(``scripts/ir_maps_tile.tcl``, as the IR maps of both levels take it),
+and must stay within 1.0% of the supply; the rest of the cell's drop in a
+phase is the top's. The drop from the nearest probe down to the cell
+would not do: a cell draws through several nodes, and where few bumps
+feed the mesh over the tile the nodes around it differ, so the top's
+drop between them would count as the tile's. The check fails on a phase
+over that share, on a missing database or strap layer, and on an
 analysis that ends without a result. A drop map of each phase is written
 as a picture.
 

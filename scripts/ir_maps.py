@@ -2,26 +2,17 @@ import argparse
 import math
 import os
 import re
-import subprocess
 import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_phases import OPENROAD, colour, read_settings, workload_power, write_png  # noqa: E402
+from ir_phases import colour, read_settings, session as phase_session, workload_power, write_png  # noqa: E402
 
 SETTINGS = ("GRID_", "BUMP_", "FLOORPLAN_")
 
 
-def session(script, environment, log, threads, timeout=1500):
-    try:
-        run = subprocess.run(OPENROAD + ["-threads", str(threads), script], env=environment, capture_output=True,
-                             text=True, timeout=timeout)
-        output, code = run.stdout + run.stderr, run.returncode
-    except subprocess.TimeoutExpired:
-        output, code = f"maps: FAIL, {script} timed out after {timeout} s\n", 1
-    with open(log, "w") as out:
-        out.write(output)
-    return code, output
+def session(script, environment, log, threads):
+    return phase_session(script, environment, log, threads, timeout=1500, check="maps")
 
 
 def report(output, prefixes):

@@ -315,48 +315,97 @@ def main():
     def phase(index):
         folder = os.path.join(options.work, f"phase{index}")
         os.makedirs(folder, exist_ok=True)
+        straps = os.path.join(folder, "straps.csv")
+        if os.path.exists(straps):
+            os.remove(straps)
         environment = dict(os.environ, IR_ODB=options.odb, IR_PHASE=str(index), IR_SUPPLY=str(options.supply),
-                           IR_LIMIT=str(options.limit), IR_WORK=folder, IR_POWER=power,
+                           IR_WORK=folder, IR_POWER=power,
                            IR_POWER_SCALE=str(options.scale), IR_CASE=options.case or "", IR_TILES=str(options.tiles),
                            IR_ZONE=top["FLOORPLAN_ZONE"], IR_CHANNEL=top["FLOORPLAN_CHANNEL"],
                            IR_BAND=top["FLOORPLAN_BAND"], IR_MARGIN=top["FLOORPLAN_MARGIN"],
                            IR_TILE_STRAPS=top["GRID_TILE_STRAPS"],
                            **{name: top[name] for name in ("GRID_MESH", "BUMP_PITCH", "BUMP_PAD", "BUMP_OFFSET",
                                                            "BUMP_FIRST", "FLOORPLAN_SOURCES")})
-        try:
-            run = subprocess.run(OPENROAD + ["-threads", "1", "scripts/ir_phases.tcl"], env=environment,
-                                 capture_output=True, text=True, timeout=1800)
-            output, code = run.stdout + run.stderr, run.returncode
-        except subprocess.TimeoutExpired:
-            output, code = "ir: FAIL, time-out after 30 minutes\n", 1
-        with open(os.path.join(folder, "phase.log"), "w") as out:
-            out.write(output)
+        code, output = session("scripts/ir_phases.tcl", environment, os.path.join(folder, "phase.log"))
         return index, code, output
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         runs = sorted(pool.map(phase, phases))
 
-    pattern = re.compile(r"^ir: phase (\d+) (VDD|VSS) whole ([\d.]+)% \(([\d.]+) mV\), top to M7 ([\d.]+)%, "
-                         r"tile (-?[\d.]+)%")
-    rows = []
+    pattern = re.compile(r"^ir: phase (\d+) (VDD|VSS) whole ([\d.]+)% \(([\d.]+) mV\), top to M7 ([\d.]+)%")
+    results = {}
     failures = []
     for index, code, output in runs:
         lines = output.splitlines()
-        results = [match.groups() for match in map(pattern.match, lines) if match]
+        found = [match.groups() for match in map(pattern.match, lines) if match]
         for line in lines:
             if line.startswith(f"ir: phase {index}, ") or "FAIL" in line:
                 print(line)
-        if len(results) != 2 or code != 0 and not any("FAIL" in line for line in lines):
-            failures.append(f"phase {index} did not finish, see {options.work}/phase{index}/phase.log")
+        if code != 0 or len(found) != 2:
+            failed = any("FAIL" in line for line in lines)
+            failures.append(f"phase {index}" if failed else
+                            f"phase {index} did not finish, see {options.work}/phase{index}/phase.log")
             continue
-        if code != 0:
-            failures.append(f"phase {index}")
-        rows += results
+        results[index] = found
         try:
             draw_map(os.path.join(options.work, f"phase{index}"), read_die(output), options.supply,
                      options.whole_limit, os.path.join(options.work, f"phase{index}.png"))
         except (OSError, ValueError) as error:
             failures.append(f"phase {index} drop map: {error}")
+    phased = time.time()
+
+    # tile's own part
+    # A cell's own part is its drop with every M7 node over the tile held at the supply, as in the top's
+    # maps (scripts/ir_maps_tile.tcl); the rest of its drop in a phase is the top's. A cell draws through
+    # several nodes, so its drop less that of the nearest one would count the top's spread between them
+    # as the tile's. Phases with the same straps share one analysis.
+    groups = {}
+    for index in results:
+        with open(os.path.join(options.work, f"phase{index}", "straps.csv")) as handle:
+            groups.setdefault(handle.read(), []).append(index)
+
+    def own_analysis(entry):
+        number, members = entry
+        folder = os.path.join(options.work, f"own{number}")
+        os.makedirs(folder, exist_ok=True)
+        environment = dict(os.environ, IR_MAPS_WORK=folder, IR_MAPS_TILE_ODB=options.odb,
+                           IR_MAPS_STRAPS=os.path.join(options.work, f"phase{members[0]}", "straps.csv"),
+                           IR_MAPS_POWER_TABLE=power, IR_MAPS_SUPPLY=str(options.supply),
+                           IR_MAPS_SCALE=str(options.scale), IR_MAPS_CASE=options.case or "")
+        code, output = session("scripts/ir_maps_tile.tcl", environment, os.path.join(folder, "own.log"))
+        return folder, members, code, output
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        analyses = list(pool.map(own_analysis, enumerate(groups.values())))
+
+    rows = []
+    for folder, members, code, output in analyses:
+        for line in output.splitlines():
+            if line.startswith("tile:") or "FAIL" in line:
+                print(line)
+        if code != 0 or "tile: analysed" not in output.splitlines():
+            failures.append(f"the tile's own analysis for phases {' '.join(map(str, members))} did not finish, "
+                            f"see {folder}/own.log")
+            continue
+        for net in ("VDD", "VSS"):
+            own = cell_drops(os.path.join(folder, f"{net}.voltage.csv"), net, options.supply)
+            own_worst = 100 * max(own.values()) / options.supply
+            for index in members:
+                whole = cell_drops(os.path.join(options.work, f"phase{index}", f"{net}.voltage.csv"), net,
+                                   options.supply)
+                if not whole or any(name not in own for name in whole):
+                    failures.append(f"phase {index} {net}: its cells are not those of the tile's own analysis")
+                    continue
+                name = max(whole, key=whole.get)
+                print(f"ir: phase {index} {net} worst cell {name} {100 * whole[name] / options.supply:.3f}%, top "
+                      f"{100 * (whole[name] - own[name]) / options.supply:.3f}% and tile "
+                      f"{100 * own[name] / options.supply:.3f}%")
+                found = next(row for row in results[index] if row[1] == net)
+                rows.append(found + (f"{own_worst:.3f}",))
+                if own_worst > options.limit:
+                    print(f"ir: FAIL, phase {index} {net} tile drop {own_worst:.3f}% is over {options.limit}%")
+                    failures.append(f"phase {index}")
+    rows.sort(key=lambda row: (int(row[0]), row[1]))
 
     print("ir: phase net   whole%   mV   top-to-M7%  tile%")
     for index, net, whole, millivolts, top_part, own in rows:
@@ -369,12 +418,37 @@ def main():
         whole = max(rows, key=lambda row: float(row[2]))
         print(f"ir: worst drop from the bumps {float(whole[2]):.3f}% in phase {whole[0]} on {whole[1]}, against "
               f"{options.whole_limit}% for both levels, with this tile's load alone")
-    print(f"ir: power {powered - started:.0f} s, phases {time.time() - powered:.0f} s")
+    print(f"ir: power {powered - started:.0f} s, phases {phased - powered:.0f} s, tile's own part "
+          f"{time.time() - phased:.0f} s")
     if failures or len(rows) != 2 * len(phases):
-        print(f"ir: FAIL, {'; '.join(failures) or 'phases missing'}")
+        print(f"ir: FAIL, {'; '.join(dict.fromkeys(failures)) or 'phases missing'}")
         return 1
     print("ir: pass")
     return 0
+
+
+def session(script, environment, log, threads=1, timeout=1800, check="ir"):
+    try:
+        run = subprocess.run(OPENROAD + ["-threads", str(threads), script], env=environment, capture_output=True,
+                             text=True, timeout=timeout)
+        output, code = run.stdout + run.stderr, run.returncode
+    except subprocess.TimeoutExpired:
+        output, code = f"{check}: FAIL, {script} timed out after {timeout} s\n", 1
+    with open(log, "w") as out:
+        out.write(output)
+    return code, output
+
+
+# drops of the cells in a voltage file of the solver, by name
+def cell_drops(path, net, supply):
+    drops = {}
+    with open(path) as lines:
+        next(lines)
+        for line in lines:
+            name, _, _, _, _, volts = line.strip().split(",")
+            if not name.startswith("ir_probe_"):
+                drops[name] = supply - float(volts) if net == "VDD" else float(volts)
+    return drops
 
 
 def read_die(output):

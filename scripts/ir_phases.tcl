@@ -2,7 +2,6 @@ source scripts/ir_inputs.tcl
 read_database $::env(IR_ODB) ir
 set phase $::env(IR_PHASE)
 set supply $::env(IR_SUPPLY)
-set limit $::env(IR_LIMIT)
 set work $::env(IR_WORK)
 file mkdir $work
 
@@ -169,8 +168,11 @@ foreach net {VDD VSS} {
 
 # probes on the top's M7 straps
 # A probe with a pin on M7 is placed over every via down to the tile's M6 straps. It draws no current.
+# The straps that reach the tile's M6 straps go to straps.csv (net, west and east edge in um from the
+# tile's origin) for the tile's own analysis.
 m7_pin_masters $work ir_probe
 set probes [dict create VDD {} VSS {}]
+set crossing [dict create]
 foreach net {VDD VSS} {
   foreach strap [dict get $straps $net,M7] {
     foreach rail [dict get $straps $net,M6] {
@@ -184,9 +186,16 @@ foreach net {VDD VSS} {
       set probe [m7_pin_instance ir_probe ir_probe_${net}_[llength [dict get $probes $net]] $net \
         [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
       dict lappend probes $net $probe
+      dict set crossing [format "%s,%.4f,%.4f" $net [um [$strap xMin]] [um [$strap xMax]]] 1
     }
   }
 }
+set file [open $work/straps.csv w]
+puts $file "net,west,east"
+foreach strap [lsort [dict keys $crossing]] {
+  puts $file $strap
+}
+close $file
 
 # supply pins
 # Cells added after the grid stage reach the rails by abutment but may not be on the nets yet.
@@ -208,12 +217,11 @@ puts [format "ir: phase %d, %d instances draw %.3f mW (%.2f times the workload),
   [llength [dict get $probes VDD]] [llength [dict get $probes VSS]]]
 
 # analysis
-# A cell's drop is that of the M7 node nearest above it, which is the top's part, and the drop from
-# that node down to the cell's supply pin, which is the tile's own part. Both count against the
-# supply for VDD and against 0 for VSS.
+# The whole drop is that of the worst cell, and the top's part that of the worst M7 node. The tile's
+# own part is not taken from these nodes: scripts/ir_phases.py measures it with every node held at
+# the supply.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
-set failed 0
 foreach net {VDD VSS} {
   set voltages $work/$net.voltage.csv
   file delete $voltages
@@ -224,66 +232,31 @@ foreach net {VDD VSS} {
   }
   set file [open $voltages]
   gets $file
-  set nodes [dict create]
-  set cells {}
+  set nodes 0
+  set node_worst 0.0
+  set count 0
+  set cell_worst 0.0
   while {[gets $file line] >= 0} {
     lassign [split $line ,] name terminal layer x y volts
-    if {![string is double -strict $volts] || ![string is double -strict $x] || ![string is double -strict $y]} {
+    if {![string is double -strict $volts]} {
       puts "ir: FAIL, phase $phase $net, cannot read '$line'"
       exit 1
     }
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
     if {[string match ir_probe_* $name]} {
-      dict set nodes [format %.3f,%.3f $x $y] $drop
+      incr nodes
+      set node_worst [expr {max($node_worst, $drop)}]
     } else {
-      lappend cells $x $y $drop
+      incr count
+      set cell_worst [expr {max($cell_worst, $drop)}]
     }
   }
   close $file
-  set count [expr {[llength $cells] / 3}]
-  if {$count < $powered || [dict size $nodes] != [llength [dict get $probes $net]]} {
-    puts "ir: FAIL, phase $phase $net has voltages for $count of $powered cells and [dict size $nodes] of [llength [dict get $probes $net]] probes"
+  if {$count < $powered || $nodes != [llength [dict get $probes $net]]} {
+    puts "ir: FAIL, phase $phase $net has voltages for $count of $powered cells and $nodes of [llength [dict get $probes $net]] probes"
     exit 1
   }
-
-  # nodes stand where the M7 straps cross the M6 straps
-  set columns [lsort -real -unique [lmap key [dict keys $nodes] {lindex [split $key ,] 0}]]
-  set rows [lsort -real -unique [lmap key [dict keys $nodes] {lindex [split $key ,] 1}]]
-  set cell_worst 0.0
-  set own_worst 0.0
-  foreach {x y drop} $cells {
-    set column [lindex $columns 0]
-    foreach candidate $columns {
-      if {abs($candidate - $x) < abs($column - $x)} {
-        set column $candidate
-      }
-    }
-    set row [lindex $rows 0]
-    foreach candidate $rows {
-      if {abs($candidate - $y) < abs($row - $y)} {
-        set row $candidate
-      }
-    }
-    set key $column,$row
-    if {![dict exists $nodes $key]} {
-      puts "ir: FAIL, phase $phase $net has no M7 node at ($key)"
-      exit 1
-    }
-    set cell_worst [expr {max($cell_worst, $drop)}]
-    set own_worst [expr {max($own_worst, $drop - [dict get $nodes $key])}]
-  }
-  set node_worst [tcl::mathfunc::max {*}[dict values $nodes]]
-  set whole [expr {100 * $cell_worst / $supply}]
-  set top [expr {100 * $node_worst / $supply}]
-  set own [expr {100 * $own_worst / $supply}]
-  puts [format "ir: phase %d %s whole %.3f%% (%.2f mV), top to M7 %.3f%%, tile %.3f%%, %d cells" \
-    $phase $net $whole [expr {$cell_worst * 1e3}] $top $own $count]
-  if {$own > $limit} {
-    puts [format "ir: FAIL, phase %d %s tile drop %.3f%% is over %s%%" $phase $net $own $limit]
-    set failed 1
-  }
+  puts [format "ir: phase %d %s whole %.3f%% (%.2f mV), top to M7 %.3f%%, %d cells" $phase $net \
+    [expr {100 * $cell_worst / $supply}] [expr {$cell_worst * 1e3}] [expr {100 * $node_worst / $supply}] $count]
 }
-if {$failed} {
-  exit 1
-}
-puts "ir: phase $phase pass"
+puts "ir: phase $phase analysed"

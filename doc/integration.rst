@@ -495,11 +495,6 @@ Open items
      - 5 pins not level with their register's row (floorplan check)
      - level
      - A26
-   * - Tile's own IR drop in the eight bump phases (own check)
-     - 1.057% and 1.006% in two phases; the array's maps read the tile's
-       own part at 0.78% at most
-     - 1.0%
-     - T8, I2
    * - Tile utilization and aspect
      - 56.1%; 1.586
      - 54%; 1.6

@@ -441,6 +441,17 @@ is global-route overflow. Area is the placed standard-cell area.
      -
      -
      - :doc:`v2-handoff-a26`
+   * - I3
+     - tile
+     - ``d1d2552``
+     - own IR check in the eight bump phases on T8, the tile's part measured as the IR maps measure it
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`i3-ir-phases-own-part`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

@@ -63,8 +63,7 @@ go, and the project's own checks miss on these items (each in
 and tile 0 to tile 1 27.3 ps, against 25), flat timing across both
 levels (setup -9.8 ps at SS at an engine response input, hold -1.2 ps at
 SS on a boundary path), five context output pins not level with their
-egress rows in the floorplan check, the tile's own IR drop in two of the
-eight bump phases (1.057% and 1.006% against 1.0%), and the tile's
+egress rows in the floorplan check, and the tile's
 utilization (56.1% against 54%) and aspect (1.586 against 1.6).
 
 The history before runs T8 and A26 follows. The tile is routed,
@@ -196,7 +195,7 @@ than half of that growth (run T6's record).
 | Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.76% at most (tile 7, VSS), the top's part 1.17% and the tile's own 0.78% at most, the top's own cells 1.70% (north band, VSS); every tile at its own bump phase (`make ir-maps`); A12 as routed 9.66% | I2 (A26, T8), `2f480fb` |
 | Coverage, lines and branches | 90% | 100% at both levels | `52dcb1a` |
 | Mutants caught | 85% and 70% | 30/30 and 20/20 at both levels | `52dcb1a` |
-| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 1.057% at most (phase 4, VDD) and 1.006% (phase 7, VSS) (miss; T6 0.962%); from the bumps 2.553% at most against 3.0% | T8, `864507f` |
+| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.785% at most (VSS, every phase), measured with the M7 nodes held at the supply as the IR maps measure it; from the bumps 2.553% at most against 3.0% (own check); before, 1.057% with the nearest node's drop taken as the top's | I3 on T8, `d1d2552` |
 
 Figures of run T5 come from the flow at commit `30ec74b`, those of run
 T6 from the ECO stage of commit `c702d68` on T5's route, those of runs
@@ -252,9 +251,7 @@ from the ingress to tile 0 (53.3 ps apart) and from tile 0 to tile 1
 (27.3 ps) against 25 ps; flat timing across both levels (setup -9.8 ps
 and hold -1.2 ps at SS), where sign-off, with the tiles by their
 Liberty, passes; five context output pins off their egress rows in the
-floorplan check; the tile's own IR drop in two bump phases (1.057% and
-1.006% against 1.0%) where the static IR maps of both levels on A26 read 0.78% at most
-(run I2); the hand-off timing's 23 hold misses in shift at FF (-6.1 ps),
+floorplan check; the hand-off timing's 23 hold misses in shift at FF (-6.1 ps),
 where sign-off passes shift, counting the input budgets from a reference
 register 11.4 ps later (run V2); the tile's utilization (56.1%) and aspect
 (1.586); and `make signoff` from a clean checkout in one session, which

@@ -122,10 +122,8 @@ Own checks
        only its own cells.
    * - Flat timing (``make check-flat-timing``)
      - TT is not timed, and coupling capacitance is read as grounded, so
-       there is no crosstalk analysis. The port budgets count from the mean
-       arrival over the whole array rather than over the top's own
-       registers as in sign-off. Registers behind a clock gate held closed
-       are not timed.
+       there is no crosstalk analysis. Registers behind a clock gate held
+       closed are not timed.
    * - Insertion and skew (``make check-clock-skew``)
      - Only SS in ``func``. The ``fab_clk`` registers and the clock gates
        are not counted.
@@ -146,7 +144,10 @@ flat in OpenSTA. The top's final netlist is linked with the tile's final
 netlist, the top's SPEF is read for the top, and the tile's SPEF is read
 once for each of the eight tile instances (``read_spef -path``). Each
 session loads the Liberty of one corner, reads the sign-off SDC of one mode
-and propagates the clocks.
+and propagates the clocks. The port budgets count from the register
+nearest the mean clock arrival at the top's own registers, as in
+sign-off, which sees the tiles only through their Liberty; each session
+prints that register and its early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +177,9 @@ is held at 0 as well (tile 0's response gate). No rising edge reaches
 the registers behind the gate, and their paths go untimed without a
 message. An ENA held at 1 has the same effect in any mode. Both checks
 therefore take the constants off the enables of every clock gate that
-has one held at 1 (``set_logic_dc``) once the SDC is read, and the gate
-passes both edges, as an open gate does in silicon. Flat timing then
+has one held at 1 (``set_logic_dc``) while the SDC is read, before its
+port budgets take their reference register, and the gate passes both
+edges, as an open gate does in silicon. Flat timing then
 requires both edges of a clock at every register clock pin. A register
 behind a gate whose enables are all held at 0 never takes a clock: such
 registers are counted and left out, and any other register that lacks an

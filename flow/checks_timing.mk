@@ -49,6 +49,11 @@ check-flat-timing-cases:
 	  FLAT_CASE=tests/cases/flat_timing_shift_late_gated_clock.tcl $(FLAT_STA) scripts/flat_timing.tcl)
 	$(call expect_failure,flat_timing_gate_held_open,$(call flat_session,ss,shift) \
 	  FLAT_CASE=tests/cases/flat_timing_gate_held_open.tcl $(FLAT_STA) scripts/flat_timing.tcl)
+	@mkdir -p $(FLAT_WORK)/cases
+	awk -f tests/cases/flat_timing_tile_reference.awk constraints/$(FLAT_TOP)_func.sdc \
+	  >$(FLAT_WORK)/cases/flat_timing_tile_reference.sdc
+	$(call expect_failure,flat_timing_tile_reference,$(call flat_session,ss,func) \
+	  FLAT_SDC=$(FLAT_WORK)/cases/flat_timing_tile_reference.sdc $(FLAT_STA) scripts/flat_timing.tcl)
 
 check-clock-skew-cases:
 	$(call expect_failure,clock_skew_late_launch_clock,$(call flat_session,ss,func) \

@@ -139,9 +139,11 @@ read_parasitics $top $files
 # The port budgets count from the mean arrival of the built tree. Any warning stops the session,
 # so that a name that matches nothing in the flat netlist is an error.
 set ::clock_tree_built 1
+trace add execution source leave narrow_reference
 sta::redirect_string_begin
 set failed [catch {read_sdc $::env(FLAT_SDC)} message]
 set log [sta::redirect_string_end]
+trace remove execution source leave narrow_reference
 puts -nonewline $log
 if {$failed} {
   stop "$::env(FLAT_SDC): $message"
@@ -156,6 +158,8 @@ open_held_gates
 if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
   source $::env(FLAT_CASE)
 }
+
+report_references
 
 puts [format "%s: %s in %s at %s, %d leaf cells, tiles %d" $check $top $mode $corner \
   [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]] [llength $tiles]]

@@ -34,11 +34,14 @@ if {[info exists ::env(HANDOFF_FLAT)] && $::env(HANDOFF_FLAT)} {
   read_parasitics $top [list {} $::env(HANDOFF_SPEF)]
 
   set ::clock_tree_built 1
+  trace add execution source leave narrow_reference
   if {[catch {read_constraints $sdc} message]} {
     stop $message
   }
+  trace remove execution source leave narrow_reference
   set_propagated_clock [all_clocks]
   open_held_gates
+  report_references
   set level $top
   set work $::env(HANDOFF_WORK)
 }

@@ -96,8 +96,13 @@ proc read_parasitics {top files} {
 # The registers behind the gate then take no rising edge and go untimed. In shift mode scan_en
 # holds every gate open this way. The constants on such a gate's enables are set to unknown for
 # the timer, and the gate passes both edges as it does in silicon. The timer's note that these
-# differ from the propagated values is left out.
+# differ from the propagated values is left out. It runs once a session: the port budget reference
+# opens the gates while the constraints are read, and a later call finds them open.
 proc open_held_gates {} {
+  if {[info exists ::gates_opened]} {
+    return
+  }
+  set ::gates_opened 1
   set held 0
   set constants {}
   foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
@@ -119,6 +124,46 @@ proc open_held_gates {} {
     set_logic_dc $constants
   }
   puts "$::check: $held clock gates held open, their enables set to unknown for the timer"
+}
+
+# port budget reference
+# at_mean_arrival of /opt/signoff/sdc.tcl counts the port budgets from the register nearest the
+# mean arrival of those that ::clock_arrival::latencies returns. While the constraints are read,
+# latencies is wrapped each time that file is sourced, so that it returns the registers sign-off
+# counts: the held gates are opened first, or in shift the registers behind them have no arrival,
+# and the registers inside tile instances are left out, since sign-off times the tiles by their
+# Liberty.
+proc narrow_reference {command code result op} {
+  if {$code != 0 || [file normalize [lindex $command end]] ne "/opt/signoff/sdc.tcl"} {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    open_held_gates
+    set top [sta::top_instance]
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[[$pin instance] parent] eq $top} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+
+# The register each clock's port budgets count from, with its early and late clock arrival, where
+# the hold and setup paths from the ports start. Arrivals are read only after a search, because
+# reading them before one crashes the timer.
+proc report_references {} {
+  worst_slack -max
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set pin $::clock_arrival::chosen($key)
+    puts [format "%s: %s port budgets count from %s, %.1f ps early, %.1f ps late" $::check \
+      [lindex [split $key ,] 0] [get_full_name $pin] [get_property $pin arrival_min_rise] \
+      [get_property $pin arrival_max_rise]]
+  }
 }
 
 # The worst slack of a search and its path, or nothing when it finds no constrained path. Path ends

@@ -483,14 +483,11 @@ Open items
      - 25 ps
      - A26
    * - Flat timing of both levels
-     - setup -9.8 ps and hold -1.2 ps at SS, hold -0.0 ps at FF, where
-       sign-off with the tiles' Liberty passes
+     - hold -1.2 ps at SS and -0.0 ps at FF on paths between registers
+       across a tile's boundary, where sign-off with the tiles' Liberty
+       passes
      - 0
-     - A26
-   * - Hand-off timing, shift at FF
-     - 23 hold misses, -6.1 ps, where sign-off passes shift
-     - 0
-     - A26, V2
+     - A26, V3
    * - Context output pins against their egress rows
      - 5 pins not level with their register's row (floorplan check)
      - level

@@ -452,6 +452,17 @@ is global-route overflow. Area is the placed standard-cell area.
      -
      -
      - :doc:`i3-ir-phases-own-part`
+   * - V3
+     - both
+     - ``8f4018f``
+     - hand-off and flat timing of A26 with sign-off's port budget reference
+     - +5.8
+     - 0
+     - +1.8 (hand-off); -1.2 (flat, SS)
+     -
+     -
+     -
+     - :doc:`v3-port-reference`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

@@ -178,7 +178,13 @@ export ECO_SETUP_MARGIN = 3
 export ECO_CLOCK_SLEW = 60
 export ECO_VIOLATION_REPORT = $(FLOW_BUILD)/route/drc.rpt
 export ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
-export FINAL_SOURCE = eco
+
+# Shorts to a supply that the ECO's router leaves: the shorted nets' cells within SHORTS_CLEARANCE um
+# of each move out of that box, and their nets are routed again (flow/pip_array_shorts.tcl). The
+# final stage takes that database.
+STAGE_SCRIPT_shorts = flow/pip_array_shorts.tcl
+export SHORTS_CLEARANCE = 1.0
+export FINAL_SOURCE = shorts
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 # The clock tree stage repairs setup only (flow/pip_array_repair.tcl). Global route repairs hold too,

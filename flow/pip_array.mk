@@ -179,12 +179,12 @@ export ECO_CLOCK_SLEW = 60
 export ECO_VIOLATION_REPORT = $(FLOW_BUILD)/route/drc.rpt
 export ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 
-# Shorts to a supply that the ECO's router leaves: the shorted nets' cells within SHORTS_CLEARANCE um
-# of each move out of that box, and their nets are routed again (flow/pip_array_shorts.tcl). The
-# final stage takes that database.
-STAGE_SCRIPT_shorts = flow/pip_array_shorts.tcl
-export SHORTS_CLEARANCE = 1.0
-export FINAL_SOURCE = shorts
+# The last fixes on the ECO's routed database (flow/pip_array_fix.tcl): hold endpoints still within
+# ECO_HOLD_MARGIN get a delay cell, and the cells of nets shorted to a supply within FIX_CLEARANCE um
+# of each short move out of that box; their nets are routed again. The final stage takes its database.
+STAGE_SCRIPT_fix = flow/pip_array_fix.tcl
+export FIX_CLEARANCE = 1.0
+export FINAL_SOURCE = fix
 include flow/backend_settings.mk
 STREAM_MACRO_GDS = build/pip_tile/final/final.gds
 # The clock tree stage repairs setup only (flow/pip_array_repair.tcl). Global route repairs hold too,

@@ -5,6 +5,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The make that runs this script exports its own level's CHECK_ODB, which would stand for the other
+# level's in every make below (run R1 checked the top's floorplan on the tile's placement).
+unset CHECK_ODB
+
 out=build/signoff_steps
 rm -rf "$out"
 mkdir -p "$out"

@@ -13,17 +13,16 @@ over an AHB-Lite slave on ``fab_clk``.
 Status
 ======
 
-Both levels end with SIGNOFF PASS from the sign-off command: the tile on
-run T8's database (27 items passed, setup +16.7 ps, hold +11.2 ps) and
-the array on run A26's, built on T8's tile (29 items passed, setup +5.8
-ps, hold +1.8 ps, static drop 1.18% on VDD and 1.38% on VSS against
-1.6%). The design is not yet signed off as a whole: the project's own
-checks miss on the items listed under open items below, and the whole
-flow has not yet been run from a clean checkout in one go. Figures in
-this document are of runs T8 and A26 where they are named, and
-development figures of earlier runs (A12 and before) elsewhere. The
-hand-off files below were built from T8 and A26 and checked against
-their manifest (run V2).
+This guide describes release 1.0. Both levels end with SIGNOFF PASS from
+the sign-off command: the tile in run R1, one ``make signoff`` from a
+clean checkout (28 items passed, setup +16.7 ps, hold +11.2 ps), and the
+array in run R1b, which took R1's build on through the array's fix stage
+after its ECO (30 items passed, setup +4.5 ps, hold +0.23 ps, static drop 1.38% against 1.6%). The design is not signed off as a
+whole: the project's own checks miss on the items listed under open
+items below. Figures in this document are of runs R1 and R1b where they
+are named, and development figures of earlier runs elsewhere. The
+hand-off files below were built in R1b and checked against their
+manifest.
 
 Outline and pins
 ================
@@ -110,52 +109,52 @@ extracted wires in the func mode.
      - Run
    * - Array, insertion to the latest register
      - 595 ps
-     - 548.8 ps
+     - 549.6 ps
      - not measured
      - not measured
-     - A26
-   * - Array, mean arrival at the registers
+     - R1
+   * - Array, mean arrival at the registers (sign-off)
      -
-     - 502.1 ps
-     - not measured
-     - 313.1 ps
-     - A26
+     - 502.5 ps
+     - 384.7 ps
+     - 321.1 ps
+     - R1
    * - Array, skew between any two registers
      - 100 ps
-     - 82.9 ps
+     - 82.4 ps (own check), 67.6 ps (sign-off)
      - not measured
      - not measured
-     - A26
+     - R1
    * - Array, port registers from the mean arrival
      - 44.5 ps
-     - within (sign-off)
-     - within (sign-off)
-     - within (sign-off)
-     - A26
+     - 35.3 ps at the worst corner (sign-off)
+     -
+     -
+     - R1
    * - Array, tile clock pins
      - 310 ps
-     - 244.5 to 257.1 ps of insertion below the pins
+     - 272.3 to 294.4 ps at the pins, 244.4 to 257.0 ps of insertion below them
      - not measured
      - not measured
-     - A26
+     - R1
    * - Tile, insertion to the latest register
      - 350 ps
      - 250.2 ps
      - not measured
      - not measured
      - T6
-   * - Tile, mean arrival at the registers
+   * - Tile, mean arrival at the registers (sign-off)
      -
      - 227.1 ps
-     - not measured
-     - 140.8 ps
-     - T8
-   * - Tile, skew
+     - 174.2 ps
+     - 146.1 ps
+     - R1
+   * - Tile, skew (sign-off)
      -
-     - 36.0 ps
-     - not measured
-     - not measured
-     - T6
+     - 34.8 ps
+     -
+     -
+     - R1
 
 The insertion and mean arrival of ``fab_clk`` have not been measured.
 
@@ -163,9 +162,8 @@ Every ``core_clk`` port budget of the array counts from the mean clock
 arrival at the array's registers, not from the clock port. The parser, the
 program store, the engine and the traffic manager must therefore clock
 the registers that drive and capture the array's ports at that mean
-arrival, which lies 502.1 ps after the edge at the array's ``core_clk``
-port at SS and 313.1 ps after it at FF (A26). At TT it has not been
-measured. Any difference between their clock and the array's mean arrival
+arrival, which lies 502.5 ps after the edge at the array's ``core_clk``
+port at SS, 384.7 ps at TT and 321.1 ps at FF (R1). Any difference between their clock and the array's mean arrival
 comes out of the budgets below. Inside the array the top's registers are
 balanced to the tiles' boundary registers, so the figure applies to every
 core port alike, within the port register spread above. The ``ahb_``
@@ -225,8 +223,8 @@ Power and bumps
 ===============
 
 The array runs from one supply of 0.7 V, on the rails VDD and VSS. Its
-sign-off power at the workload is 248.16 mW (A26), and the tile's own
-sign-off reads 27.99 mW (T8).
+sign-off power at the workload is 248.30 mW (R1b), and the tile's own
+sign-off reads 27.99 mW (R1).
 
 The grid is fed from flip-chip bumps. The array assumes the following map
 over its die, and the package must place each of the six arrays so that
@@ -258,12 +256,16 @@ the tile, at the workload's power.
      - Worst drop
      - Run
    * - Array, sign-off, on its routed grid and the map above
-     - 1.18% on VDD, 1.38% on VSS
-     - A26
+     - 1.38% at worst
+     - R1b
    * - Both levels at 1.25 times the workload, every tile at its own
        bump phase (``make ir-maps``), against 3%
-     - 1.76% (tile 7, VSS); the top's part 1.17%, the tile's own 0.78%
-     - I2
+     - 1.76% (tile 7, VSS); the top's part 1.17%, the tile's own 0.785%
+     - R1
+   * - Tile in the eight bump phases of the array (own check), the
+       tile's own part against 1.0%
+     - 0.785%; 2.553% from the bumps
+     - R1
    * - Tile, sign-off
      - 0.384%
      - T6
@@ -285,7 +287,7 @@ the tile, at the workload's power.
 
 The G1 figures come from a development estimate and a scratch run of
 sign-off's ir check, both on A12's wires with the current grid laid over
-them. Runs A24 and A26 are routed with the current grid.
+them. Runs A24, A26, R1 and R1b are routed with the current grid.
 
 Port budgets
 ============
@@ -463,9 +465,8 @@ hold the late clock to output only: the early one is up to 17.0 ps
 shorter at SS and 8.9 ps at FF, so hold on paths from a tile output
 should be judged flat, with the tile's netlist and SPEF.
 
-The hand-off of both levels has been built from the final databases of
-runs T8 and A26 and its manifest checked (run V2). The whole rule has not
-yet been run from a clean checkout.
+The hand-off of both levels was built in run R1b from its final
+databases, and its manifest checked (``make check-handoff``).
 
 Open items
 ==========
@@ -478,23 +479,23 @@ Open items
      - Limit
      - Run
    * - Hand-offs between neighbours
-     - ingress to tile 0 53.3 ps, tile 0 to tile 1 27.3 ps (the others
-       within 25 ps; array skew 82.9 ps against 100)
+     - ingress to tile 0 52.4 ps, tile 0 to 1 27.3 ps, tile 1 to 2 28.3
+       ps, tile 3 to 4 35.9 ps (the others within 25 ps; array skew 82.4
+       ps against 100)
      - 25 ps
-     - A26
+     - R1
    * - Flat timing of both levels
-     - hold -1.2 ps at SS and -0.0 ps at FF on paths between registers
-       across a tile's boundary, where sign-off with the tiles' Liberty
-       passes
+     - hold -1.7 ps at SS and -3.3 ps at FF on paths across a tile's
+       boundary, where sign-off with the tiles' Liberty passes
      - 0
-     - A26, V3
+     - R1b
    * - Context output pins against their egress rows
      - 5 pins not level with their register's row (floorplan check)
      - level
-     - A26
+     - R1b
    * - Tile utilization and aspect
      - 56.1%; 1.586
      - 54%; 1.6
-     - T8
+     - R1
 
 Every open item is listed with its full figure in ``signoff/pending``.

@@ -463,6 +463,39 @@ is global-route overflow. Area is the placed standard-cell area.
      -
      -
      - :doc:`v3-port-reference`
+   * - E1
+     - top
+     - A26's route with the ECO of trial E1 (larger clock delay cells, hold margins at the tiles' boundary)
+     - ECO, final, sign-off's timing, flat checks
+     - +0.4
+     - 0
+     - +4.3
+     -
+     - 0 (ECO's router)
+     -
+     - :doc:`e1-top-eco-boundary`
+   * - R1
+     - both
+     - ``d1d2552``
+     - make signoff from a clean checkout, 3 h 14 min: tile SIGNOFF PASS, top SIGNOFF FAIL (routing, lvs, slack)
+     - +4.4
+     - 0
+     - -0.18
+     - 0
+     - 2 shorts (ECO's router)
+     - 3,841
+     - :doc:`r1-release`
+   * - R1b
+     - top
+     - ``50c9995`` on R1's build
+     - fix stage, final, GDS, hand-off, full sign-off: SIGNOFF PASS (30 passed)
+     - +4.5
+     - 0
+     - +0.23
+     - 0
+     - 0 (fix stage's router)
+     - 3,842
+     - :doc:`r1-release`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -488,4 +521,6 @@ T7's slack is the global route stage's. A19's, A20's and A23's are on the
 global route's wires before the repair; A21's and A22's after it, as
 are A24's and A25's.
 T8's, A26's are sign-off's (setup at SS, hold at its worst corner);
-T9's are the global route stage's after the repair.
+T9's are the global route stage's after the repair. E1's, R1's and R1b's
+are sign-off's (setup at SS, hold at its worst corner); the Area column
+of R1 and R1b is the top's sign-off cell area.

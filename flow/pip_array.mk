@@ -165,6 +165,10 @@ export ECO_GUARD = 10
 # routes their nets and the nets that the route stage left in violation, in as many passes as that
 # stage had (flow/pip_array_eco.tcl, part 4).
 export ECO_HOLD_MARGIN = 5
+# hold margins (ps) at the tiles' inputs and on paths from the tiles' outputs, which cover how much
+# worse than through the tile's Liberty flat timing reads them (run E1)
+export ECO_HOLD_MARGIN_TILE_INPUTS = 16
+export ECO_HOLD_MARGIN_TILE_OUTPUTS = 9
 # delay cells for the endpoints that the repair leaves, smallest first, and the setup slack (ps) that
 # an endpoint needs to get one
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

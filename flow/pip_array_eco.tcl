@@ -222,6 +222,43 @@ if {$part eq "clock"} {
     $turned [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
   report_branches $times
 
+  # larger delay cells
+  # A branch whose chain has no slower flavour left can still lack tens of ps (A26: the ingress's
+  # 520 registers 49 ps before the latest branch, behind one HB1xp67_R). Its nearest chain cell then
+  # takes the largest delay cell whose added delay fits what the branch lacks. The resized cells are
+  # legalized and their nets routed with the delay cells below.
+  set resized {}
+  dict for {key time} $times {
+    set chain [dict get $chains $key]
+    if {![llength $chain] || ![regexp {^HB(\d)xp67_ASAP7_75t_R$} [[[lindex $chain 0] getMaster] getName] -> size]} {
+      continue
+    }
+    set inst [lindex $chain 0]
+    set original [$inst getMaster]
+    set need [expr {$target - $time}]
+    set best ""
+    foreach larger [lrange {1 2 3 4} $size end] {
+      $inst swapMaster [[ord::get_db] findMaster HB${larger}xp67_ASAP7_75t_R]
+      sta::worst_slack_cmd max
+      set added [expr {[branch_time [dict get $members $key]] - $time}]
+      if {$added <= $need + $::env(ECO_CLOCK_TOLERANCE)} {
+        set best [list [$inst getMaster] $added]
+      }
+    }
+    $inst swapMaster [expr {$best eq "" ? $original : [lindex $best 0]}]
+    if {$best ne ""} {
+      lappend resized [$inst getName]
+      puts [format "eco: branch %s at %.1f ps takes %s, %.1f ps later" $key $time [[lindex $best 0] getName] [lindex $best 1]]
+    }
+  }
+  set file [open $out/resized.txt w]
+  puts $file $resized
+  close $file
+  set times [branch_times]
+  puts [format "eco: %d delay cells resized; clock branches from %.1f to %.1f ps at ss" \
+    [llength $resized] [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
+  report_branches $times
+
   # The port budgets count from the mean arrival, which the turns have moved, so the rest runs in a
   # session of its own that reads the constraints again, as sign-off does.
   write_db $out/clock.odb
@@ -245,6 +282,14 @@ if {$part eq "route"} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  # The clock tree's cells are locked, so the resized ones are set free to be legalized.
+  set file [open $out/resized.txt]
+  set resized [lmap name [read $file] {$block findInst $name}]
+  close $file
+  foreach inst $resized {
+    dict unset before [$inst getName]
+    $inst setPlacementStatus PLACED
   }
   global_route -start_incremental
 
@@ -313,13 +358,46 @@ if {$part eq "route"} {
   foreach scene {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $::env(ECO_HOLD_MARGIN) \
         -group_path_count 100000 -endpoint_path_count 1] {
-      dict set ends [get_full_name [$path_end pin]] [$path_end pin]
+      dict set ends [get_full_name [$path_end pin]] [list [$path_end pin] $::env(ECO_HOLD_MARGIN)]
+    }
+  }
+
+  # Paths across a tile's boundary take larger margins. Timed flat, a tile's inputs read hold up to
+  # 15.5 ps and its outputs 8.1 ps worse than through its Liberty, which holds the late clock to
+  # output, no derates and an ideal clock edge (run E1).
+  set tile_inputs {}
+  set tile_clocks {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend tile_inputs [top_tree::sta_pin $iterm]
+        }
+      }
+      lappend tile_clocks [top_tree::sta_pin [$inst findITerm core_clk]]
+    }
+  }
+  foreach scene {ss ff} {
+    foreach path_end [find_timing_paths -to $tile_inputs -path_delay min -scenes $scene \
+        -slack_max $::env(ECO_HOLD_MARGIN_TILE_INPUTS) -group_path_count 100000 -endpoint_path_count 1] {
+      dict set ends [get_full_name [$path_end pin]] [list [$path_end pin] $::env(ECO_HOLD_MARGIN_TILE_INPUTS)]
+    }
+    foreach path_end [find_timing_paths -from $tile_clocks -path_delay min -scenes $scene \
+        -slack_max $::env(ECO_HOLD_MARGIN_TILE_OUTPUTS) -group_path_count 100000 -endpoint_path_count 1] {
+      set name [get_full_name [$path_end pin]]
+      if {![dict exists $ends $name]} {
+        dict set ends $name [list [$path_end pin] $::env(ECO_HOLD_MARGIN_TILE_OUTPUTS)]
+      }
     }
   }
   set cells [lmap name $::env(ECO_HOLD_CELLS) {[ord::get_db] findMaster $name}]
   set index 0
   set skipped 0
-  dict for {name pin} $ends {
+  dict for {name entry} $ends {
+    lassign $entry pin margin
+    if {[worst_slack $pin min] >= $margin} {
+      continue
+    }
     if {[worst_slack $pin max] < $::env(ECO_HOLD_SETUP)} {
       incr skipped
       continue
@@ -330,7 +408,7 @@ if {$part eq "route"} {
     set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
     set previous [lindex $cells 0]
     foreach master [lrange $cells 1 end] {
-      if {[worst_slack $pin min] >= $::env(ECO_HOLD_MARGIN)} {
+      if {[worst_slack $pin min] >= $margin} {
         break
       }
       $inst swapMaster $master
@@ -343,7 +421,7 @@ if {$part eq "route"} {
     puts [format "eco: %s gets %s, hold %.1f ps, setup %.1f ps" $name [$previous getName] \
       [worst_slack $pin min] [worst_slack $pin max]]
   }
-  puts "eco: [dict size $ends] endpoints within the hold margin after the repair, $index given a delay cell of their own, $skipped left for setup"
+  puts "eco: [dict size $ends] endpoints within their hold margin after the repair, $index given a delay cell of their own, $skipped left for setup"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -357,6 +435,9 @@ if {$part eq "route"} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $resized {
+    $inst setPlacementStatus LOCKED
   }
   check_placement -verbose
 
@@ -448,7 +529,7 @@ if {$part eq "route"} {
   puts "eco: $violations violations left by the router"
 
   write_db $out/eco.odb
-  file delete $out/renamed.odb $out/clock.odb $out/moved.txt $out/cells_done.odb {*}[glob -nocomplain $out/cells_*.odb]
+  file delete $out/renamed.odb $out/clock.odb $out/moved.txt $out/resized.txt $out/cells_done.odb {*}[glob -nocomplain $out/cells_*.odb]
   exec env ECO_PART=report openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/pip_array_eco.tcl \
     >@stdout 2>@stderr
   exit

@@ -135,7 +135,8 @@ leaf net. In a scratch global route with a buffer at each tile pin, the
 same net went to M4 (run E1's notes below).
 
 Not run: the full sign-off on E1's database (only its timing), its DRC
-and LVS, the hand-off timing and IR maps.
+and LVS, the hand-off timing and IR maps. The flow takes both changes
+after release 1.0 (commit ``c95fec9``); no full run has used them yet.
 
 Notes
 =====

@@ -24,7 +24,7 @@ registers. The routed tile (75.600 um by 119.880 um) is in
 
 ## Release 1.0
 
-Release 1.0 is declared on this commit. Its figures come from two runs:
+Release 1.0 is declared on commit `c95fec9`. Its figures come from two runs:
 
 - R1: one `make signoff` from a clean checkout of commit `d1d2552`, with
   an empty build folder, in 3 h 14 min on this machine's 15 cores. The
@@ -62,8 +62,9 @@ listed with its cause in `signoff/pending`:
 
 Trial E1 on run A26's routed database took the ingress hand-off and flat
 timing to pass with larger clock delay cells and hold margins at the
-tiles' boundary in the ECO (`runs/e1-top-eco-boundary.rst`). Those
-changes are not in this release's flow, and have not been in a full run.
+tiles' boundary in the ECO (`runs/e1-top-eco-boundary.rst`). The commit
+after the release adds those changes to the top's ECO stage; they have
+not been in a full run.
 
 ## Targets
 

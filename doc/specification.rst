@@ -677,6 +677,13 @@ The top's core flops are balanced to the arrival at the tiles' boundary
 flops, which is the tile pin arrival plus the tile's own insertion, and not
 to the tile pins.
 
+Each tile clock pin is driven by a buffer of its own, placed in the north
+band above the pin, and each tile's branch is delayed on its own. A trunk
+buffer that drove two tile pins directly was a leaf of the tree, and the
+global router, which gives the clock layers only to nets that drive other
+clock cells, routed one of its 40 um branches on M2, so the two tiles of a
+pair arrived 10 ps apart.
+
 Each egress delay stage and the merge stage has one clock gate in the RTL,
 and its registers lie in the east zone and in the bands over and under
 tile 7. The layout copies each of these four gates once into each band,

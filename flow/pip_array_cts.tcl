@@ -12,15 +12,15 @@
 #
 # So the tree is built in three steps:
 # 1. a trunk of its own along the north band, an H-tree to the eight tile pins with a buffer at the
-#    end of every channel, and register feeds towards the zones: one at three tile pitches for the
-#    outer channel, and one at the north end of each zone;
+#    end of every channel and one above each tile pin, and register feeds towards the zones: one at
+#    three tile pitches for the outer channel, and one at the north end of each zone;
 # 2. the top's registers and clock gates on taps at the ends of their columns, in their band, or at
 #    the middle of their zone, whose trees, and those behind the clock gates, the stock tree builder
 #    builds; the south tap of an outer channel has a buffer of its own at the channel's north end;
 # 3. delay on every branch that is early: each clock gate and each ungated register of core_clk
 #    gets a chain of delay cells ahead of it, until its registers arrive with the latest of them,
-#    and each leaf of the trunk that drives tile pins gets a chain until the tiles' boundary
-#    registers (pin arrival plus CTS_TILE_BOUNDARY) arrive with them too.
+#    and each tile pin's buffer gets a chain until the tile's boundary registers (pin arrival plus
+#    CTS_TILE_BOUNDARY) arrive with them too.
 # Arrivals are read at SS from the global route's wires (CTS_ROUTE_OPTIONS), as the mean of the early
 # and late arrival of the rising edge. The tiles and the top's registers share the trunk, which takes the
 # derates off that part of their clock paths.
@@ -206,7 +206,7 @@ proc clock_tree_synthesis {args} {
   # An H-tree of buffers along the north band, at the channels' ends, whose every path to a tile pin
   # has the same buffers and wire lengths. With the tile pitch p and the middle channel at x, the
   # root there feeds a buffer p to each side, which feeds one at 2p, which feeds two at p and 3p,
-  # each of which drives the two tile pins p/2 to either side. A register feed at 3p, from the
+  # each of which drives the buffers of the two tile pins p/2 to either side. A register feed at 3p, from the
   # buffer at 2p, serves the column at 3p, and a zone feed at the zone's north end, from that, the
   # column at 4p (the zone).
   set tile_pins [top_tree::tile_pins]
@@ -261,11 +261,18 @@ proc clock_tree_synthesis {args} {
     dict set feeds [expr {3 * $side}] register_feed_$name
     dict set feeds [expr {4 * $side}] register_zone_$name
   }
+  # Each tile pin has a buffer of its own above it. The global router gives the clock layers only to
+  # nets that drive no sink, and a leaf driving two tile pins 40 um away went on M2, 10 ps later
+  # than its twin on M6 (run E1). Each tile's branch then also takes a delay chain of its own.
+  set index 0
   foreach iterm $tile_pins {
     lassign [$iterm getAvgXY] - x
     set offset [expr {abs($x - $middle) < 2 * $pitch ? 1 : 3}]
     set name [expr {$x < $middle ? "west" : "east"}]
-    $iterm connect [$block findNet tile_clock_${name}_3_$offset]
+    set pin_net tile_clock_pin_$index
+    top_tree::buffer $pin_net $x $north tile_clock_${name}_3_$offset $pin_net
+    $iterm connect [$block findNet $pin_net]
+    incr index
   }
 
   # 2. the top's registers and clock gates
@@ -359,7 +366,7 @@ proc clock_tree_synthesis {args} {
   puts [format "top tree: %d branches, latest %.1f ps; target %.1f ps at the registers, %.1f ps at the tile pins" \
     [dict size $branches] $latest $target [expr {$target - $::env(CTS_TILE_BOUNDARY)}]]
 
-  # the tiles' branch points are the four trunk leaves' inputs
+  # the tiles' branch points are their pin buffers' inputs
   set leaves [dict create]
   foreach iterm $tile_pins {
     foreach other [[$iterm getNet] getITerms] {

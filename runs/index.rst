@@ -497,6 +497,18 @@ is global-route overflow. Area is the placed standard-cell area.
      - 3,842
      - :doc:`r1-release`
 
+   * - X1
+     - top
+     - ``a2ac2d5`` and a buffer at each tile pin, on R1's placement
+     - global route
+     - -11.7
+     - -17.9
+     - -3.3
+     - 0
+     -
+     -
+     - :doc:`x1-top-tile-pin-buffers`
+
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
 
@@ -521,6 +533,6 @@ T7's slack is the global route stage's. A19's, A20's and A23's are on the
 global route's wires before the repair; A21's and A22's after it, as
 are A24's and A25's.
 T8's, A26's are sign-off's (setup at SS, hold at its worst corner);
-T9's are the global route stage's after the repair. E1's, R1's and R1b's
+T9's and X1's are the global route stage's after the repair. E1's, R1's and R1b's
 are sign-off's (setup at SS, hold at its worst corner); the Area column
 of R1 and R1b is the top's sign-off cell area.

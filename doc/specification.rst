@@ -614,7 +614,10 @@ its final outline the pitch is 79.920 um and the die 655.020 um by
 of a tile whose data it takes from the east.
 
 Each egress bit keeps its three delay registers and its merge register in
-one row, placed before global placement. The east zone takes one bit a
+one row, placed before global placement and fixed there for the rest of
+the flow. The slots skip the band's M3 strap pairs, since legalizing the
+registers off them once moved five merge registers a row away from their
+ports. The east zone takes one bit a
 row, level with the bit's pin on tile 7 as far as the rows allow. The 78
 lowest and the 94 highest bits go to the south and north bands over the
 east end of tile 7, a few to a row. Each output port stands on the east

@@ -1,8 +1,9 @@
 source flow/pip_array_egress.tcl
+source flow/pip_array_straps.tcl
 
-# The egress registers are placed in their slots and held there through global placement, which
-# then places their inverters, merge gates and port buffers beside them. Each register leaves room
-# for the inverter on its output.
+# The egress registers are placed in their slots and stay FIRM for the rest of the flow, each bit
+# in its row; global placement places their inverters, merge gates and port buffers beside them.
+# Each register leaves room for the inverter on its output.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set gap [expr {round($::env(GRID_EGRESS_GAP) * $dbu)}]
@@ -24,6 +25,25 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# M3 band pairs
+# The grid lays these straps after the registers, and the placement check fails a register under one
+# (DPL-0010, blocked layers), so the slots skip them on whole sites, with a site to spare on each
+# side for the grid's snapping. In run R1 the registers were set free for legalization to move the
+# 104 under a pair, and it moved 62 egress registers a row or two, five merge registers a row off
+# their ports.
+lassign $::env(GRID_BAND_M3) strap spacing
+lassign [band_pattern] offset pitch count
+set core_left [[$block getCoreArea] xMin]
+for {set index 0} {$index < $count} {incr index} {
+  set west [expr {$core_left + round(($offset + $index * $pitch - $strap / 2) * $dbu)}]
+  set east [expr {$west + round((2 * $strap + $spacing) * $dbu)}]
+  set west [expr {$core_left + (($west - $core_left) / $site_width - 1) * $site_width}]
+  set east [expr {$core_left + (($east - $core_left + $site_width - 1) / $site_width + 1) * $site_width}]
+  foreach row $rows {
+    dict lappend taken [lindex $row 0] [list $west $east]
+  }
 }
 
 proc free_at {intervals x width} {

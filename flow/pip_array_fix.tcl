@@ -119,17 +119,25 @@ if {[llength $shorts] || [dict size $ends]} {
       }
     }
   }
+  # The egress registers stand FIRM in their rows, so one that must move is freed for this step alone.
   set locked {}
+  set freed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]
         && [dict exists $before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "FIRM" && [dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
     }
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $freed {
+    $inst setPlacementStatus FIRM
   }
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage

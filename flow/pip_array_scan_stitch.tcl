@@ -9,14 +9,6 @@ set dbu [$block getDefUnits]
 set column [expr {round($::env(PLACE_SCAN_COLUMN) * $dbu)}]
 set chains $::env(PLACE_SCAN_CHAINS)
 
-# The egress registers were held in their rows through global placement, and may move in
-# legalization from here on.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # tiles from west to east
 set tiles {}
 foreach inst [$block getInsts] {

@@ -281,17 +281,22 @@ proc clock_tree_synthesis {args} {
   # tap's tree within its band or zone, and the trees behind the clock gates, so no branch crosses a
   # tile. The south taps of the outer channels hang from a buffer of their own at the channel's
   # north end, so that the register feed there drives no long wire but the zone feed's.
+  # Only a zone's own sinks hang from its tap. The band sinks over the outer half of an end tile once
+  # shared it, and the tree builder put a zone clock gate on a leaf among the north band's gates
+  # 60 um away, 85 ps late at FF (trial X2); they now have band taps at the zone's ends.
+  set row_west [tcl::mathfunc::min {*}$lefts]
+  set row_east [tcl::mathfunc::max {*}$rights]
   set taps {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] - x y
     set column [expr {max(-4, min(4, round(($x - $middle) / $pitch)))}]
-    set half [expr {abs($column) == 4 ? "zone" : ($y > ($low + $high) / 2 ? "north" : "south")}]
+    set half [expr {$x < $row_west || $x > $row_east ? "zone" : ($y > ($low + $high) / 2 ? "north" : "south")}]
     set tap register_tap_[expr {$column < 0 ? "w[expr {-$column}]" : "e$column"}]_$half
     if {$tap ni $taps} {
       set feed [dict get $feeds $column]
       if {$half eq "zone"} {
         top_tree::buffer $tap [dict get $zones [expr {$column < 0 ? -1 : 1}]] [expr {($low + $high) / 2}] $feed $tap
-      } elseif {$half eq "south" && abs($column) == 3} {
+      } elseif {$half eq "south" && abs($column) >= 3} {
         top_tree::buffer ${tap}_drop [expr {$middle + $column * $pitch}] $north $feed ${tap}_drop
         top_tree::buffer $tap [expr {$middle + $column * $pitch}] $south ${tap}_drop $tap
       } else {

@@ -21,13 +21,13 @@ gds: $(FLOW_BUILD)/final/final.gds
 $(eval $(call fingerprint,cts,$(sort flow/cts.tcl $(STAGE_SCRIPT_cts) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
 $(eval $(call fingerprint,global_route,$(sort flow/global_route.tcl $(STAGE_SCRIPT_global_route) $(STAGE_HOOKS)) flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
 $(eval $(call fingerprint,route,$(sort flow/route.tcl $(STAGE_SCRIPT_route)) $(PLATFORM_TCL) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
-$(eval $(call fingerprint,eco,$(call stage_script,eco) $(STAGE_HOOKS) flow/extract.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% ECO_% FINAL_RC_%))
+$(eval $(call fingerprint,eco,$(call stage_script,eco) $(STAGE_HOOKS) flow/extract.tcl flow/clock_report.tcl flow/corner_timing.tcl scripts/timing_procs.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% ECO_% FINAL_RC_%))
 ifdef STAGE_SCRIPT_fix
 .PHONY: fix
 fix: $(FLOW_BUILD)/fix/fix.odb
 $(eval $(call fingerprint,fix,$(STAGE_SCRIPT_fix) $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/eco/eco.odb,FLOW_% DESIGN_% FIX_% ECO_HOLD_% ECO_GUARD ECO_ROUTE_% REPAIR_HOLD_CELLS))
 endif
-$(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/$(FINAL_SOURCE)/$(FINAL_SOURCE).odb,FLOW_% DESIGN_% FINAL_%))
+$(eval $(call fingerprint,final,flow/final.tcl flow/clock_report.tcl flow/corner_timing.tcl scripts/timing_procs.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/$(FINAL_SOURCE)/$(FINAL_SOURCE).odb,FLOW_% DESIGN_% FINAL_%))
 
 # stream, from the DEF that the final stage writes beside its database
 # A block's layout comes after the kit's, so that its own copies of the cells add nothing new.

@@ -11,7 +11,7 @@ setup_design
 proc extract {odb spef} {
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -exit flow/extract.tcl >[file rootname $spef]_extract.log 2>@1
-  read_spef $spef
+  read_spef_per_corner $spef
 }
 
 # parasitics of the routed wires, then the constraints
@@ -183,7 +183,7 @@ write_db $out/eco.odb
 # reports on the extracted wires, with the port budgets taken again from them
 extract $out/eco.odb $out/eco.spef
 read_constraints $::env(FLOW_SDC)
-report_tree eco "after repair"
+report_tree eco "after repair" [list $out/eco.odb $out/eco.spef]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 set worst 0.0
 foreach pin [get_pins -hierarchical *] {

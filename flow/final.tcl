@@ -22,13 +22,13 @@ write_verilog -remove_cells $::env(FINAL_PHYSICAL_CELLS) $out/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FINAL_RC_RULES)
 write_spef $out/final.spef
-read_spef $out/final.spef
+read_spef_per_corner $out/final.spef
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
 # reports
-report_tree final "after routing"
+report_tree final "after routing" [list $out/final.odb $out/final.spef]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set area 0.0
@@ -42,6 +42,4 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "final: cells and taps %.1f um2 over a core of %.1f um2, utilization %.1f%%" \
   $area $core_area [expr {100.0 * $area / $core_area}]]
-report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout input_pin} -digits 1 > $out/setup.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew capacitance fanout input_pin} -digits 1 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

@@ -44,7 +44,7 @@ set block [ord::get_db_block]
 # The port budgets count from the mean clock arrival when the constraints are read, so the
 # parasitics come first.
 setup_design
-read_spef $out/[expr {$part eq "report" ? "eco" : "route"}].spef
+read_spef_per_corner $out/[expr {$part eq "report" ? "eco" : "route"}].spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 sta::redirect_string_begin
@@ -53,8 +53,10 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
   error "eco: drivers left in part without parasitics:\n$annotation"
 }
-set when [dict create clock "before repair" route "before the delay cells" report "after repair"]
-report_tree eco [expr {[dict exists $when $part] ? [dict get $when $part] : "before round $::env(ECO_ROUND) of the cells"}]
+set when [dict create clock "before repair" route "before the delay cells"]
+if {$part ne "report"} {
+  report_tree eco [expr {[dict exists $when $part] ? [dict get $when $part] : "before round $::env(ECO_ROUND) of the cells"}]
+}
 
 # flavours of a cell that share its layout, fastest first
 proc flavours {master} {
@@ -570,9 +572,10 @@ proc candidate {pin side} {
 }
 
 # 5. the stage's figures on the extracted wires of its database, as the final stage and sign-off read
-# them. Setup paths within ECO_SETUP_MARGIN ps of missing first turn one cell faster, where hold keeps
-# ECO_GUARD ps at it: the hold repair leaves setup as low as it may, and a path that this timer read
-# at +0.1 ps read -0.05 ps in sign-off's (run A26).
+# them, each mode and corner in a session of its own (report_corners, flow/clock_report.tcl). Setup
+# paths within ECO_SETUP_MARGIN ps of missing first turn one cell faster, where hold keeps ECO_GUARD
+# ps at it: the hold repair leaves setup as low as it may, and a path that this timer read at +0.1 ps
+# read -0.05 ps in sign-off's (run A26).
 if {$part eq "report"} {
   set moved [dict create]
   set paths {}
@@ -595,15 +598,8 @@ if {$part eq "report"} {
   if {$turned} {
     write_db $out/eco.odb
   }
-  foreach scene {ss ff} {
-    puts [format "eco: %s, setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps, %d endpoints" \
-      $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] \
-      [llength [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
-  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
-  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $out/hold.rpt
-  report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $out/setup.rpt
+  report_tree eco "after repair" [list $out/eco.odb $out/eco.spef]
   exit
 }
 

@@ -43,8 +43,9 @@ puts "fix: [llength $shorts] shorts to a supply left by the ECO"
 # hold endpoints within the margin on the ECO's extracted wires
 # The ECO's last flavour turns for setup can leave a few (run R1: its timer read 3.6 ps at FF, and
 # sign-off -0.18 ps from tile 7's ctx_out_data[17] into the egress, a path with no cell of the top on
-# it). Each gets a delay cell of its own right ahead of it where setup keeps ECO_HOLD_SETUP ps.
-read_spef $::env(FLOW_BUILD)/eco/eco.spef
+# it; the timer read the SPEF for both corners at once, see read_spef_per_corner). Each gets a delay
+# cell of its own right ahead of it where setup keeps ECO_HOLD_SETUP ps.
+read_spef_per_corner $::env(FLOW_BUILD)/eco/eco.spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -32,6 +32,16 @@ proc setup_design {} {
   set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(FLOW_LAYER_ADJUSTMENT)
 }
 
+# Each corner reads the parasitics for itself. Read once without -corner, the fast corner's nets
+# keep the slow corner's pin capacitances: on run R1b's final database its clock then arrived 7 ps
+# early on average, and hold at ff read 4.7 ps better than sign-off on the paths from the tiles'
+# outputs into the egress.
+proc read_spef_per_corner {file} {
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
+}
+
 # Reads the constraints and stops on any warning, so that a name that matches nothing is an error.
 proc read_constraints {file} {
   utl::redirectStringBegin

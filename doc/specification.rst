@@ -566,11 +566,16 @@ fixed at RTL freeze from the measured scanned area and is never enlarged.
 With five ALU slots the flow measures 4,121 um\ :sup:`2` after scan, which
 gave a core of 71.442 um by 114.480 um. Routed, that tile held 12.8% more
 cell and tap area than its scanned netlist and reached 56.8%, so the
-outline now takes a growth of 1.13 in place of 1.07, which gives a core of
-73.440 um by 117.720 um, snapped to the site (0.054 um) and row (0.27 um)
-grid. A margin of 1.08 um on every side keeps the M5 straps clear of the
-north and south pins, so the die is 75.600 um by 119.880 um (runs T5 and
-T6).
+outline now takes a growth of 1.13 in place of 1.07. A margin of 1.08 um
+on every side keeps the M5 straps clear of the north and south pins, and
+the 1.6 is the die's, margins included. The die's width is the nearest
+multiple of 0.432 um, which holds whole sites (0.054 um) and keeps each
+tile's corner on the top's M4 and M5 tracks (0.048 um) at the top's tile
+pitch, and the core's height is the next whole row (0.27 um) above 1.6
+times that width. The die is then 75.168 um by 120.420 um (1.602) and the
+core 73.008 um by 118.260 um. The earlier outline, 75.600 um by
+119.880 um, took the 1.6 for the core alone and left the die at 1.586
+(runs T5 to T8 and R1).
 
 .. list-table::
    :header-rows: 1
@@ -609,8 +614,8 @@ bands. With the planned tile the top is about 640 um by 128 um.
 
 The placed top uses a west and an east zone of 9.99 um, channels of
 4.32 um and north and south bands of 9.99 um. With the five-slot tile at
-its final outline the pitch is 79.920 um and the die 655.020 um by
-139.860 um. The channels take only buffers, so that no register sits west
+its final outline the pitch is 79.488 um and the die 651.564 um by
+140.400 um. The channels take only buffers, so that no register sits west
 of a tile whose data it takes from the east.
 
 Each egress bit keeps its three delay registers and its merge register in
@@ -763,7 +768,7 @@ Bumps
 -----
 
 The top is fed from flip-chip bumps on a square array of 50 um pitch, each
-a 16 um pad. On the 655.02 um by 139.86 um die the array has 13 columns and
+a 16 um pad. On the 651.564 um by 140.40 um die the array has 13 columns and
 3 rows. VDD and VSS alternate along every row and every column, with VDD at
 the south-west bump, so each rail has bumps in all three rows and in every
 column.
@@ -780,9 +785,9 @@ column.
    * - Bumps
      - 20 VDD (the four corners among them), 19 VSS
    * - South-west bump's centre from the die's west and south edges
-     - 27.51 um and 19.93 um, which centres the array on the die
+     - 25.782 um and 20.20 um, which centres the array on the die
    * - Range of that position
-     - 8.0 to 47.02 um in x, 8.0 to 31.86 um in y
+     - 8.0 to 43.564 um in x, 8.0 to 32.40 um in y
 
 With rows of one rail, as run A12's map had them, the three rows give one
 rail two rows and the other one, whose bumps then lie 75 um from the die's
@@ -796,9 +801,10 @@ map, 1.64% at the worst, and with VDD in them the worst is 1.40% on VSS.
 The range covers every position that keeps each pad on the die, and the
 grid must meet the limit over all of it, since the map's place against the
 die is the package's. The worst position is a corner of the range: at x
-8.0 um and y 31.86 um the east column lies 47 um from the east edge, where
+8.0 um and y 32.40 um the east column lies 43.6 um from the east edge, where
 the egress registers draw the most, and the south row 32 um above the
-south band. The tile pitch is not a multiple of 50 um either, so the tile's
+south band. That corner was found on the earlier die of 655.02 um by
+139.86 um (range 8.0 to 47.02 um in x, 8.0 to 31.86 um in y). The tile pitch is not a multiple of 50 um either, so the tile's
 grid is checked in all eight bump phases by a flat analysis.
 
 Top grid
@@ -827,7 +833,7 @@ cells in the zones, channels and bands through their M1 and M2 rails.
        pattern over the tiles, bands and zones, and one more at each zone's
        outer end, 0.5 um inside the core
      - 0.544, 0.544
-     - 9.99 (an eighth of the tile pitch)
+     - 9.936 (an eighth of the tile pitch)
    * - M6, horizontal
      - One pair along each band, over the row nearest its middle, each
        strap centred on a rail of its net
@@ -837,7 +843,7 @@ cells in the zones, channels and bands through their M1 and M2 rails.
      - Pairs halfway between the M7 pairs, in the bands over the tiles'
        width
      - 0.09, 0.054
-     - 9.99
+     - 9.936
    * - M1, M2
      - Rails in the zones, channels and bands
      - 0.018
@@ -918,7 +924,7 @@ VDD and 1.24% on VSS, both at tile 7; at the worst position of the map it
 reads 1.40% (1.75%) on VSS at an egress clock buffer in the south band
 under tile 7, 1.03% of it in the mesh.
 
-The band straps take 9 of the 278 M3 tracks in every 9.99 um of a band,
+The band straps take 9 of the 276 M3 tracks in every 9.936 um of a band,
 and 10 of its 152 M6 tracks along its length.
 
 Verification

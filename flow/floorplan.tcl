@@ -42,12 +42,17 @@ if {[info exists ::env(FLOORPLAN_OUTLINE)]} {
   }
 
   # outline
+  # The aspect is the die's, margins included. Its width is the nearest multiple of
+  # FLOORPLAN_WIDTH_STEP, which holds whole sites, and the core's height the next whole row above.
   set core_area [expr {$::env(FLOORPLAN_GROWTH) * $scanned / $::env(FLOORPLAN_UTILIZATION)}]
-  set width [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
-  set width [expr {ceil($width / $site_width) * $site_width}]
-  set height [expr {ceil($::env(FLOORPLAN_ASPECT) * $width / $row_height) * $row_height}]
+  set aspect $::env(FLOORPLAN_ASPECT)
   set margin_x [expr {round($::env(FLOORPLAN_MARGIN) / $site_width) * $site_width}]
   set margin_y [expr {round($::env(FLOORPLAN_MARGIN) / $row_height) * $row_height}]
+  set linear [expr {2 * $aspect * $margin_x - 2 * $margin_y}]
+  set width [expr {(sqrt($linear * $linear + 4 * $aspect * $core_area) - $linear) / (2 * $aspect)}]
+  set step $::env(FLOORPLAN_WIDTH_STEP)
+  set width [expr {round(($width + 2 * $margin_x) / $step) * $step - 2 * $margin_x}]
+  set height [expr {ceil(($aspect * ($width + 2 * $margin_x) - 2 * $margin_y) / $row_height) * $row_height}]
   initialize_floorplan -site $::env(FLOW_SITE) \
     -die_area [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]

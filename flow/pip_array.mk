@@ -99,7 +99,7 @@ export GRID_EGRESS_GAP = 0.216
 export BUMP_TOML = signoff/pip_array.bumps.toml
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
-export BUMP_OFFSET = 27.51 19.93
+export BUMP_OFFSET = 25.782 20.2
 export BUMP_FIRST = VDD
 
 # placement

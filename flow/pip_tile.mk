@@ -28,6 +28,9 @@ export FLOORPLAN_GROWTH = 1.13
 export FLOORPLAN_ASPECT = 1.6
 # The core stands 1.08 um inside the die, so that the M5 straps end short of the north and south pins.
 export FLOORPLAN_MARGIN = 1.08
+# The top places the tiles' corners on the M4 and M5 tracks (0.048 um) with channels of 4.32 um, so
+# the die's width is a multiple of that pitch and of the site (0.054 um).
+export FLOORPLAN_WIDTH_STEP = 0.432
 export FLOORPLAN_TAP_DISTANCE = 25
 export FLOORPLAN_PINS = flow/pip_tile_pins.tcl
 

@@ -27,7 +27,8 @@ if {![dict exists $targets $design]} {
   error "no floorplan targets for $design"
 }
 set target [dict get $targets $design]
-set aspect_tolerance 0.02
+# The die's height snaps to whole rows (0.27 um), within 0.004 of the aspect on a 75 um tile.
+set aspect_tolerance 0.005
 
 set failures 0
 proc item {name passed text} {
@@ -127,11 +128,11 @@ if {[dict exists $target utilization]} {
 }
 if {[dict exists $target aspect]} {
   set aspect [dict get $target aspect]
-  set ratio [expr {double([$core dy]) / [$core dx]}]
+  set ratio [expr {double([$die dy]) / [$die dx]}]
   set setting $::env(FLOORPLAN_ASPECT)
   item aspect [expr {abs($ratio - $aspect) <= $aspect_tolerance && abs($setting - $aspect) <= $aspect_tolerance}] \
-    [format "core %s x %s um, height %.3f times the width, FLOORPLAN_ASPECT %s; %s within %s" \
-      [um [$core dx]] [um [$core dy]] $ratio $setting $aspect $aspect_tolerance]
+    [format "die %s x %s um, height %.3f times the width, FLOORPLAN_ASPECT %s; %s within %s" \
+      [um [$die dx]] [um [$die dy]] $ratio $setting $aspect $aspect_tolerance]
 }
 
 # tiles in one row, unflipped, at a pitch of tile width and channel

@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/clock_report.tcl
+source flow/clock_split.tcl
 
 set out $::env(FLOW_BUILD)/eco
 
@@ -85,6 +86,14 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "eco: [dict size $slow_nets] nets with pins over $::env(ECO_SLEW_TARGET) ps: [dict keys $slow_nets]"
 
+set slow_clocks 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    incr slow_clocks
+  }
+}
+puts "eco: $slow_clocks clock pins over $::env(ECO_CLOCK_SLEW) ps"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -94,7 +103,7 @@ foreach inst [$block getInsts] {
 # Every other net is held, so that its wires stay.
 # With no such net, nothing is buffered and, unless the settings name nets to route again, the
 # router does not run: the routed wires stand as they are.
-set reroute [expr {[dict size $slow_nets] > 0 || [llength $::env(ECO_REROUTE_NETS)] > 0}]
+set reroute [expr {[dict size $slow_nets] > 0 || $slow_clocks > 0 || [llength $::env(ECO_REROUTE_NETS)] > 0}]
 if {$reroute} {
   global_route -start_incremental
 }
@@ -104,6 +113,9 @@ if {[dict size $slow_nets] > 0} {
   unset_dont_touch [dict values $slow_nets]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   unset_dont_touch [get_nets *]
+}
+if {$slow_clocks > 0} {
+  split_slow_clock_pins eco $::env(ECO_CLOCK_SLEW) $::env(CTS_BUFFERS)
 }
 
 # legalize the new and resized cells alone

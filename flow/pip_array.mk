@@ -180,6 +180,8 @@ export ECO_SETUP_MARGIN = 3
 # 64.5 ps at TT: a slew that the wire sets reads about 1.06 times as much at SS as at TT, so 60 ps at
 # SS stands for about 57 ps at TT.
 export ECO_CLOCK_SLEW = 60
+# Old cells within this many um of a new cell are free to move in the ECO's legalization.
+export ECO_NEIGHBOUR = 2
 export ECO_VIOLATION_REPORT = $(FLOW_BUILD)/route/drc.rpt
 export ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 

@@ -16,6 +16,7 @@ source flow/platform.tcl
 source flow/clock_report.tcl
 source flow/pip_array_nets.tcl
 source flow/pip_array_arrival.tcl
+source flow/clock_split.tcl
 
 set out $::env(FLOW_BUILD)/eco
 set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "clock"}]
@@ -295,48 +296,7 @@ if {$part eq "route"} {
   }
   global_route -start_incremental
 
-  # Clock pins over the slew limit: a leaf net of the tree can gather registers far apart (run A24:
-  # seven link registers 73 um north of their leaf buffer, 63.5 ps at TT against 60). Those pins move
-  # to a buffer of the tree's kind placed halfway between the leaf buffer and them.
-  set slow [dict create]
-  set slow_nets [dict create]
-  # The tiles' clock pins stay on their branches, balanced as they are.
-  foreach pin [all_registers -clock_pins] {
-    if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]
-        && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-      set net [get_nets -of_objects $pin]
-      dict lappend slow [get_full_name $net] $pin
-      dict set slow_nets [get_full_name $net] $net
-    }
-  }
-  set index 0
-  dict for {name pins} $slow {
-    set net [dict get $slow_nets $name]
-    # A net with no other load gains nothing from a buffer.
-    if {[llength $pins] == [llength [get_pins -of_objects $net -filter "direction == input"]]} {
-      puts "eco: [llength $pins] clock pins of $name over $::env(ECO_CLOCK_SLEW) ps are all its loads, and stay"
-      continue
-    }
-    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-    set origin [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-      set x [expr {$x + [lindex $location 0]}]
-      set y [expr {$y + [lindex $location 1]}]
-    }
-    set dbu [$block getDefUnits]
-    set x [expr {([lindex $origin 0] + $x / [llength $pins]) / 2.0 / $dbu}]
-    set y [expr {([lindex $origin 1] + $y / [llength $pins]) / 2.0 / $dbu}]
-    incr index
-    insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
-    # The new net's name gets a number appended, so it is found from a moved pin.
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    puts [format "eco: %d clock pins of %s over %.1f ps moved to a buffer at (%.1f, %.1f)" \
-      [llength $pins] $name $::env(ECO_CLOCK_SLEW) $x $y]
-  }
+  split_slow_clock_pins eco $::env(ECO_CLOCK_SLEW) $::env(CTS_BUFFERS)
 
   # The repair keeps ECO_GUARD ps of setup: without it, A26's repair put a second delay cell on an
   # engine response input, whose setup sign-off then read at -0.05 ps.
@@ -425,15 +385,47 @@ if {$part eq "route"} {
   }
   puts "eco: [dict size $ends] endpoints within their hold margin after the repair, $index given a delay cell of their own, $skipped left for setup"
 
+  # Old cells within ECO_NEIGHBOUR um of a new cell stay free to make room for it: with every old
+  # cell locked, run R2's legalization left 80 of its new cells unplaced among the egress registers
+  # (DPL-0036). Moved cells have their nets routed again with the new ones.
+  set reach [expr {round($::env(ECO_NEIGHBOUR) * [$block getDefUnits])}]
+  set step $reach
+  set near [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set box [$inst getBBox]
+      dict set near [expr {[$box xMin] / $step}],[expr {[$box yMin] / $step}] 1
+    }
+  }
   set locked {}
+  set neighbours 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      set box [$inst getBBox]
+      set free 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          if {[dict exists $near [expr {[$box xMin] / $step + $dx}],[expr {[$box yMin] / $step + $dy}]]} {
+            set free 1
+          }
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set free 0
+        }
+      }
+      if {$free} {
+        incr neighbours
+        continue
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  puts "eco: $neighbours cells beside the new ones left free to move"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -68,6 +68,9 @@ export ECO_SETUP_MARGIN = 3
 export ECO_ROUNDS = 4
 export ECO_SLEW_TARGET = 300
 export ECO_SLEW_MARGIN = 40
+# Clock pins over this slew (ps) at SS move to a buffer of their own. Sign-off's limit is 60 ps at
+# TT, which a wire's slew reads about 1.06 times over at SS (the top's A26 record).
+export ECO_CLOCK_SLEW = 62
 # No net is routed again by name: T6's ECO router stopped on a scan net that the ECO had not
 # touched (DRT-1231), which that run named here; the name belonged to that netlist alone.
 export ECO_REROUTE_NETS =

@@ -499,15 +499,61 @@ is global-route overflow. Area is the placed standard-cell area.
 
    * - X1
      - top
-     - ``a2ac2d5`` and a buffer at each tile pin, on R1's placement
+     - ``a2ac2d5`` and a buffer at each tile pin, on R1's placement; then band taps at the zone's ends (``97dcdde``)
      - global route
-     - -11.7
-     - -17.9
-     - -3.3
+     - -11.7; -2.9
+     - -17.9; -4.6
+     - -3.3; -17.7
      - 0
      -
      -
      - :doc:`x1-top-tile-pin-buffers`
+   * - X2
+     - both
+     - ``f53e6b9`` with the tile's die at 1.602, 4 threads; then band taps
+     - tile: clock tree; top: global route
+     - +17.5; -4.7
+     - 0; -8.7
+     - -39.2; -13.7
+     - 0
+     -
+     -
+     - :doc:`x2-tile-die-aspect`
+
+   * - P1
+     - top
+     - ``a2ac2d5``, egress registers fixed in slots that skip the band straps, on R1's inputs, 4 threads
+     - clock tree
+     - +11.5
+     - 0
+     - -70.7 (before repair)
+     -
+     -
+     -
+     - :doc:`p1-top-egress-rows`
+   * - V4
+     - both
+     - ``a2ac2d5``, SPEF read for each corner, on R1b's databases
+     - final stage's timing against sign-off
+     - +4.5
+     - 0
+     - +0.2
+     -
+     -
+     -
+     - :doc:`v4-flow-timer-corners`
+
+   * - R2
+     - both
+     - ``1464509``
+     - make signoff from a clean checkout, stopped in the top's ECO (DPL-0036) after 1 h 37 min; tile SIGNOFF FAIL (one clock pin at 77.0 ps)
+     - +14.6 (tile)
+     - 0
+     - +7.8 (tile)
+     - 0
+     - 0 (tile); 3 (top's route)
+     -
+     - :doc:`r2-second-clean-run`
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -532,7 +578,7 @@ with its tiles by their Liberty (A12's final database).
 T7's slack is the global route stage's. A19's, A20's and A23's are on the
 global route's wires before the repair; A21's and A22's after it, as
 are A24's and A25's.
-T8's, A26's are sign-off's (setup at SS, hold at its worst corner);
-T9's and X1's are the global route stage's after the repair. E1's, R1's and R1b's
+T8's, A26's are sign-off's (setup at SS, hold at its worst corner); R2's the tile's final stage's;
+T9's, X1's and X2's are the global route stage's after the repair. E1's, R1's and R1b's
 are sign-off's (setup at SS, hold at its worst corner); the Area column
 of R1 and R1b is the top's sign-off cell area.

@@ -24,6 +24,13 @@ are named, and development figures of earlier runs elsewhere. The
 hand-off files below were built in R1b and checked against their
 manifest.
 
+The flow after release 1.0 draws the tile 1.6 times as tall as wide, die
+margins included: the tile at 75.168 um by 120.420 um, the array at
+651.564 um by 140.400 um with a tile pitch of 79.488 um, and the bump
+map centred on that die (south-west bump at 25.782 um and 20.20 um). No
+hand-off has been built at that outline yet (runs R2 and R2b stopped in
+the array's ECO), so the sizes below are release 1.0's.
+
 Outline and pins
 ================
 

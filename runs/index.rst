@@ -555,6 +555,18 @@ is global-route overflow. Area is the placed standard-cell area.
      -
      - :doc:`r2-second-clean-run`
 
+   * - R2b
+     - both
+     - ``240ddf6`` on R2's build
+     - tile ECO to sign-off: SIGNOFF FAIL (one port register's skew); top ECO stopped again (DPL-0036)
+     - +14.3 (tile)
+     - 0
+     - +8.1 (tile)
+     -
+     - 0 (tile's ECO router)
+     -
+     - :doc:`r2-second-clean-run`
+
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
 
@@ -578,7 +590,7 @@ with its tiles by their Liberty (A12's final database).
 T7's slack is the global route stage's. A19's, A20's and A23's are on the
 global route's wires before the repair; A21's and A22's after it, as
 are A24's and A25's.
-T8's, A26's are sign-off's (setup at SS, hold at its worst corner); R2's the tile's final stage's;
+T8's, A26's are sign-off's (setup at SS, hold at its worst corner); R2's and R2b's the tile's final stage's;
 T9's, X1's and X2's are the global route stage's after the repair. E1's, R1's and R1b's
 are sign-off's (setup at SS, hold at its worst corner); the Area column
 of R1 and R1b is the top's sign-off cell area.

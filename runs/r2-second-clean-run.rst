@@ -129,4 +129,41 @@ Two fixes follow from R2 (commit after ``1464509``):
 - The top's ECO leaves old cells within 2 um of a new one free to move in
   its legalization (``ECO_NEIGHBOUR``), and routes their nets again.
 
-Run R2b takes R2's build folder on with them.
+R2b: R2's build taken on
+========================
+
+R2b ran the tile's ECO and later stages again on R2's build with those
+two changes, then the tile's sign-off and the top's ECO.
+
+The tile's ECO moved the one slow clock pin to a buffer at (17.2, 47.0)
+um and routed its two nets again (0 violations after the router's passes
+over the whole tile, 12 minutes); its final stage read setup +14.3 ps at
+SS and hold +8.1 ps at FF. Sign-off then passed the clock slew and failed
+the same register on port skew::
+
+    FAIL  clocks       7 of 10 items passed, 432 s
+            fail port_skew/func/SS/core_clk: 0.060708 ns (at most 0.04445), eng_req_valid$_DFF_P_/CLK at 0.2872, mean 0.2265; 1 of 2120 port registers over
+    SIGNOFF FAIL pip_tile (not signed off): 27 passed; failed: clocks
+
+The buffer adds its delay to a register that already came last, 68 um
+from its leaf. A register that the tree builder strands this far needs a
+leaf of its own near it, built with the tree, rather than a buffer added
+after routing; that has not been done.
+
+The top's ECO stopped again at the same legalization, with 3,371 old
+cells beside the new ones free to move::
+
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [INFO DPL-0034] Detailed placement failed on the following 79 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+A rerun of its route part with the cells' positions written before the
+legalization placed the cells that failed: 80 of them are HB4xp67 hold
+cells, all in the east zone at x 642 to 649 um and y 60 to 100 um, where
+the egress registers stand fixed in every row. The hold misses behind
+them are on paths into the egress registers at FF, which the per-corner
+parasitics now show as sign-off does; R1's ECO, reading FF with the slow
+corner's pin loads, saw a quarter of them. The cause lies in the egress
+clock tree's arrivals at FF (the latest egress register at 575.6 ps at SS
+against branches up to 536.7 ps), not in the legalizer, and has not been
+fixed.

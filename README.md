@@ -60,11 +60,37 @@ listed with its cause in `signoff/pending`:
 - the tile's utilization (56.1% against 54%) and aspect (1.586 against
   1.6).
 
-Trial E1 on run A26's routed database took the ingress hand-off and flat
-timing to pass with larger clock delay cells and hold margins at the
-tiles' boundary in the ECO (`runs/e1-top-eco-boundary.rst`). The commit
-after the release adds those changes to the top's ECO stage; they have
-not been in a full run.
+## After release 1.0
+
+The flow has changed since the release, and its one full run so far, R2
+(`runs/r2-second-clean-run.rst`), did not reach sign-off at the top:
+
+- The tile is 1.6 times as tall as wide with its die margins (75.168 um
+  by 120.420 um, aspect 1.602), on a pitch that keeps the tile pins on the
+  top's tracks; the top follows at 651.564 um by 140.400 um, with the
+  bump map centred again (run X2).
+- Each tile clock pin has a buffer of its own and each tile's branch its
+  own delay chain, and the band sinks over the end tiles have band taps of
+  their own (run X1). In R2 the tile pins came 301.7 to 307.6 ps after
+  the clock port at the clock tree stage, 6 ps apart (R1: 19 ps).
+- The egress registers stay fixed in slots that skip the band straps
+  (run P1). R2's placed top passes every item of the floorplan check.
+- The ECO, fix and final stages read the parasitics for each corner and
+  print each mode and corner from a session of its own, which on R1b's
+  databases equalled sign-off within 0.05 ps (run V4). The ECO has E1's
+  larger clock delay cells and boundary hold margins (run E1).
+
+R2 routed both levels (2 h 2 min to its end). The tile missed sign-off
+on one clock pin (77.0 ps at TT against 60), a register 68 um from its
+leaf buffer, and passed every other item. The tile's ECO now splits such
+pins; taken on from R2's build (R2b), that passed the slew but the
+register then missed the port skew (60.7 ps from the mean at SS against
+44.45), so the tile of the current flow is not signed off. The top's ECO
+stopped in R2 and R2b: 80 hold cells on paths into the egress found no
+site in the east zone (DPL-0036), also with the old cells around them set
+free. The hold misses at FF into the egress, which the per-corner
+parasitics now show as sign-off does, are the next work. Release 1.0's
+figures stay those of R1 and R1b.
 
 ## Targets
 
@@ -84,8 +110,8 @@ R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
 | Tile hold | no violation | +11.2 ps at FF, the worst corner (sign-off) | R1 |
 | Tile slew at SS | 320 ps | met (sign-off); 275.4 ps at most on T8's database, which R1 repeats | R1, T8 |
 | Tile insertion and skew | 350 ps; part of 100 ps | mean arrival 227.1 ps at SS, skew 34.8 ps (sign-off) | R1 |
-| Tile utilization | 54% routed | 56.1% (miss) | R1 |
-| Tile aspect | 1.6 | core 1.603, die 1.586 (miss) | R1 |
+| Tile utilization | 54% routed | 56.4% on the 1.6 outline (miss); R1 56.1% | R2 |
+| Tile aspect | 1.6 | die 1.602 (75.168 um by 120.420 um); R1's die 1.586 | R2 |
 | Tile DRC, LVS | clean | clean: the router ends at 0 violations, DRC in the windows that the deck ran on, LVS (sign-off) | R1 |
 | Top setup at SS | 889 ps | +4.5 ps (sign-off); R1 +4.4 ps | R1b |
 | Top hold | no violation | +0.23 ps at FF, the worst corner (sign-off); R1 -0.18 ps at one endpoint at FF | R1b |
@@ -95,8 +121,8 @@ R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 35.3 ps (sign-off) | R1 |
 | Top global-route overflow, router | none | none at the first global route; the detailed route leaves 5 violations, the ECO's router 2 shorts, the fix stage's router 0 | R1, R1b |
 | Top DRC, LVS | clean | clean: the fix stage's router ends at 0 violations, DRC in the 185 of 924 windows that the deck ran on, LVS (sign-off) | R1b |
-| Region utilization | 60% at most after global placement | 59.9% at most, the east zone after placement (own floorplan check) | R1b |
-| Context output pins | level with their egress rows | 5 context output pins a row off their egress register (miss; own floorplan check) | R1b |
+| Region utilization | 60% at most after global placement | 58.6% at most, the east zone after placement (own floorplan check); R1b 59.9% | R2 |
+| Context output pins | level with their egress rows | every pin level with its register's row (own floorplan check); R1b 5 pins a row off | R2 |
 | Flat timing, both levels | no violation | setup +4.5 ps at SS; hold -1.7 ps at SS and -3.3 ps at FF across a tile's boundary, in func and shift (miss; own check) | R1b |
 | SLVT share | 32% of cells at most | tile 7.8%, top 4.7% | R1 |
 | Top static IR drop | 1.6% at the workload | 1.38% at worst (sign-off); R1 1.38% | R1b |
@@ -128,13 +154,16 @@ phases, which pass; `make signoff` from a clean checkout in one session
 (3 h 14 min).
 
 Open, each with its figure and cause in `signoff/pending`: the clock
-hand-offs (four over 25 ps), flat timing across both levels (hold -1.7
-ps at SS and -3.3 ps at FF across the tiles' boundary), five context output pins in the
-floorplan check, and the tile's utilization (56.1%) and aspect (1.586).
-The top's placement does not repeat from the same inputs, so its later
-figures move from run to run (A26 and R1 differ from the placement on).
-The ECO stage's own timer reads the port budgets with both corners
-loaded, and on E1's database read setup 2.7 ps better than sign-off.
+hand-offs (four over 25 ps in R1), flat timing across both levels (hold
+-1.7 ps at SS and -3.3 ps at FF across the tiles' boundary in R1b), and
+the tile's utilization (56.4% in R2). R2 closed the floorplan check's
+context pins and the tile's aspect, but its top stopped in the ECO's
+legalization, so the hand-offs and flat timing of the current flow are
+not measured. The top's placement does not repeat from the same inputs,
+so its later figures move from run to run (A26 and R1 differ from the
+placement on). The ECO's repair sessions still load both corners, so
+their port budgets count from one reference register, about 1.5 ps
+pessimistic for setup on port paths (run V4).
 
 ## Layout of the repository
 
@@ -184,7 +213,8 @@ side. `make signoff` (`scripts/signoff.sh`) builds both levels that way,
 runs the tile's sign-off beside the top's last stages and the top's
 sign-off after it, and the own checks of both levels beside them, and
 writes every step's and stage's time to `build/signoff_steps/times.rst`.
-From a clean checkout it took 3 h 14 min (run R1). The tile's stages
+From a clean checkout it took 3 h 14 min (run R1); R2's routing of both
+levels took 1 h 32 min, with the tile's route at 48 minutes. The tile's stages
 repeat exactly at their thread count (R1 printed T8's figures); the
 top's placement does not, so a top run can differ from the last one
 from its placement on.

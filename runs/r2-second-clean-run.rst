@@ -145,6 +145,12 @@ the same register on port skew::
             fail port_skew/func/SS/core_clk: 0.060708 ns (at most 0.04445), eng_req_valid$_DFF_P_/CLK at 0.2872, mean 0.2265; 1 of 2120 port registers over
     SIGNOFF FAIL pip_tile (not signed off): 27 passed; failed: clocks
 
+.. image:: pictures/pip_tile_final_r2b.png
+   :width: 300
+
+The routed tile of R2b, registers coloured by unit (``make pictures
+PICTURE_STAGE=final``).
+
 The buffer adds its delay to a register that already came last, 68 um
 from its leaf. A register that the tree builder strands this far needs a
 leaf of its own near it, built with the tree, rather than a buffer added

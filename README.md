@@ -19,8 +19,9 @@ The routed top of the release (run R1b), 655.020 um by 139.860 um: the
 eight tiles as outlines, the top's registers coloured by unit in the bands
 over and under the tiles and in the west and east zones; the orange
 columns over and under tile 7 and in the east zone are the egress delay
-registers. The routed tile (75.600 um by 119.880 um) is in
-`runs/pictures/pip_tile_final.png`.
+registers. The routed tile of the release (75.600 um by 119.880 um) is in
+`runs/pictures/pip_tile_final.png`, and the tile of the current flow
+(75.168 um by 120.420 um, run R2b) in `runs/pictures/pip_tile_final_r2b.png`.
 
 ## Release 1.0
 

@@ -567,6 +567,18 @@ is global-route overflow. Area is the placed standard-cell area.
      -
      - :doc:`r2-second-clean-run`
 
+   * - U1
+     - tile
+     - ``a2ac2d5`` with hold cells sized to need, scan chains by clock leaf and delay cells as input buffers, on R1's placement, 4 threads (not in the flow)
+     - global route; one detailed route
+     - +14.6
+     - 0
+     - +15.0 (global route); +5.8 (routed)
+     - 0
+     - 0
+     - 4,662
+     - :doc:`u1-tile-hold-cells`
+
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
 

@@ -532,7 +532,12 @@ Modes
 
 Every flip-flop is a scan flip-flop except the flops of the reset
 synchronizers. The tile has 16 chains from ``scan_in[15:0]`` on the west
-edge to ``scan_out[15:0]`` on the east edge, stitched by location. In the
+edge to ``scan_out[15:0]`` on the east edge, stitched by location before
+the clock tree and ordered again once the tree is built: each chain keeps
+its flops and ports and visits them clock leaf by clock leaf, nearest
+first, since a scan path between two leaves needs a hold cell far more
+often than one within a leaf (trial U1: 1,923 of 2,760 links between
+leaves carried one, 72 of 2,515 within one). In the
 top, core chain ``c`` runs from ``scan_in[c]`` through the west zone, tiles 0
 to 7 in order, picking up the band flops over and under each tile between
 that tile and the next, and the east zone to ``scan_out[c]``. Within each
@@ -544,6 +549,22 @@ fabric clock flops form chain 16 of their own. No chain mixes clocks. The chains
 use ASAP7's SDFH cells, whose output is inverted, so the data at
 ``scan_out`` is the shifted pattern inverted once for every flop in the
 chain.
+
+The tile's clock tree is the stock tree builder's, with one change: a
+register more than 55 um from its leaf buffer gets a leaf of its own, a
+buffer of the leaf's cell at the register, fed from the net that feeds the
+leaf. The builder clustered the tile's few ungated registers, which lie
+all over the tile, on two leaves, and left one 68 um from its buffer (run
+R2: 77.0 ps of clock slew at TT against 60).
+
+Hold cells are the kit's delay cells HB1 to HB4. The timing repair takes
+HB4, the most delay for its area, however little a path lacks; after each
+hold repair at the global route each hold cell is made the smallest size
+that keeps its paths and its driver's at the hold and setup margins, and
+after the first a cell that its paths no longer need goes. The tile's
+input port buffers are HB4 delay cells: an input's minimum delay is 0
+against the mean clock arrival, and beside a plain buffer 811 inputs
+lacked 28 ps of hold at FF at the median (run R1).
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``pip_clock_gate``. Their
 test enable is ``scan_en``, so every register shifts in ``shift`` mode.

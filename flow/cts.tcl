@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/clock_report.tcl
+source flow/clock_split.tcl
 
 set out $::env(FLOW_BUILD)/cts
 
@@ -17,7 +18,16 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+if {[info exists ::env(CTS_LEAF_REACH)]} {
+  relay_far_sinks cts $::env(CTS_LEAF_REACH)
+  global_connect
+}
 detailed_placement
+
+# scan chains by leaf
+if {[info exists ::env(CTS_SCAN_ORDER)] && $::env(CTS_SCAN_ORDER) ne ""} {
+  source $::env(CTS_SCAN_ORDER)
+}
 estimate_parasitics -placement
 
 # constraints against the built tree

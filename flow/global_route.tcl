@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/clock_report.tcl
+source flow/hold_cells.tcl
 
 set out $::env(FLOW_BUILD)/global_route
 
@@ -31,6 +32,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
+size_hold_cells $::env(REPAIR_HOLD_MARGIN) $::env(REPAIR_SETUP_MARGIN) 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt {*}$::env(GLOBAL_ROUTE_OPTIONS)
@@ -45,6 +47,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_final.rpt 
 estimate_parasitics -global_routing
 
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+size_hold_cells $::env(REPAIR_HOLD_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt {*}$::env(GLOBAL_ROUTE_OPTIONS)

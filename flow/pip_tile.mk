@@ -44,8 +44,28 @@ export PLACE_DENSITY = 0.62
 export PLACE_SCAN_CHAINS = 16
 export PLACE_SCAN_COLUMN = 2.7
 export PLACE_SCAN_STITCH = flow/scan_stitch.tcl
+# The inputs' port buffers are delay cells. An input's minimum delay is 0 against the mean clock
+# arrival, and in run R1 811 of the inputs in use lacked 28 ps of hold at FF at the median beside a
+# BUFx2, which took an HB4 of their own.
+export PLACE_INPUT_BUFFER = HB4xp67_ASAP7_75t_R
 
 include flow/backend_settings.mk
+
+# Registers more than this many um from their leaf buffer get a leaf of their own when the tree is
+# built (flow/clock_split.tcl): run R2 left one 68 um from its leaf. The gated trees' leaves reached
+# up to 53 um in R2 and passed.
+export CTS_LEAF_REACH = 55
+
+# scan order after the tree
+export CTS_SCAN_ORDER = flow/scan_order.tcl
+
+# hold cells
+# The repair pads every path with HB4, the cell of most delay per area, 40 ps at FF, where run R1's
+# scan paths lacked 1.3 ps at the median and its data paths 9 ps. After each repair on the global
+# route each hold cell is made as small as its paths allow, and after the first one a cell that its
+# paths no longer need goes. Sized after the tree as well, on the placement's estimates, they came
+# to the same area, and the global route's repair added 259 cells rather than 199.
+export REPAIR_HOLD_SIZES = $(foreach size,1 2 3 4,*/HB$(size)xp67_ASAP7_75t_R)
 
 # repair on the global route
 # The extracted slews of the tile's slowest nets read up to 1.5 times the global route's estimate

@@ -8,7 +8,15 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # port buffers and electrical repair
-buffer_ports -inputs -outputs
+if {[info exists ::env(PLACE_INPUT_BUFFER)]} {
+  set delay_cells [get_lib_cells */$::env(PLACE_INPUT_BUFFER)]
+  unset_dont_use $delay_cells
+  buffer_ports -inputs -buffer_cell $::env(PLACE_INPUT_BUFFER)
+  set_dont_use $delay_cells
+  buffer_ports -outputs
+} else {
+  buffer_ports -inputs -outputs
+}
 repair_design
 global_connect
 

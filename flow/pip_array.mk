@@ -180,8 +180,9 @@ export ECO_SETUP_MARGIN = 3
 # 64.5 ps at TT: a slew that the wire sets reads about 1.06 times as much at SS as at TT, so 60 ps at
 # SS stands for about 57 ps at TT.
 export ECO_CLOCK_SLEW = 60
-# Old cells within this many um of a new cell are free to move in the ECO's legalization.
-export ECO_NEIGHBOUR = 2
+# Old cells within this many um of a new cell are free to move in the ECO's legalization, each reach
+# tried in turn until every new cell has a site (flow/pip_array_eco.tcl).
+export ECO_NEIGHBOUR = 2 3 4
 export ECO_VIOLATION_REPORT = $(FLOW_BUILD)/route/drc.rpt
 export ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 
@@ -202,6 +203,9 @@ export REPAIR_HOLD = 0
 export GLOBAL_ROUTE_HOLD = 1
 export GLOBAL_ROUTE_HOLD_EXCEPT = u_egress.* ctx_out_*
 export GLOBAL_ROUTE_HOLD_PER_PASS = 1000
+# Its hold cells are not sized to need after the repair (REPAIR_HOLD_SIZES, flow/hold_cells.tcl), as the
+# tile's are: tried on R2's tree, the first resize after the repair's own global route stopped with
+# EST-0104 (inconsistent parasitics state), with or without an incremental global route opened first.
 # the buffer that a clock gate's enable gets from its input port, kept from hold repair
 export GLOBAL_ROUTE_ENABLE_BUFFER = BUFx2_ASAP7_75t_SL
 # the delay cell that an input port's buffer becomes on a path that misses hold, and the setup slack

@@ -17,6 +17,7 @@ source flow/clock_report.tcl
 source flow/pip_array_nets.tcl
 source flow/pip_array_arrival.tcl
 source flow/clock_split.tcl
+source flow/hold_cells.tcl
 
 set out $::env(FLOW_BUILD)/eco
 set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "clock"}]
@@ -301,6 +302,12 @@ if {$part eq "route"} {
   # The repair keeps ECO_GUARD ps of setup: without it, A26's repair put a second delay cell on an
   # engine response input, whose setup sign-off then read at -0.05 ps.
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_GUARD)
+  # The repair's new delay cells, and those that the rounds of cells turned into a slower flavour,
+  # which are free to move already, take the smallest size that keeps their paths' margins: in R2b
+  # 80 of the repair's HB4 cells found no site in the east zone, whose rows stood 90% full.
+  size_new_hold_cells [lmap inst [$block getInsts] {expr {![dict exists $before [$inst getName]]
+    && [string match HB* [[$inst getMaster] getName]] ? $inst : [continue]}}] \
+    $::env(ECO_HOLD_CELLS) $::env(ECO_HOLD_MARGIN) $::env(ECO_GUARD)
 
   # The repair leaves some endpoints (RSZ-0064), among them register inputs behind a port's buffer
   # that also feeds a clock gate's enable, whose net the repair does not split (run A26). Each such
@@ -387,48 +394,67 @@ if {$part eq "route"} {
 
   # Old cells within ECO_NEIGHBOUR um of a new cell stay free to make room for it: with every old
   # cell locked, run R2's legalization left 80 of its new cells unplaced among the egress registers
-  # (DPL-0036). Moved cells have their nets routed again with the new ones.
-  set reach [expr {round($::env(ECO_NEIGHBOUR) * [$block getDefUnits])}]
-  set step $reach
-  set near [dict create]
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      set box [$inst getBBox]
-      dict set near [expr {[$box xMin] / $step}],[expr {[$box yMin] / $step}] 1
+  # (DPL-0036). R2b's, with cells within 2 um free, failed there too: the east zone's rows between
+  # y 30 and 120 um were 90% full. So the legalization is tried with each reach of ECO_NEIGHBOUR in
+  # turn, nearest first, until it places every cell. Moved cells have their nets routed again with
+  # the new ones.
+  proc free_neighbours {reach_um} {
+    upvar before before
+    set block [ord::get_db_block]
+    set step [expr {round($reach_um * [$block getDefUnits])}]
+    set near [dict create]
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        set box [$inst getBBox]
+        dict set near [expr {[$box xMin] / $step}],[expr {[$box yMin] / $step}] 1
+      }
     }
-  }
-  set locked {}
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      set box [$inst getBBox]
-      set free 0
-      foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-          if {[dict exists $near [expr {[$box xMin] / $step + $dx}],[expr {[$box yMin] / $step + $dy}]]} {
-            set free 1
+    set locked {}
+    set neighbours 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+          && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        set box [$inst getBBox]
+        set free 0
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            if {[dict exists $near [expr {[$box xMin] / $step + $dx}],[expr {[$box yMin] / $step + $dy}]]} {
+              set free 1
+            }
           }
         }
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set free 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set free 0
+          }
         }
+        if {$free} {
+          incr neighbours
+          continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
-      if {$free} {
-        incr neighbours
-        continue
-      }
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
     }
+    puts "eco: $neighbours cells within $reach_um um of the new ones left free to move"
+    return $locked
   }
-  puts "eco: $neighbours cells beside the new ones left free to move"
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set placed 0
+  foreach reach $::env(ECO_NEIGHBOUR) {
+    set locked [free_neighbours $reach]
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} {
+      set placed 1
+      break
+    }
+    puts "eco: legalization with cells within $reach um free failed: $message"
+  }
+  if {!$placed} {
+    error "eco: legalization failed at every reach of ECO_NEIGHBOUR ($::env(ECO_NEIGHBOUR) um)"
   }
   foreach inst $resized {
     $inst setPlacementStatus LOCKED

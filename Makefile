@@ -55,11 +55,12 @@ $(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MA
 # later ones take the views that FLOW_MACRO_STAGE names. Each block's flow runs in a make of its own,
 # rid of this level's settings, which would otherwise reach it through the environment, and views
 # waits for abstract, so that no two makes work on a block's folder at once.
-ifneq ($(strip $(MACRO_VIEWS)),)
 LEVEL_SETTINGS = $(filter-out FLOW_HOME,$(filter FLOW_% DESIGN_% SYNTH_% FLOORPLAN_% GRID_% PLACE_% CHECK_% CTS_% STAGE_% REPAIR_% GLOBAL_ROUTE_% ROUTE_% ECO_% FINAL_% STREAM_% BUMP_% PICTURE_%,$(.VARIABLES)))
+without_level_settings = env $(foreach v,$(LEVEL_SETTINGS),-u $(v))
+ifneq ($(strip $(MACRO_VIEWS)),)
 MACRO_BLOCKS = $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view)))))
 block_make = for block in $(MACRO_BLOCKS); do \
-  env $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block $(1); \
+  $(without_level_settings) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block $(1); \
 done
 ABSTRACT_STAGES = synth floorplan grid global_place place cts global_route route
 
@@ -127,12 +128,16 @@ check-cases: $(CHECK_ODB)
 
 # both levels to GDS, with the sign-off command and the project's own checks: every step in
 # scripts/signoff.sh
+# Both scripts run each level's make rid of this level's settings: a setting that only the tile's
+# file made (CTS_SCAN_ORDER, PLACE_INPUT_BUFFER) otherwise reached the top's make through the
+# environment, and run R3's top took the tile's delay cells as input buffers and stopped in its
+# clock tree stage on the tile's scan ordering.
 signoff:
-	scripts/signoff.sh
+	$(without_level_settings) scripts/signoff.sh
 
 # continuous integration: every step in scripts/ci.sh, which runs this flow through global placement
 ci:
-	scripts/ci.sh
+	$(without_level_settings) scripts/ci.sh
 
 ci-flow: $(FLOW_BUILD)/global_place/global_place.odb
 	$(OPENROAD) flow/check.tcl 2>&1 | tee $(FLOW_BUILD)/global_place/check.log

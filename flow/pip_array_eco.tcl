@@ -521,8 +521,14 @@ if {$part eq "route"} {
   }
   global_route -end_incremental
 
-  if {[catch {detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  # The router names the pin only in its log, and the error that it raises holds only the message's
+  # number (DRT-1231 on R2's database), so its log is read back.
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)} message]
+  set route_log [utl::redirectStringEnd]
+  puts -nonewline $route_log
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} "$message\n$route_log" -> pin_name]} {
       error $message
     }
     set pin_name [string map {\\ {}} $pin_name]

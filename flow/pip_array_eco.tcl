@@ -531,8 +531,12 @@ if {$part eq "route"} {
     if {![regexp {Pin (\S+) does not have access point} "$message\n$route_log" -> pin_name]} {
       error $message
     }
-    set pin_name [string map {\\ {}} $pin_name]
+    # The database keeps the escapes of the router's names (R4: g_tile\[2\]...), and a name
+    # without them is tried after.
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: the router found no access point on $pin_name, whose net is not found"
     }

@@ -578,6 +578,42 @@ is global-route overflow. Area is the placed standard-cell area.
      - 0
      - 4,662
      - :doc:`u1-tile-hold-cells`
+   * - R2c
+     - top
+     - ``11e3071`` and ``bda85f2`` on R2's ECO database
+     - ECO legalization passed with sized hold cells; its route stopped (DRT-1231) or was stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r4-fourth-clean-run`
+
+   * - R3
+     - both
+     - ``11e3071``, clean checkout
+     - stopped: the top's clock tree stage took the tile's settings
+     - +10.1 (tile, global route)
+     - 0
+     - +15.0 (tile, global route)
+     - 0
+     -
+     - 4,660 (tile)
+     - :doc:`r4-fourth-clean-run`
+
+   * - R4
+     - both
+     - ``bda85f2``, clean checkout
+     - tile: SIGNOFF PASS (``--record``); top: ECO stopped (DRT-1231, pin name not found)
+     - +9.9 (tile)
+     - 0
+     - +3.2 (tile)
+     - 0
+     - 0 (tile); 17 (top's route)
+     - 4,621.8 (tile)
+     - :doc:`r4-fourth-clean-run`
+
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -602,7 +638,7 @@ with its tiles by their Liberty (A12's final database).
 T7's slack is the global route stage's. A19's, A20's and A23's are on the
 global route's wires before the repair; A21's and A22's after it, as
 are A24's and A25's.
-T8's, A26's are sign-off's (setup at SS, hold at its worst corner); R2's and R2b's the tile's final stage's;
+T8's, A26's are sign-off's (setup at SS, hold at its worst corner); R2's and R2b's the tile's final stage's; R4's tile figures are sign-off's, its area the sign-off cell area;
 T9's, X1's and X2's are the global route stage's after the repair. E1's, R1's and R1b's
 are sign-off's (setup at SS, hold at its worst corner); the Area column
 of R1 and R1b is the top's sign-off cell area.

@@ -16,15 +16,15 @@ pip_array,timed_endpoints,39842
 pip_array,wire_length_um,243093
 pip_tile,bench_packets_per_cycle,1
 pip_tile,bench_tile_latency_cycles,5
-pip_tile,cell_area_um2,4808.98
-pip_tile,core_area_um2,8645.36
-pip_tile,die_area_um2,9062.93
+pip_tile,cell_area_um2,4621.76
+pip_tile,core_area_um2,8633.93
+pip_tile,die_area_um2,9051.73
 pip_tile,excepted_endpoints,0
 pip_tile,exceptions,2
-pip_tile,hold_slack_ns,0.011181
+pip_tile,hold_slack_ns,0.003157
 pip_tile,period_ns,0.889
-pip_tile,power_mw,27.9911
-pip_tile,setup_slack_ns,0.016655
+pip_tile,power_mw,27.3504
+pip_tile,setup_slack_ns,0.009858
 pip_tile,synth_cells,26056
 pip_tile,timed_endpoints,22664
-pip_tile,wire_length_um,313168
+pip_tile,wire_length_um,313639

@@ -124,3 +124,12 @@ scan check on the routed netlist. The constraints of the shift mode
 leave the SI hold paths untimed in OpenROAD (the clock does not pass the
 held clock gates there), so the flow repairs them through its own
 constraints; sign-off's treatment of them was not examined here.
+
+Taken into the flow
+===================
+
+Commit ``e36d099`` takes the three attempts into the tile's flow on the
+1.6 outline, with the registers far from their leaf moved to leaves of
+their own when the tree is built. Run R4 is its first full run
+(``runs/r4-fourth-clean-run.rst``): its global route read 4,660 um2 of
+cells and taps, 53.97% of the core, setup +10.1 ps and hold +15.0 ps.

@@ -21,7 +21,8 @@ over and under the tiles and in the west and east zones; the orange
 columns over and under tile 7 and in the east zone are the egress delay
 registers. The routed tile of the release (75.600 um by 119.880 um) is in
 `runs/pictures/pip_tile_final.png`, and the tile of the current flow
-(75.168 um by 120.420 um, run R2b) in `runs/pictures/pip_tile_final_r2b.png`.
+(75.168 um by 120.420 um, run R4, signed off) in
+`runs/pictures/pip_tile_final_r4.png`.
 
 ## Release 1.0
 
@@ -89,9 +90,33 @@ register then missed the port skew (60.7 ps from the mean at SS against
 44.45), so the tile of the current flow is not signed off. The top's ECO
 stopped in R2 and R2b: 80 hold cells on paths into the egress found no
 site in the east zone (DPL-0036), also with the old cells around them set
-free. The hold misses at FF into the egress, which the per-corner
-parasitics now show as sign-off does, are the next work. Release 1.0's
-figures stay those of R1 and R1b.
+free.
+
+Runs R3 and R4 (`runs/r4-fourth-clean-run.rst`) followed, from clean
+checkouts:
+
+- The tile takes trial U1's attempts: hold cells sized to need after each
+  hold repair at the global route, scan chains ordered by clock leaf after
+  the tree, and HB4 delay cells as input buffers; and a register more than
+  55 um from its leaf buffer gets a leaf of its own when the tree is built.
+- The top's ECO sizes its new and turned hold cells to need before
+  legalizing them, and frees the old cells within 2, 3 and then 4 um of
+  them. On R2's database that legalized at 2 um (trial R2c).
+- R3 (`11e3071`) stopped in the top's clock tree stage: the tile's
+  settings reached the top's make through the environment. `make signoff`
+  and `make ci` now run each level rid of them (`f9e03a1`).
+- R4 (`bda85f2`): the tile ends with SIGNOFF PASS (27 items, written with
+  `--record`): setup +9.9 ps at SS, hold +3.2 ps at FF, utilization
+  53.97% against 54%, clock slew and port skew met; its own checks pass.
+  The top routed to 17 violations; its ECO legalized at 2 um but stopped
+  in its detailed route on a pin without an access point (DRT-1231),
+  whose name the stage looked up without its escapes. That lookup is
+  fixed in the following commit and has not run on a full build; the
+  top of the current flow is not signed off, and its sign-off, hand-offs,
+  flat timing and IR maps were not reached.
+
+Release 1.0's figures stay those of R1 and R1b, save the tile's rows that
+R4 measured.
 
 ## Targets
 
@@ -107,11 +132,11 @@ R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
 | Mutants caught | 85% and 70% | 100% at both levels | R1 |
 | Tile cells | about 26,000 | 26,056 synthesized, 31,259 placed with taps | R1 |
 | Top cells | about 15,000 of its own | 13,391 synthesized, 24,715 placed and routed | R1b |
-| Core clock, tile setup at SS | 889 ps | +16.7 ps (sign-off) | R1 |
-| Tile hold | no violation | +11.2 ps at FF, the worst corner (sign-off) | R1 |
+| Core clock, tile setup at SS | 889 ps | +9.9 ps (sign-off); R1 +16.7 ps | R4 |
+| Tile hold | no violation | +3.2 ps at FF, the worst corner (sign-off); R1 +11.2 ps | R4 |
 | Tile slew at SS | 320 ps | met (sign-off); 275.4 ps at most on T8's database, which R1 repeats | R1, T8 |
-| Tile insertion and skew | 350 ps; part of 100 ps | mean arrival 227.1 ps at SS, skew 34.8 ps (sign-off) | R1 |
-| Tile utilization | 54% routed | 56.4% on the 1.6 outline (miss); R1 56.1% | R2 |
+| Tile insertion and skew | 350 ps; part of 100 ps | mean arrival 226.5 ps at SS (final stage), skew 38.9 ps, port skew 21.2 ps (sign-off); R1 227.1 ps, 34.8 ps | R4 |
+| Tile utilization | 54% routed | 53.97% on the 1.6 outline (final stage; sign-off cell area 4,621.8 um2); R2 56.4%, R1 56.1% | R4 |
 | Tile aspect | 1.6 | die 1.602 (75.168 um by 120.420 um); R1's die 1.586 | R2 |
 | Tile DRC, LVS | clean | clean: the router ends at 0 violations, DRC in the windows that the deck ran on, LVS (sign-off) | R1 |
 | Top setup at SS | 889 ps | +4.5 ps (sign-off); R1 +4.4 ps | R1b |
@@ -155,12 +180,15 @@ phases, which pass; `make signoff` from a clean checkout in one session
 (3 h 14 min).
 
 Open, each with its figure and cause in `signoff/pending`: the clock
-hand-offs (four over 25 ps in R1), flat timing across both levels (hold
--1.7 ps at SS and -3.3 ps at FF across the tiles' boundary in R1b), and
-the tile's utilization (56.4% in R2). R2 closed the floorplan check's
-context pins and the tile's aspect, but its top stopped in the ECO's
-legalization, so the hand-offs and flat timing of the current flow are
-not measured. The top's placement does not repeat from the same inputs,
+hand-offs (four over 25 ps in R1) and flat timing across both levels
+(hold -1.7 ps at SS and -3.3 ps at FF across the tiles' boundary in
+R1b). R2 closed the floorplan check's context pins and the tile's
+aspect, and R4 the tile's utilization, clock slew and port skew, with
+the tile signed off; but the top of the current flow stopped in its ECO
+in R2, R2b and R4, so it is not signed off, and its hand-offs and flat
+timing are not measured. The tile's hold at FF (+3.2 ps in R4) is
+thinner than the 4 to 6 ps by which flat timing read the tiles' paths
+worse in earlier runs. The top's placement does not repeat from the same inputs,
 so its later figures move from run to run (A26 and R1 differ from the
 placement on). The ECO's repair sessions still load both corners, so
 their port budgets count from one reference register, about 1.5 ps
@@ -215,7 +243,8 @@ runs the tile's sign-off beside the top's last stages and the top's
 sign-off after it, and the own checks of both levels beside them, and
 writes every step's and stage's time to `build/signoff_steps/times.rst`.
 From a clean checkout it took 3 h 14 min (run R1); R2's routing of both
-levels took 1 h 32 min, with the tile's route at 48 minutes. The tile's stages
+levels took 1 h 32 min, with the tile's route at 48 minutes, and R4's
+1 h 53 min (tile 63 minutes, top 89) with trials and a CI run beside it. The tile's stages
 repeat exactly at their thread count (R1 printed T8's figures); the
 top's placement does not, so a top run can differ from the last one
 from its placement on.

@@ -17,3 +17,9 @@ set_false_path -hold -from [get_cells held_*] -to [get_clocks core_clk]
 # freed of hold like the request.
 set_max_delay -ignore_clock_latency 889 -to [get_pins {u_ack_sync.first_stage*/D u_busy_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_ack_sync.first_stage*/D u_busy_sync.first_stage*/D}]
+
+# The core reset hold clears the configuration pipeline's reset synchronizer at once and is released
+# by core_clk. Its release is bounded to one core period without the clock trees, and it has no
+# removal check, because the clocks are asynchronous.
+set_max_delay -ignore_clock_latency 889 -to [get_pins u_config_reset.stages*/RESETN]
+set_false_path -hold -to [get_pins u_config_reset.stages*/RESETN]

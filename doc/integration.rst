@@ -213,9 +213,13 @@ is:
    edge ``a``, the first instruction for tile 0 is accepted at edge ``a+2``
    and the first packet at ``a+3``. A packet presented at ``a+2`` is
    dropped.
-#. Wait until status bit 0 (``core_reset``) reads 0, which takes at least
-   four ``fab_clk`` edges after ``core_rst_n`` rises. Tile accesses before
-   that end with ERROR.
+#. Wait until status bit 0 (``core_reset``) reads 0 in a read taken at the
+   sixth ``fab_clk`` edge after ``core_rst_n`` rises or later. Tile accesses
+   taken from the third ``fab_clk`` edge after ``core_rst_n`` falls to the
+   fourth after it rises end with ERROR, one edge later where a synchronizer
+   misses its first edge. An earlier read of 0 is not proof that the reset
+   is over: after a pulse shorter than two ``fab_clk`` periods, reads at the
+   first two edges after it return 0.
 #. Write the branch tables and constants of every tile. Until then entry
    0 matches every packet and commits nothing, so packets pass with only
    their engine responses merged.

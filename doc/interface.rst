@@ -379,11 +379,16 @@ Where requests meet
    * - A tile write while an earlier write is still in the handshake
      - Wait states until the handshake is idle, then as a single write
    * - A core reset while a write waits on the handshake
-     - ERROR, the request is dropped; the write may or may not have reached
-       its tile, and the tables are cleared by the reset either way
-   * - A tile access in the first ``fab_clk`` cycle after a core reset
-     - ERROR while the flag is still set, which is for at least four
-       ``fab_clk`` edges after ``core_rst_n`` rises
+     - ERROR, the request is dropped; the write may have reached its tile
+       before the reset, is never made after it, and the tables are cleared
+       by the reset either way
+   * - A tile access around a core reset
+     - ERROR if taken from the third ``fab_clk`` edge after ``core_rst_n``
+       falls to the fourth after it rises (edges ``s+2`` to ``b+3`` in the
+       specification's core reset, one edge later where a synchronizer
+       misses its first edge). After a pulse that ends before the next
+       ``fab_clk`` edge, accesses at the first two edges after it are
+       answered normally
    * - A fabric reset while a write is in the handshake
      - The bus transfer is abandoned; the write is made whole at its tile
        or not at all

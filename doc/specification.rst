@@ -458,16 +458,19 @@ Clock domains and resets
      - AHB slave and the fabric side of the handshake
 
 Every signal that crosses between the domains passes a two-flop
-synchronizer: request (fabric to core), acknowledge and core busy (core to
-fabric). The held address and data cross as data qualified by the
-synchronized request, and are stable whenever it is high.
+synchronizer: request and the core reset hold (fabric to core), acknowledge
+and core busy (core to fabric). The hold's synchronizer is a reset
+synchronizer, which asserts at once. The held address and data cross as data
+qualified by the synchronized request, and are stable whenever it is high.
 
 Each domain has its own reset synchronizer at the top, with asynchronous
 assertion and release after two edges of its own clock. A third one, on
-``fab_clk`` and driven by ``core_rst_n``, sets the core reset flag. All other
-registers are reset synchronously by the synchronizer outputs. In test mode
-(``test_mode`` at 1) the synchronizers are bypassed and the reset ports act
-directly.
+``fab_clk`` and driven by ``core_rst_n``, sets the core reset flag. A fourth,
+on ``fab_clk`` and driven by the flag, sets the core reset hold, which a
+fifth, on ``core_clk``, turns into the reset of the configuration pipeline
+and the core side of the handshake. All other registers are reset
+synchronously by the synchronizer outputs. In test mode (``test_mode`` at 1)
+the synchronizers are bypassed and the reset ports act directly.
 
 Core reset alone
 ----------------
@@ -485,10 +488,22 @@ In the fabric domain the core reset flag is set at once by an asynchronous
 set and passes two more ``fab_clk`` flops before any fabric logic uses it.
 While the synchronized flag is 1, a tile access that is waiting on the
 handshake ends with ERROR and drops its request, and a new tile access gets
-ERROR without a request. The flag is released two ``fab_clk`` edges after
-``core_rst_n`` rises and is seen by the fabric logic two edges after that.
-The status register shows it. After its reset the core side accepts a
-request only once it has seen the request low.
+ERROR without a request. The status register shows it. If those two flops
+first sample the flag at 1 at ``fab_clk`` edge ``s``, and the flag's
+synchronizer first samples ``core_rst_n`` high at edge ``b``, the flag is
+released at edge ``b+1``, and tile accesses and status reads taken at edges
+``s+2`` to ``b+3`` see the core reset. After a pulse that ends before the
+next ``fab_clk`` edge, ``s`` and ``b`` are that edge, so accesses taken at
+that edge and the one after it are still answered normally.
+
+The fabric side can therefore raise a request after the core side has been
+reset, up to edge ``s+1``. To keep such a write from being made, the core
+reset hold is set with the flag and released two ``fab_clk`` edges after
+it, at ``b+3``. The configuration pipeline and the core side of the
+handshake stay in reset until two ``core_clk`` edges after that. By then the
+fabric side has dropped every request raised before it saw the reset, so no
+such write is made after the reset. After its reset the
+core side accepts a request only once it has seen the request low.
 
 The instruction path leaves reset one edge before the context valid bits.
 If ``core_rst_n`` is first sampled high by the synchronizer at core edge

@@ -68,6 +68,13 @@ reason = "the core reset asserts at once and is released through the core domain
 
 [[crossing]]
 scheme = "reset"
+from = ["u_core_reset_hold.stages"]
+to = ["u_config_reset.stages"]
+modes = ["func"]
+reason = "the core reset hold, a fabric domain register set at once by the core reset flag and released two fab_clk edges after it, clears the configuration pipeline's reset synchronizer at once and is released by core_clk"
+
+[[crossing]]
+scheme = "reset"
 from = ["fab_rst_n"]
 to = ["u_fab_reset.stages"]
 modes = ["func"]

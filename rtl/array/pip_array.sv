@@ -35,6 +35,8 @@ module pip_array (
   logic fab_rst_sync_n;
   logic core_reset_flag;
   logic core_reset_seen;
+  logic core_reset_hold;
+  logic config_rst_n;
   logic request;
   logic request_seen;
   logic ack;
@@ -77,6 +79,24 @@ module pip_array (
     .rst_n(core_rst_n),
     .test_mode,
     .q(core_reset_flag)
+  );
+
+  // the configuration pipeline stays in reset until the fabric side has seen a core reset and
+  // dropped any request raised before it, which takes two fab_clk edges beyond the flag
+  pip_reset_sync #(
+    .ACTIVE_HIGH(1'b1)
+  ) u_core_reset_hold (
+    .clk(fab_clk),
+    .rst_n(!core_reset_flag),
+    .test_mode,
+    .q(core_reset_hold)
+  );
+
+  pip_reset_sync u_config_reset (
+    .clk(core_clk),
+    .rst_n(!core_reset_hold),
+    .test_mode,
+    .q(config_rst_n)
   );
 
   // clock domain crossings
@@ -130,7 +150,7 @@ module pip_array (
 
   pip_config_pipeline u_config_pipeline (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(config_rst_n),
     .scan_en,
     .request_seen,
     .held_tile,

@@ -225,7 +225,8 @@ is:
    their engine responses merged.
 
 A core reset on its own drops the packets in flight and clears the
-tables, which must then be written again. A fabric reset on its own
+tables, which must then be written again. Status bit 0 is not held, so the
+chip's reset control must tell software of a core reset. A fabric reset on its own
 leaves the core domain, its packets and its tables alone. The details are
 in the specification (Packet instruction stage array, Clock domains and
 resets).

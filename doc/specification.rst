@@ -368,9 +368,9 @@ that launches ``eng_req_`` to the edge that samples ``eng_rsp_``:
 Stage 7's response is merged by the egress logic of the top. The tag that
 travels with the context tells the merging stage where each half goes.
 The tag is ``{hi_en, hi_word, lo_en, lo_word}`` from the instruction, with
-both enables forced to 0 when the engine request enable is 0 or the
-instruction is not valid. Tile 0 receives a zero tag and a tied-off
-response.
+both enables forced to 0 when the engine request enable is 0, and the whole
+tag zero when the instruction is not valid. Tile 0 receives a zero tag and a
+tied-off response.
 
 Array pipeline
 ==============
@@ -457,6 +457,8 @@ Clock domains and resets
      - 2,000 ps, asynchronous to ``core_clk``
      - AHB slave and the fabric side of the handshake
 
+The configuration handshake is specified at these two periods only.
+
 Every signal that crosses between the domains passes a two-flop
 synchronizer: request and the core reset hold (fabric to core), acknowledge
 and core busy (core to fabric). The hold's synchronizer is a reset
@@ -468,9 +470,11 @@ assertion and release after two edges of its own clock. A third one, on
 ``fab_clk`` and driven by ``core_rst_n``, sets the core reset flag. A fourth,
 on ``fab_clk`` and driven by the flag, sets the core reset hold, which a
 fifth, on ``core_clk``, turns into the reset of the configuration pipeline
-and the core side of the handshake. All other registers are reset
-synchronously by the synchronizer outputs. In test mode (``test_mode`` at 1)
-the synchronizers are bypassed and the reset ports act directly.
+and the core side of the handshake. The control registers are reset
+synchronously by the synchronizer outputs. The two-flop synchronizers have
+no reset, so a fabric reset leaves the core reset flag as it is. In test
+mode (``test_mode`` at 1) the synchronizers are bypassed and the reset ports
+act directly.
 
 Core reset alone
 ----------------
@@ -511,7 +515,7 @@ If ``core_rst_n`` is first sampled high by the synchronizer at core edge
 ``a+2`` and the first packet at edge ``a+3``. A packet presented at edge
 ``a+2`` is dropped. For a tile alone, with ``rst_n`` first sampled high at edge
 ``r``, the first instruction is accepted at ``r`` and the first packet at
-``r+1``.
+``r+1``, and a configuration write sampled at ``r`` is applied at ``r+1``.
 
 Fabric reset alone
 ------------------

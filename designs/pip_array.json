@@ -17,7 +17,8 @@
                          "+test=reset_sweep",
                          "+test=ahb",
                          "+test=engine",
-                         "+test=fab_write_reset"]},
+                         "+test=fab_write_reset",
+                         "+test=short_core_reset"]},
   "spec": "doc/specification.rst",
   "model": "model/pip_model_pkg.sv",
   "macros": ["pip_tile"],

@@ -67,13 +67,25 @@ marked "planned" does not exist yet.
    * - DR-7
      - A write waiting on the handshake when the core reset asserts waits
        for an acknowledge that the reset cleared, and lands after release
-       with OKAY.
+       with OKAY. With the flag below, a core reset pulse of 0.2 to 3.4 ns
+       that falls up to 3.1 ns after a write's address edge still lets the
+       write land after the reset, with ERROR: the fabric side raises the
+       request at the edge at which it first sees the flag, and the core
+       side, already out of reset, takes it as a new write.
      - high
      - A core reset flag in the fabric domain ends the transfer with ERROR
        and drops the request. The core side accepts a request only after
        seeing it low, and acknowledges once the write reached its tile.
+       The configuration pipeline stays in reset until the core reset hold,
+       released two fabric edges after the flag, has passed a core reset
+       synchronizer, so every request raised before the fabric side saw
+       the reset has been dropped.
      - Array bench, ``reset_sweep``: the core reset at every core cycle of
-       a write, with a bound on HREADYOUT low.
+       a write, with a bound on HREADYOUT low. ``short_core_reset``: pulses
+       of 0.2 to 5 ns falling 0 to 6 ns after the address edge of an action
+       word that commits a slot, then packets through tile 0 once the flag
+       has cleared (the write landed at 54 of 132 points without the
+       hold).
    * - DR-8
      - At four slots at least 34 instruction bits are read by nothing, and
        the top would retime 272 idle flops.

@@ -78,6 +78,12 @@ Array runs
        sampled exactly five edges after its request passes.
    * - ``fab_write_reset``
      - A fabric reset during a write lands it whole or not at all.
+   * - ``short_core_reset``
+     - Core reset pulses of 0.2 to 5 ns (11 widths) falling 0 to 6 ns (12
+       offsets) after the address edge of tile 0's action word 0, which
+       commits ALU slot 0. Each write ends with ERROR two or three fabric
+       edges after the first edge at or after the fall, and once status bit
+       0 reads 0, packets pass tile 0 unchanged, so the write was not made.
 
 Known weaknesses
 ================
@@ -97,6 +103,11 @@ Known weaknesses
   tested.
 * The array's ``random`` run meets its "every entry wins" requirement for
   seed 1 only, so the array has a single random run.
+* ``short_core_reset`` writes only tile 0's entry 0 and meets each pulse
+  at one core clock phase. Falls before the address edge are not swept,
+  and status bit 0 is not checked in the 12 ns after a short pulse rises.
+  The model releases a pulse that ends between two core edges one edge
+  later than the design, so packets are drained around each pulse.
 
 Own checks
 ==========

@@ -6,6 +6,7 @@ module tb_pip_array;
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_BUSY = 1;
   localparam int STYLE_CONSTANT = 2;
+  localparam int STYLE_COPY = 3;
 
   localparam real FAB_PERIOD = 2.0;
   localparam int WRITE_LOW_LIMIT = 20;
@@ -114,6 +115,7 @@ module tb_pip_array;
   real reset_fall[$];
   real reset_rise[$];
   real fab_reset_rise;
+  bit core_reset_pulsed;
 
   // fabric side
   longint fab_cycle;
@@ -216,6 +218,9 @@ module tb_pip_array;
     case (style)
       STYLE_BUSY: instr = busy_instruction(random);
       STYLE_CONSTANT: instr = constant_selects(random_instruction(random, request_percent), random, 80, 60);
+      // tile 0 slot 0 copies word 0 to word 1, which only an entry that commits slot 0 lets through
+      STYLE_COPY: instr = tile == 0 ? set_alu(random_instruction(random, 0), 0, 3'd0, 4'd0, 5'h10, 4'd1)
+                                    : random_instruction(random, request_percent);
       default: instr = random_instruction(random, request_percent);
     endcase
     return instr;
@@ -282,8 +287,11 @@ module tb_pip_array;
       @(posedge core_clk);
       #(core_settle);
       core_cycle++;
-      model.clock(core_rst_n, ctx_in_valid, ctx_in_ptr, ctx_in_data, instr_valid, instr_data,
+
+      // a pulse that fell and rose since the last edge still resets the model
+      model.clock(core_rst_n && !core_reset_pulsed, ctx_in_valid, ctx_in_ptr, ctx_in_data, instr_valid, instr_data,
                   eng_rsp_valid, eng_rsp_data);
+      core_reset_pulsed = 1'b0;
       if (core_cycle >= 2)
         core_compare = 1'b1;
       if (core_compare) begin
@@ -623,6 +631,20 @@ module tb_pip_array;
     if (verbose)
       $display("%0.3f ns core_rst_n rises", $realtime);
     present_first(first);
+  endtask
+
+  // core_rst_n low for width ns, delay ns from now, at any time between clock edges
+  task automatic core_reset_pulse(input real delay, input real width);
+    if (delay > 0.0)
+      #(delay);
+    core_rst_n = 1'b0;
+    core_reset_pulsed = 1'b1;
+    reset_fall.push_back($realtime);
+    #(width);
+    core_rst_n = 1'b1;
+    reset_rise.push_back($realtime);
+    if (verbose)
+      $display("%0.3f ns core_rst_n pulse of %0.3f ns ends", $realtime, width);
   endtask
 
   // fab_rst_n falls and rises between fabric edges
@@ -1036,6 +1058,77 @@ module tb_pip_array;
     coverage.require("write_dropped", 4);
   endtask
 
+  // a short core reset just after a write's address phase ends the write with ERROR, and the write is not made
+  // after the reset, so entry 0 still commits nothing once status bit 0 reads 0
+  task automatic test_short_core_reset();
+    real widths[11];
+    real offsets[12];
+    int points;
+    int landed;
+
+    // 0.4 ns steps where the pulse can end before the core side sees the request, coarser beyond
+    widths = '{0.2, 0.6, 1.0, 1.4, 1.8, 2.2, 2.6, 3.0, 3.4, 4.2, 5.0};
+    offsets = '{0.0, 0.4, 0.8, 1.2, 1.6, 2.0, 2.4, 2.8, 3.2, 3.6, 4.8, 6.0};
+    points = 0;
+    landed = 0;
+    foreach (offsets[o])
+      foreach (widths[w]) begin
+        ahb_transfer transfer;
+        real address_edge;
+        int reset_edge;
+        int end_edge;
+        int errors_before;
+
+        // action word committing slot 0, presented now and taken at the next edge
+        wait_bus_idle();
+        transfer = issue(1'b1, action_address(0, 0), 32'h1);
+        @(posedge fab_clk);
+        address_edge = $realtime;
+        core_reset_pulse(offsets[o], widths[w]);
+
+        // status bit 0 is trusted from the sixth fabric edge after the rise
+        wait_fab(5);
+        wait_transfer(transfer);
+        if (!transfer.taken || transfer.taken_time > address_edge + fab_settle + 0.001)
+          mismatch("fab", "ahb_hreadyout", $sformatf("the write taken at %0.3f ns", address_edge),
+                   $sformatf("taken %b at %0.3f ns", transfer.taken, transfer.taken_time - fab_settle));
+
+        // the synchronized flag ends the write two or three edges after the first edge at or after the fall
+        reset_edge = int'($ceil(offsets[o] / FAB_PERIOD - 0.001));
+        end_edge = int'((last_write_end - address_edge - fab_settle) / FAB_PERIOD)
+                   - (transfer.response == RESPONSE_ERROR ? 2 : 1);
+        if (transfer.response == RESPONSE_ERROR ? end_edge < reset_edge + 2 || end_edge > reset_edge + 3
+                                                : end_edge > reset_edge + 3)
+          mismatch("fab", "ahb_hresp",
+                   $sformatf("ERROR at edge %0d or %0d after the address edge (%0.1f ns pulse %0.1f ns after it)",
+                             reset_edge + 2, reset_edge + 3, widths[w], offsets[o]),
+                   $sformatf("%s at edge %0d", transfer.response == RESPONSE_ERROR ? "ERROR" : "OKAY", end_edge));
+        if (verbose)
+          $display("pulse %0.1f ns at %0.1f ns: reset edge %0d, write ended at edge %0d", widths[w], offsets[o],
+                   reset_edge, end_edge);
+        wait_flag_clear();
+
+        // packets pass tile 0 unchanged
+        errors_before = errors;
+        traffic(STYLE_COPY, 100, 100, 30, 10, 10);
+        wait_core(6);
+        drain();
+        points++;
+        if (errors > errors_before) begin
+          landed++;
+          $display("write made after a %0.1f ns core reset %0.1f ns after the address edge", widths[w], offsets[o]);
+
+          // entry 0 back to its reset state for the next point
+          void'(issue(1'b1, action_address(0, 0), 32'h0));
+        end
+
+        // the handshake is idle again
+        void'(issue(1'b0, 12'h800, 0));
+      end
+    wait_bus_idle();
+    $display("short core reset: %0d points, write made after the reset at %0d", points, landed);
+  endtask
+
   // power-up
 
   initial begin
@@ -1062,6 +1155,7 @@ module tb_pip_array;
     write_okay_now = 1'b0;
     last_write_end = 0.0;
     fab_reset_rise = 0.0;
+    core_reset_pulsed = 1'b0;
     write_low_max = 0;
     writes_okay = 0;
     writes_error = 0;
@@ -1141,6 +1235,7 @@ module tb_pip_array;
       "ahb": test_ahb();
       "engine": test_engine();
       "fab_write_reset": test_fab_write_reset();
+      "short_core_reset": test_short_core_reset();
       default: begin
         errors++;
         $display("unknown test %s", test_name);

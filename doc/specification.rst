@@ -507,7 +507,13 @@ it, at ``b+3``. The configuration pipeline and the core side of the
 handshake stay in reset until two ``core_clk`` edges after that. By then the
 fabric side has dropped every request raised before it saw the reset, so no
 such write is made after the reset. After its reset the
-core side accepts a request only once it has seen the request low.
+core side accepts a request only once it has seen the request low. In test
+mode the hold is bypassed like the synchronizers, so the configuration
+pipeline follows ``core_rst_n`` directly, and a write raised before the
+fabric side saw a short core reset can still be made after it. The flag is
+then bypassed too, so the fabric side misses a pulse that falls and rises
+between two ``fab_clk`` edges, and a write that such a pulse drops from the
+core side waits on the handshake until a fabric reset.
 
 The instruction path leaves reset one edge before the context valid bits.
 If ``core_rst_n`` is first sampled high by the synchronizer at core edge

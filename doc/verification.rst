@@ -84,6 +84,9 @@ Array runs
        commits ALU slot 0. Each write ends with ERROR two or three fabric
        edges after the first edge at or after the fall, and once status bit
        0 reads 0, packets pass tile 0 unchanged, so the write was not made.
+       Then, in test mode, 1.2 ns pulses after the core side has started a
+       write to tile 6 or 7 and before the last pipeline register: ERROR two
+       fabric edges after the edge inside the pulse, and the write dropped.
 
 Known weaknesses
 ================
@@ -107,7 +110,10 @@ Known weaknesses
   at one core clock phase. Falls before the address edge are not swept,
   and status bit 0 is not checked in the 12 ns after a short pulse rises.
   The model releases a pulse that ends between two core edges one edge
-  later than the design, so packets are drained around each pulse.
+  later than the design, so packets are drained around each pulse. Its
+  test mode phase holds only at the rated periods, and leaves out pulses
+  that lie between two fabric edges, which the fabric side misses in test
+  mode (the specification's core reset).
 
 Own checks
 ==========

@@ -97,6 +97,7 @@ module tb_pip_array;
   bit core_compare;
   bit traffic_on;
   int style;
+  int copy_tile;
   int packet_percent;
   int instr_percent;
   int request_percent;
@@ -218,9 +219,9 @@ module tb_pip_array;
     case (style)
       STYLE_BUSY: instr = busy_instruction(random);
       STYLE_CONSTANT: instr = constant_selects(random_instruction(random, request_percent), random, 80, 60);
-      // tile 0 slot 0 copies word 0 to word 1, which only an entry that commits slot 0 lets through
-      STYLE_COPY: instr = tile == 0 ? set_alu(random_instruction(random, 0), 0, 3'd0, 4'd0, 5'h10, 4'd1)
-                                    : random_instruction(random, request_percent);
+      // slot 0 of the copy tile copies word 0 to word 1, which only an entry that commits slot 0 lets through
+      STYLE_COPY: instr = tile == copy_tile ? set_alu(random_instruction(random, 0), 0, 3'd0, 4'd0, 5'h10, 4'd1)
+                                            : random_instruction(random, request_percent);
       default: instr = random_instruction(random, request_percent);
     endcase
     return instr;
@@ -1127,6 +1128,112 @@ module tb_pip_array;
       end
     wait_bus_idle();
     $display("short core reset: %0d points, write made after the reset at %0d", points, landed);
+
+    short_core_reset_test_mode();
+  endtask
+
+  function automatic real core_edge_after(input real time_ns);
+    real first;
+    first = period_ns - clock_high;
+    return first + period_ns * ($floor((time_ns - first) / period_ns) + 1.0);
+  endfunction
+
+  function automatic real core_edge_distance(input real time_ns);
+    real next;
+    next = core_edge_after(time_ns);
+    return next - time_ns < time_ns - (next - period_ns) ? next - time_ns : time_ns - (next - period_ns);
+  endfunction
+
+  // in test mode core_rst_n resets the configuration pipeline directly, so a short pulse after the core side has
+  // started a write to tile 6 or 7 drops it, and the write ends with ERROR
+  task automatic short_core_reset_test_mode();
+    real offsets[12];
+    real width;
+    int last_edges[8];
+    int points;
+    int landed;
+
+    // falls from 5.8 ns come after the core side has started the write (request at fabric edge 2, two core
+    // flops), and rises by 9.1 ns come before the seventh core edge after the request, where tiles 6 and 7 take
+    // the last pipeline register
+    // each pulse also spans fabric edge 3 or 4: the fabric side misses a pulse between its edges, and its write
+    // would then wait forever on a core side that dropped it
+    offsets = '{5.82, 5.88, 6.95, 7.05, 7.15, 7.25, 7.35, 7.45, 7.55, 7.65, 7.75, 7.85};
+    width = 1.2;
+    last_edges = '{default: 0};
+    points = 0;
+    landed = 0;
+    test_mode = 1'b1;
+    wait_core(4);
+
+    foreach (offsets[o]) begin
+      ahb_transfer transfer;
+      real address_edge;
+      real fall;
+      int tile;
+      int last_edge;
+      int reset_edge;
+      int end_edge;
+      int errors_before;
+
+      // action word committing slot 0, taken at the next edge
+      tile = 7 - o % 2;
+      wait_bus_idle();
+      transfer = issue(1'b1, action_address(tile, 0), 32'h1);
+      @(posedge fab_clk);
+      address_edge = $realtime;
+
+      // a fall or rise within 30 ps of a core edge moves 60 ps toward the middle of the window
+      fall = offsets[o];
+      if (core_edge_distance(address_edge + fall) < 0.03 || core_edge_distance(address_edge + fall + width) < 0.03)
+        fall += fall < 7.4 ? 0.06 : -0.06;
+      last_edge = int'($floor((address_edge + fall + width - core_edge_after(address_edge + 2 * FAB_PERIOD))
+                              / period_ns)) + 1;
+      last_edges[last_edge]++;
+      core_reset_pulse(fall, width);
+
+      wait_transfer(transfer);
+      if (!transfer.taken || transfer.taken_time > address_edge + fab_settle + 0.001)
+        mismatch("fab", "ahb_hreadyout", $sformatf("the write taken at %0.3f ns", address_edge),
+                 $sformatf("taken %b at %0.3f ns", transfer.taken, transfer.taken_time - fab_settle));
+
+      // the bypassed flag is two flops from the fabric logic, so ERROR starts two edges after the one in the pulse
+      reset_edge = int'($ceil(fall / FAB_PERIOD));
+      end_edge = int'((last_write_end - address_edge - fab_settle) / FAB_PERIOD)
+                 - (transfer.response == RESPONSE_ERROR ? 2 : 1);
+      if (transfer.response != RESPONSE_ERROR || end_edge != reset_edge + 2)
+        mismatch("fab", "ahb_hresp",
+                 $sformatf("ERROR at edge %0d after the address edge (%0.1f ns pulse %0.2f ns after it, test mode)",
+                           reset_edge + 2, width, fall),
+                 $sformatf("%s at edge %0d", transfer.response == RESPONSE_ERROR ? "ERROR" : "OKAY", end_edge));
+      if (verbose)
+        $display("test mode pulse at %0.2f ns, tile %0d: reset to core edge %0d after the request, write ended at %0d",
+                 fall, tile, last_edge, end_edge);
+      wait_flag_clear();
+
+      // packets pass the tile unchanged
+      errors_before = errors;
+      copy_tile = tile;
+      traffic(STYLE_COPY, 100, 100, 30, 10, 10);
+      wait_core(6);
+      drain();
+      points++;
+      if (errors > errors_before) begin
+        landed++;
+        $display("test mode: write to tile %0d made after a %0.1f ns core reset %0.2f ns after the address edge",
+                 tile, width, fall);
+        void'(issue(1'b1, action_address(tile, 0), 32'h0));
+      end
+
+      // the handshake is idle again
+      void'(issue(1'b0, 12'h800, 0));
+    end
+    wait_bus_idle();
+    copy_tile = 0;
+    wait_core(4);
+    test_mode = 1'b0;
+    $display("short core reset in test mode: %0d points, to core edge 3/4/5/6 at %0d/%0d/%0d/%0d, writes made %0d",
+             points, last_edges[3], last_edges[4], last_edges[5], last_edges[6], landed);
   endtask
 
   // power-up
@@ -1137,6 +1244,7 @@ module tb_pip_array;
     core_compare = 1'b0;
     traffic_on = 1'b0;
     style = STYLE_RANDOM;
+    copy_tile = 0;
     packet_percent = 0;
     instr_percent = 0;
     request_percent = 0;

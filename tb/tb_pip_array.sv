@@ -1059,6 +1059,22 @@ module tb_pip_array;
     coverage.require("write_dropped", 4);
   endtask
 
+  // packets pass the copy tile unchanged unless its entry 0 commits slot 0, which is then cleared
+  task automatic copy_through(input int tile, output bit made);
+    int errors_before;
+    errors_before = errors;
+    copy_tile = tile;
+    traffic(STYLE_COPY, 100, 100, 30, 10, 10);
+    wait_core(6);
+    drain();
+    made = errors > errors_before;
+    if (made)
+      void'(issue(1'b1, action_address(tile, 0), 32'h0));
+
+    // the handshake is idle again
+    void'(issue(1'b0, 12'h800, 0));
+  endtask
+
   // a short core reset just after a write's address phase ends the write with ERROR, and the write is not made
   // after the reset, so entry 0 still commits nothing once status bit 0 reads 0
   task automatic test_short_core_reset();
@@ -1078,7 +1094,7 @@ module tb_pip_array;
         real address_edge;
         int reset_edge;
         int end_edge;
-        int errors_before;
+        bit made;
 
         // action word committing slot 0, presented now and taken at the next edge
         wait_bus_idle();
@@ -1109,22 +1125,12 @@ module tb_pip_array;
                    reset_edge, end_edge);
         wait_flag_clear();
 
-        // packets pass tile 0 unchanged
-        errors_before = errors;
-        traffic(STYLE_COPY, 100, 100, 30, 10, 10);
-        wait_core(6);
-        drain();
+        copy_through(0, made);
         points++;
-        if (errors > errors_before) begin
+        if (made) begin
           landed++;
           $display("write made after a %0.1f ns core reset %0.1f ns after the address edge", widths[w], offsets[o]);
-
-          // entry 0 back to its reset state for the next point
-          void'(issue(1'b1, action_address(0, 0), 32'h0));
         end
-
-        // the handshake is idle again
-        void'(issue(1'b0, 12'h800, 0));
       end
     wait_bus_idle();
     $display("short core reset: %0d points, write made after the reset at %0d", points, landed);
@@ -1174,7 +1180,7 @@ module tb_pip_array;
       int last_edge;
       int reset_edge;
       int end_edge;
-      int errors_before;
+      bit made;
 
       // action word committing slot 0, taken at the next edge
       tile = 7 - o % 2;
@@ -1211,22 +1217,13 @@ module tb_pip_array;
                  fall, tile, last_edge, end_edge);
       wait_flag_clear();
 
-      // packets pass the tile unchanged
-      errors_before = errors;
-      copy_tile = tile;
-      traffic(STYLE_COPY, 100, 100, 30, 10, 10);
-      wait_core(6);
-      drain();
+      copy_through(tile, made);
       points++;
-      if (errors > errors_before) begin
+      if (made) begin
         landed++;
         $display("test mode: write to tile %0d made after a %0.1f ns core reset %0.2f ns after the address edge",
                  tile, width, fall);
-        void'(issue(1'b1, action_address(tile, 0), 32'h0));
       end
-
-      // the handshake is idle again
-      void'(issue(1'b0, 12'h800, 0));
     end
     wait_bus_idle();
     copy_tile = 0;

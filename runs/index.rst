@@ -614,6 +614,18 @@ is global-route overflow. Area is the placed standard-cell area.
      - 4,621.8 (tile)
      - :doc:`r4-fourth-clean-run`
 
+   * - R5
+     - both
+     - ``831760f``, clean checkout; sign-off steps on ``8767bc0``
+     - tile: SIGNOFF PASS; top: ECO's detailed route, not ended when the session ended
+     - +9.9 (tile)
+     - 0
+     - +3.2 (tile)
+     - 0
+     - 0 (tile); 8 (top's route)
+     - 4,621.8 (tile)
+     - :doc:`r5-core-reset-hold`
+
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.
@@ -638,7 +650,7 @@ with its tiles by their Liberty (A12's final database).
 T7's slack is the global route stage's. A19's, A20's and A23's are on the
 global route's wires before the repair; A21's and A22's after it, as
 are A24's and A25's.
-T8's, A26's are sign-off's (setup at SS, hold at its worst corner); R2's and R2b's the tile's final stage's; R4's tile figures are sign-off's, its area the sign-off cell area;
+T8's, A26's are sign-off's (setup at SS, hold at its worst corner); R2's and R2b's the tile's final stage's; R4's and R5's tile figures are sign-off's, their area the sign-off cell area;
 T9's, X1's and X2's are the global route stage's after the repair. E1's, R1's and R1b's
 are sign-off's (setup at SS, hold at its worst corner); the Area column
 of R1 and R1b is the top's sign-off cell area.

@@ -116,7 +116,32 @@ checkouts:
   flat timing and IR maps were not reached.
 
 Release 1.0's figures stay those of R1 and R1b, save the tile's rows that
-R4 measured.
+R4 and R5 measured.
+
+## Core reset hold (run R5)
+
+A core reset pulse shorter than about two `fab_clk` cycles, falling just
+after a tile write's address phase, let the write land after the reset
+although its transfer ended with ERROR: the fabric side raised the request
+before its synchronizer passed the core reset flag, and the core side,
+already out of its short reset, took it. Since commit `f0b4e4f` the
+configuration pipeline stays in reset until a core reset hold, released two
+`fab_clk` edges after the flag, has passed a `core_clk` reset synchronizer
+of its own. The array bench's run `short_core_reset` sweeps pulses of 0.2
+to 5 ns falling 0 to 6 ns after the address edge: without the hold the
+write landed at 54 of 132 points, with it at none, and its test mode phase
+catches the one mutant that the first mutation run left. Test mode
+bypasses the hold, so there a short core reset can still let a write land;
+the specification says so.
+
+R5 (`runs/r5-core-reset-hold.rst`) is `make signoff` from a clean checkout
+of `831760f`, with the checkout moved to `8767bc0` (bench and documents
+only) before its sign-off steps. The tile repeats R4's figures and ends
+with SIGNOFF PASS (28 items) and its own checks passing. The top routed
+to 8 violations, and its ECO legalized 1,604 new and moved cells at 2 um,
+but its detailed route had run over an hour on 3,137 nets when the
+session ended, so the top with the hold is not signed off, and its
+sign-off, own checks and IR maps were not reached.
 
 ## Targets
 
@@ -132,11 +157,11 @@ R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
 | Mutants caught | 85% and 70% | 100% at both levels | R1 |
 | Tile cells | about 26,000 | 26,056 synthesized, 31,259 placed with taps | R1 |
 | Top cells | about 15,000 of its own | 13,391 synthesized, 24,715 placed and routed | R1b |
-| Core clock, tile setup at SS | 889 ps | +9.9 ps (sign-off); R1 +16.7 ps | R4 |
-| Tile hold | no violation | +3.2 ps at FF, the worst corner (sign-off); R1 +11.2 ps | R4 |
+| Core clock, tile setup at SS | 889 ps | +9.9 ps (sign-off); R1 +16.7 ps | R4, R5 |
+| Tile hold | no violation | +3.2 ps at FF, the worst corner (sign-off); R1 +11.2 ps | R4, R5 |
 | Tile slew at SS | 320 ps | met (sign-off); 275.4 ps at most on T8's database, which R1 repeats | R1, T8 |
-| Tile insertion and skew | 350 ps; part of 100 ps | mean arrival 226.5 ps at SS (final stage), skew 38.9 ps, port skew 21.2 ps (sign-off); R1 227.1 ps, 34.8 ps | R4 |
-| Tile utilization | 54% routed | 53.97% on the 1.6 outline (final stage; sign-off cell area 4,621.8 um2); R2 56.4%, R1 56.1% | R4 |
+| Tile insertion and skew | 350 ps; part of 100 ps | mean arrival 226.5 ps at SS (final stage), skew 38.9 ps, port skew 21.2 ps (sign-off); R1 227.1 ps, 34.8 ps | R4, R5 |
+| Tile utilization | 54% routed | 53.97% on the 1.6 outline (final stage; sign-off cell area 4,621.8 um2); R2 56.4%, R1 56.1% | R4, R5 |
 | Tile aspect | 1.6 | die 1.602 (75.168 um by 120.420 um); R1's die 1.586 | R2 |
 | Tile DRC, LVS | clean | clean: the router ends at 0 violations, DRC in the windows that the deck ran on, LVS (sign-off) | R1 |
 | Top setup at SS | 889 ps | +4.5 ps (sign-off); R1 +4.4 ps | R1b |
@@ -164,8 +189,9 @@ rail's bumps, and the scale runs to the 3% limit (21 mV).
 ## Closed and open
 
 Closed: the specification, the interface and the review table; the RTL at
-full size and its freeze (`ALU_SLOTS = 5`); both benches with every run
-passing, 100% line and branch coverage and no surviving mutant;
+full size and its freeze (`ALU_SLOTS = 5`), with the core reset hold added
+after it; both benches with every run passing, 100% line and branch
+coverage and no surviving mutant;
 constraints for both levels and modes; both levels from RTL to GDS by
 `make`, with ECO stages for the last violations, and SIGNOFF PASS at
 both (R1, R1b); the tile's views for the top (LEF equal to its abstract,
@@ -184,9 +210,13 @@ hand-offs (four over 25 ps in R1) and flat timing across both levels
 (hold -1.7 ps at SS and -3.3 ps at FF across the tiles' boundary in
 R1b). R2 closed the floorplan check's context pins and the tile's
 aspect, and R4 the tile's utilization, clock slew and port skew, with
-the tile signed off; but the top of the current flow stopped in its ECO
-in R2, R2b and R4, so it is not signed off, and its hand-offs and flat
-timing are not measured. The tile's hold at FF (+3.2 ps in R4) is
+the tile signed off (R5 repeats it); but the top of the current flow
+stopped in its ECO in R2, R2b and R4, and R5's ECO was still routing when the session ended, so the top
+with the core reset hold is not signed off, and its hand-offs and flat
+timing are not measured. In test mode the core reset hold is bypassed,
+so a short core reset there can still let a write land after it, and a
+pulse between two fabric edges leaves a write waiting until a fabric
+reset (the specification's core reset). The tile's hold at FF (+3.2 ps in R4) is
 thinner than the 4 to 6 ps by which flat timing read the tiles' paths
 worse in earlier runs. The top's placement does not repeat from the same inputs,
 so its later figures move from run to run (A26 and R1 differ from the
@@ -243,8 +273,9 @@ runs the tile's sign-off beside the top's last stages and the top's
 sign-off after it, and the own checks of both levels beside them, and
 writes every step's and stage's time to `build/signoff_steps/times.rst`.
 From a clean checkout it took 3 h 14 min (run R1); R2's routing of both
-levels took 1 h 32 min, with the tile's route at 48 minutes, and R4's
-1 h 53 min (tile 63 minutes, top 89) with trials and a CI run beside it. The tile's stages
+levels took 1 h 32 min, with the tile's route at 48 minutes, R4's
+1 h 53 min (tile 63 minutes, top 89) with trials and a CI run beside it,
+and R5's 3 h 9 min (tile 118 minutes, top 152). The tile's stages
 repeat exactly at their thread count (R1 printed T8's figures); the
 top's placement does not, so a top run can differ from the last one
 from its placement on.

@@ -151,8 +151,8 @@ Legalization passed with the cells within 2 um free (3,620): 1,604 cells
 new or moved, on 3,129 nets, and with the route stage's 8 flagged nets
 3,137 nets lost their wires.
 
-Its detailed route started at 07:17 and had not ended at 08:20, an hour
-on, when this record was written; the stage holds the router's log back
+Its detailed route started at 07:17 and had not ended at 09:00, an hour
+and 43 minutes on, when this record was last brought up to date; the stage holds the router's log back
 until the router ends, so its progress was not seen. The session ended
 before it did, so the top's fix, final and GDS stages, its sign-off, its
 own checks (flat timing, clock skew and hand-offs among them) and the IR
@@ -165,7 +165,7 @@ What stays open
 
 - The top with the core reset hold is not signed off, and the release's
   top figures remain R1's and R1b's, whose RTL lacks the hold.
-- The top's ECO routing took over an hour on 3,137 nets, more than half
+- The top's ECO routing took over 100 minutes on 3,137 nets, more than half
   of them the egress registers' nets moved by legalization; freeing
   fewer neighbours, or routing only the changed nets, was not tried.
 - The new crossing's entry has not been read by sign-off's crossings

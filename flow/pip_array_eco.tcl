@@ -522,11 +522,12 @@ if {$part eq "route"} {
   global_route -end_incremental
 
   # The router names the pin only in its log, and the error that it raises holds only the message's
-  # number (DRT-1231 on R2's database), so its log is read back.
-  utl::redirectStringBegin
+  # number (DRT-1231 on R2's database), so its log is read back. It is teed rather than redirected,
+  # so that the stage's log shows the router's passes as they end (R5's ECO route printed nothing
+  # for over 100 minutes).
+  utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)} message]
-  set route_log [utl::redirectStringEnd]
-  puts -nonewline $route_log
+  set route_log [utl::teeStringEnd]
   if {$failed} {
     if {![regexp {Pin (\S+) does not have access point} "$message\n$route_log" -> pin_name]} {
       error $message

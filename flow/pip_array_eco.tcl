@@ -486,11 +486,16 @@ if {$part eq "route"} {
     close $file
   }
   set flagged [dict create]
+  # The report keeps the escapes of a name, which a Tcl list would strip, so the sources are split at
+  # white space.
   foreach {-> names} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $report] {
-    foreach source $names {
+    foreach source [regexp -all -inline {\S+} $names] {
       if {[regexp {^net:(.+)$} $source -> name]} {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        if {$net eq "NULL"} {
+          error "eco: the route stage's report names net $name, which is not found"
+        }
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
           dict set flagged $name $net
         }
       }

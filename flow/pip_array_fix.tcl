@@ -20,7 +20,9 @@ foreach {-> sources x1 y1 x2 y2} [regexp -all -inline -line \
     {^violation type: Short\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
   set signal {}
   set supply 0
-  foreach source $sources {
+  # The report keeps the escapes of a name (u_egress.delay_data\[627\] in R5's ECO), which a Tcl list
+  # would strip, so the sources are split at white space.
+  foreach source [regexp -all -inline {\S+} $sources] {
     if {![regexp {^net:(.+)$} $source -> name]} {
       continue
     }
@@ -69,7 +71,24 @@ foreach scene {ss ff} {
 set ends [dict filter $ends script {name pin} {expr {[worst_slack $pin max] >= $::env(ECO_HOLD_SETUP)}}]
 puts "fix: [dict size $ends] endpoints within $::env(ECO_HOLD_MARGIN) ps of hold with setup to spare"
 
-if {[llength $shorts] || [dict size $ends]} {
+# nets with a pin over its slew limit on the ECO's wires
+# R5's ECO router laid some long nets again with nearly three times their resistance (place1206's
+# net, from the north band to the egress clock gates' enables: 3.1 kohm in 48 segments after the
+# route stage, 8.6 kohm in 171 after the ECO, 526 ps of slew at SS against 320), so they are routed
+# again.
+set slow [dict create]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $slew_report] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set slow [$net getName] $net
+  }
+}
+puts "fix: [dict size $slow] nets with a pin over its slew limit: [dict keys $slow]"
+
+if {[llength $shorts] || [dict size $ends] || [dict size $slow]} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
@@ -164,6 +183,7 @@ if {[llength $shorts] || [dict size $ends]} {
       dict set touched [$net getName] $net
     }
   }
+  set touched [dict merge $touched $slow]
   puts "fix: [dict size $touched] nets routed again: [dict keys $touched]"
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {

@@ -617,12 +617,12 @@ is global-route overflow. Area is the placed standard-cell area.
    * - R5
      - both
      - ``831760f``, clean checkout; sign-off steps on ``8767bc0``
-     - tile: SIGNOFF PASS; top: ECO's detailed route, not ended when the session ended
+     - tile: SIGNOFF PASS; top: ECO routed to 24 violations, setup -114.4 ps at SS and hold -13.9 ps at FF (ECO's extraction); fix stage stopped at 884 router violations after ten passes
      - +9.9 (tile)
      - 0
      - +3.2 (tile)
      - 0
-     - 0 (tile); 8 (top's route)
+     - 0 (tile); 8 (top's route), 24 (top's ECO)
      - 4,621.8 (tile)
      - :doc:`r5-core-reset-hold`
 

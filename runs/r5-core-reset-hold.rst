@@ -151,23 +151,104 @@ Legalization passed with the cells within 2 um free (3,620): 1,604 cells
 new or moved, on 3,129 nets, and with the route stage's 8 flagged nets
 3,137 nets lost their wires.
 
-Its detailed route started at 07:17 and had not ended at 09:00, an hour
-and 43 minutes on, when this record was last brought up to date; the stage holds the router's log back
-until the router ends, so its progress was not seen. The session ended
-before it did, so the top's fix, final and GDS stages, its sign-off, its
-own checks (flat timing, clock skew and hand-offs among them) and the IR
-maps were not reached in R5. Whether the ECO's reading of the router's
-log for a pin without an access point works on a full build is still
-not shown.
+Its detailed route started at 07:17 and had not ended at 09:00, when the
+session ended; the stage held the router's log back until the router
+ended, so its progress was not seen.
+
+The ECO's route part, again
+---------------------------
+
+In the next session the R5 build folder was still on the machine. Commit
+``64bd2c0`` tees the router's log instead of redirecting it, which
+changes no result, and the ECO's route part (``ECO_PART=route``) was run
+again on the stage's own checkpoint of the flavour rounds
+(``cells_done.odb``) with the environment that make gives the stage, on
+its 7 threads, alone on the machine. It repeated the first attempt's
+figures up to the router (147 delay cells, 3,620 cells free, 1,604 new
+or moved, 3,129 nets and the 8 flagged ones), and then::
+
+    [INFO DRT-0199]   Number of violations = 9992.      (first pass, 28 min)
+    [INFO DRT-0199]   Number of violations = 2315.      (second pass, 27 min)
+    ...
+    [INFO DRT-0199]   Number of violations = 24.        (21st and last pass)
+    [INFO DRT-0267] cpu time = 12:03:18, elapsed time = 02:08:44
+    eco: 24 violations left by the router
+    eco: mean clock arrival after repair, 496.1 ps at ss, 312.4 ps at ff
+    eco: func at ss after repair, setup worst -114.4 ps, total -404.8 ps; hold worst 6.6 ps, total 0.0 ps
+    eco: func at ff after repair, setup worst 195.4 ps, total 0.0 ps; hold worst -13.9 ps, total -647.5 ps
+    eco: shift at ss after repair, setup worst 563.2 ps, total 0.0 ps; hold worst 6.6 ps, total 0.0 ps
+
+The router's first pass left as many violations as the route stage's own
+first pass (9,759), and its passes took about as long as the route
+stage's: on this top the ECO's detailed route costs a full route (2 h 9
+min), however few nets lose their wires. A trial on the ECO's routed
+database, nothing changed and no global route run, left 316 violations
+after its first pass (see below), so the router alone does not undo the
+wires. The incremental global route also took the non-default rule
+off three egress clock nets for congestion (GRT-0273).
+
+What the ECO's route left:
+
+- 24 violations, 21 of them shorts to a supply, seven on one egress clock
+  leaf net (``clknet_3_5_0_u_egress.merge_clk_north``);
+- setup -114.4 ps at SS on six paths from the core reset synchronizer to
+  the egress clock gates' enables: the net of ``place1206``, from the north
+  band to the egress, came back with 8.6 kohm in 171 segments (3.1 kohm
+  in 48 after the route stage) and 526 ps of slew at its loads, against
+  the limit of 320; 25 pins over the slew limit in all;
+- hold -13.9 ps at FF (-647.5 ps in all), on paths from tile 7's outputs
+  into the egress delay registers, whose clock now arrives later
+  (``u_egress.delay_data[221]``: 374.4 ps at FF, its delay cell HB1xp67
+  giving 16.1 ps).
+
+The fix stage
+-------------
+
+The fix stage then stopped at once on the ECO's report: it split the
+router's list of sources as a Tcl list, which strips the escapes that the
+report keeps, and found no net ``u_egress.delay_data[627]``. The ECO's own
+reading of the route stage's report had the same fault and skipped such
+a net without a word; R5's route stage flagged none with escapes. Commit
+``84df066`` splits both at white space, stops the ECO on a flagged net
+that it can't find, and has the fix stage route again the nets with a pin
+over its slew limit, since their new wires were the cause. Run on the ECO's
+database (the ECO's fingerprint taken again for the two script changes,
+its database kept)::
+
+    fix: 21 shorts to a supply left by the ECO
+    fix: 224 endpoints within 5 ps of hold with setup to spare
+    fix: 9 nets with a pin over its slew limit: net1206 net1239 net1262 net1342 _02078_ net1254 net1089 {u_egress.g_delay\[0\].u_gate.enable} net1398
+    fix: 563 nets routed again
+
+Its detailed route, on 563 nets with their wires taken away, left 13,382
+violations after its first pass, then 4,242, 3,289, 2,025, 1,737, 1,418,
+1,185, 1,061, 949 and 884 after the tenth, 1 h 41 min in. It was stopped
+there, since the ten passes left were not bringing it near zero and the
+session had to end, so the top has no fix, final or GDS stage in R5, and
+its sign-off, own checks (flat timing, clock skew and hand-offs among
+them) and IR maps were not reached. A trial on the ECO's routed database
+with nothing changed and no global route run (4 threads) took 31.5 min
+for the router's first pass alone and left 316 violations: the first
+pass costs half an hour on this top whatever the change, and what turns
+a few hundred rerouted nets into thousands of violations is the
+incremental global route or the wires taken away, which was not
+separated.
 
 What stays open
 ===============
 
 - The top with the core reset hold is not signed off, and the release's
   top figures remain R1's and R1b's, whose RTL lacks the hold.
-- The top's ECO routing took over 100 minutes on 3,137 nets, more than half
-  of them the egress registers' nets moved by legalization; freeing
-  fewer neighbours, or routing only the changed nets, was not tried.
+- The top's ECO and fix stages each cost a full detailed route (about
+  two hours on 7 threads) on this top, and the ECO's route took
+  resistance and non-default rules from nets that had met their limits.
+  The ECO's hold misses into the egress start with the tile's views
+  (R4's record: the routed tile's outputs come about 6 ps earlier at FF
+  than in the early views from its clock tree stage, on which the top is
+  placed, its tree built and its hold repaired), and R5's ECO route made
+  them worse by delaying the egress clock. Building the top's stages on
+  the routed tile's views, or repairing hold before detailed routing with
+  margins that cover the difference, was not tried.
 - The new crossing's entry has not been read by sign-off's crossings
   check, which needs the top's final netlist, nor its SDC bound by the
   top's sign-off timing.

@@ -138,9 +138,17 @@ R5 (`runs/r5-core-reset-hold.rst`) is `make signoff` from a clean checkout
 of `831760f`, with the checkout moved to `8767bc0` (bench and documents
 only) before its sign-off steps. The tile repeats R4's figures and ends
 with SIGNOFF PASS (28 items) and its own checks passing. The top routed
-to 8 violations, and its ECO legalized 1,604 new and moved cells at 2 um,
-but its detailed route had run over an hour on 3,137 nets when the
-session ended, so the top with the hold is not signed off, and its
+to 8 violations, and its ECO legalized 1,604 new and moved cells at 2 um.
+Its detailed route ran on when the session ended, and was run again in
+the next from the stage's own checkpoint: it took 2 h 9 min, as long as
+the route stage, and left 24 violations (21 shorts to a supply), setup
+-114.4 ps at SS on the egress clock gates' enables, whose feed it laid
+again at nearly three times its resistance, and hold -13.9 ps at FF into
+the egress. The fix stage first stopped on an escaped net name in the
+router's report (mended in `84df066`, with the ECO's own reading of it).
+Its detailed route, with thousands of violations after its first pass as in the ECO, had come down to 884 violations
+after ten passes (1 h 41 min) and was stopped, not converging and with
+the session ending. So the top with the hold is not signed off, and its
 sign-off, own checks and IR maps were not reached.
 
 ## Targets
@@ -211,9 +219,11 @@ hand-offs (four over 25 ps in R1) and flat timing across both levels
 R1b). R2 closed the floorplan check's context pins and the tile's
 aspect, and R4 the tile's utilization, clock slew and port skew, with
 the tile signed off (R5 repeats it); but the top of the current flow
-stopped in its ECO in R2, R2b and R4, and R5's ECO was still routing when the session ended, so the top
-with the core reset hold is not signed off, and its hand-offs and flat
-timing are not measured. In test mode the core reset hold is bypassed,
+stopped in its ECO in R2, R2b and R4, and R5's ECO routed to 24
+violations, setup -114.4 ps and hold -13.9 ps (the fix stage stopped at 884 router violations), so the top with
+the core reset hold is not signed off, and its hand-offs and flat timing
+are not measured. On this top each of the ECO's and the fix stage's
+detailed routes costs as much as a full route (about two hours). In test mode the core reset hold is bypassed,
 so a short core reset there can still let a write land after it, and a
 pulse between two fabric edges leaves a write waiting until a fabric
 reset (the specification's core reset). The tile's hold at FF (+3.2 ps in R4) is

@@ -218,8 +218,8 @@ is:
    taken from the third ``fab_clk`` edge after ``core_rst_n`` falls to the
    fourth after it rises end with ERROR, one edge later where a synchronizer
    misses its first edge. An earlier read of 0 is not proof that the reset
-   is over: after a pulse shorter than two ``fab_clk`` periods, reads at the
-   first two edges after it return 0.
+   is over: after a pulse that ends before the next ``fab_clk`` edge, reads
+   at the first two edges after it return 0.
 #. Write the branch tables and constants of every tile. Until then entry
    0 matches every packet and commits nothing, so packets pass with only
    their engine responses merged.

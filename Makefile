@@ -50,8 +50,8 @@ $(eval $(call fingerprint,global_place,flow/global_place.tcl flow/scan_swap.tcl 
 $(eval $(call fingerprint,place,flow/place.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/global_place/global_place.odb,FLOW_% DESIGN_% PLACE_%))
 
 # views of hardened blocks
-# The stages up to detailed routing take each block's abstract and timing models from its clock tree
-# stage (abstract), so that they run beside the block's own routing (make -j). The ECO stage and
+# The stages up to placement take each block's abstract and timing models from its clock tree stage
+# (abstract), so that they run beside the block's own routing (make -j). The clock tree stage and
 # later ones take the views that FLOW_MACRO_STAGE names. Each block's flow runs in a make of its own,
 # rid of this level's settings, which would otherwise reach it through the environment, and views
 # waits for abstract, so that no two makes work on a block's folder at once.
@@ -62,7 +62,7 @@ MACRO_BLOCKS = $(sort $(foreach view,$(MACRO_VIEWS),$(word 2,$(subst /, ,$(view)
 block_make = for block in $(MACRO_BLOCKS); do \
   $(without_level_settings) $(MAKE) --no-print-directory DESIGN=$$block FLOW_BUILD=build/$$block $(1); \
 done
-ABSTRACT_STAGES = synth floorplan grid global_place place cts global_route route
+ABSTRACT_STAGES = synth floorplan grid global_place place
 
 .PHONY: views
 abstract:
@@ -74,6 +74,15 @@ $(filter-out $(MACRO_ABSTRACTS),$(MACRO_VIEWS) $(STREAM_MACRO_GDS)): views ;
 
 $(FLOW_BUILD)/synth/synth.v $(foreach stage,$(ABSTRACT_STAGES),$(FLOW_BUILD)/$(stage)/$(stage).sha256) \
   $(foreach stage,$(filter-out synth,$(ABSTRACT_STAGES)),$(FLOW_BUILD)/$(stage)/$(stage).odb): private FLOW_MACRO_STAGE = abstract
+endif
+
+# threads of the stages that wait for the blocks' views
+# Those stages run alone on the machine, and a level may give them LATE_THREADS in place of THREADS;
+# the value is part of their fingerprints as THREADS.
+ifdef LATE_THREADS
+LATE_STAGES = cts global_route route eco fix final
+$(foreach stage,$(LATE_STAGES),$(FLOW_BUILD)/$(stage)/$(stage).sha256 $(FLOW_BUILD)/$(stage)/$(stage).odb): \
+  private THREADS = $(LATE_THREADS)
 endif
 
 # stages

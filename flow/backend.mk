@@ -18,9 +18,9 @@ final: $(FLOW_BUILD)/final/final.odb
 gds: $(FLOW_BUILD)/final/final.gds
 
 # stage fingerprints
-$(eval $(call fingerprint,cts,$(sort flow/cts.tcl $(STAGE_SCRIPT_cts) $(STAGE_HOOKS)) flow/clock_report.tcl flow/clock_split.tcl $(CTS_SCAN_ORDER) $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
-$(eval $(call fingerprint,global_route,$(sort flow/global_route.tcl $(STAGE_SCRIPT_global_route) $(STAGE_HOOKS)) flow/clock_report.tcl flow/hold_cells.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
-$(eval $(call fingerprint,route,$(sort flow/route.tcl $(STAGE_SCRIPT_route)) $(PLATFORM_TCL) $(MACRO_ABSTRACTS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
+$(eval $(call fingerprint,cts,$(sort flow/cts.tcl $(STAGE_SCRIPT_cts) $(STAGE_HOOKS)) flow/clock_report.tcl flow/clock_split.tcl $(CTS_SCAN_ORDER) $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/place/place.odb,FLOW_% DESIGN_% CTS_% REPAIR_%))
+$(eval $(call fingerprint,global_route,$(sort flow/global_route.tcl $(STAGE_SCRIPT_global_route) $(STAGE_HOOKS)) flow/clock_report.tcl flow/hold_cells.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/cts/cts.odb,FLOW_% DESIGN_% GLOBAL_ROUTE_% REPAIR_%))
+$(eval $(call fingerprint,route,$(sort flow/route.tcl $(STAGE_SCRIPT_route)) $(PLATFORM_TCL) $(MACRO_VIEWS) $(FLOW_BUILD)/global_route/global_route.odb,FLOW_% DESIGN_% ROUTE_%))
 $(eval $(call fingerprint,eco,$(call stage_script,eco) $(STAGE_HOOKS) flow/extract.tcl flow/clock_report.tcl flow/clock_split.tcl flow/hold_cells.tcl flow/corner_timing.tcl scripts/timing_procs.tcl $(PLATFORM_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_BUILD)/route/route.odb,FLOW_% DESIGN_% ECO_% FINAL_RC_%))
 ifdef STAGE_SCRIPT_fix
 .PHONY: fix

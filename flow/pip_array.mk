@@ -1,8 +1,11 @@
 export DESIGN_NAME = pip_array
 export DESIGN_JSON = designs/pip_array.json
 
-# threads, beside the tile's 8 (flow/pip_tile.mk)
+# threads: 7 up to placement, beside the tile's 8 (flow/pip_tile.mk); 14 from the clock tree stage
+# to the final stage, which wait for the routed tile's views and run alone. R5's route stage took
+# 152 minutes on 7 threads.
 THREADS = 7
+LATE_THREADS = 14
 
 # libraries and routing layers
 export FLOW_VT = LVT RVT SLVT
@@ -14,10 +17,14 @@ export FLOW_CLOCK_LAYERS = M4-M7
 export FLOW_LAYER_ADJUSTMENT = 0.15
 
 # tile views
-# The stages up to detailed routing take the tile's abstract and timing models from its clock tree
-# stage (build/pip_tile/abstract), so that they run beside the tile's own routing. The ECO stage and
+# The stages up to placement take the tile's abstract and timing models from its clock tree stage
+# (build/pip_tile/abstract), so that they run beside the tile's own routing. The clock tree stage and
 # later ones, the hand-off files and sign-off take the routed tile's views (FLOW_MACRO_STAGE = views),
 # whose LEF must equal the abstract, or the abstract again (abstract) for trials and early sign-off.
+# Up to R5 the stages to detailed routing took the early views, whose outputs come about 6 ps later
+# at FF than the routed tile's (R4's record): the top's tree was balanced and its hold repaired on
+# them, and R5's ECO then gave 147 endpoints a delay cell, 75 of them behind tile outputs, and routed
+# 3,137 nets again.
 # Set FLOW_MACRO_STAGE in the environment, not on make's command line, which would hand it on to the
 # tile's own make and change the tile's stage fingerprints.
 export FLOW_MACRO_STAGE ?= views

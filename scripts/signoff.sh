@@ -15,22 +15,25 @@ mkdir -p "$out"
 export TIME_TABLE=$out/times.tsv
 source scripts/steps.sh
 
-# Threads: the tile's flow takes 8 and the top's 7 (THREADS in flow/pip_tile.mk and flow/pip_array.mk).
-# The tile's sign-off then takes the tile's 7 cores beside the top's last stages, and the own checks
-# the top's 8 (two at a time, up to four threads each). The top's sign-off, last and the longest, takes
-# 11 beside the checks.
+# Threads: the tile's flow takes 8 and the top's 7 up to placement (THREADS in flow/pip_tile.mk and
+# flow/pip_array.mk). The top's stages from the clock tree on wait for the routed tile's views and
+# take 14 alone (LATE_THREADS). The tile's sign-off then takes 7 cores beside the own checks' 8 (two
+# at a time, up to four threads each). The top's sign-off, last and the longest, takes 11 beside the
+# checks.
 
-# both levels through detailed routing: the tile to its abstract, then the tile's routing and views
-# beside the top's stages up to detailed routing, which need only the abstract
-step build 15 make -j 3 DESIGN=pip_array route views
+# the tile to its abstract, then the tile's routing and views beside the top's stages up to
+# placement, which need only the abstract
+step build 15 make -j 3 DESIGN=pip_array place views
 
-# the tile's sign-off, beside the top's ECO, final and stream stages and its hand-off files
+# the top from its clock tree to its layout and hand-off files, on the routed tile's views
+step array_build 14 make -j 2 DESIGN=pip_array gds handoff
+
+# the tile's sign-off, beside the own checks
 {
   step tile_signoff 7 signoff run signoff/pip_tile.toml -j 7
   grep -h "^SIGNOFF " "$out/tile_signoff.log"
 } &
 tile_signoff=$!
-step array_build 8 make -j 2 DESIGN=pip_array gds handoff
 
 # The own checks run one make at a time, since the top's floorplan check reaches into the tile's
 # build folder.

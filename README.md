@@ -257,8 +257,8 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
     make signoff                        # both levels to GDS, sign-off and every own check
     make gds views                      # tile: synthesis to GDS and its views for the top
-    make -j 3 route views DESIGN=pip_array   # top to detailed routing, beside the tile's routing
-    make final DESIGN=pip_array         # top's ECO, fix and final stages, on the routed tile's views
+    make -j 3 place views DESIGN=pip_array   # top to placement, beside the tile's routing
+    make final DESIGN=pip_array         # top's clock tree to final stage, on the routed tile's views
     make handoff DESIGN=pip_array       # both levels' hand-off files for the chip, with a manifest
     make timing-handoff DESIGN=pip_array   # hand-off timing at SS and FF, the tiles by their Liberty
     make ir-maps DESIGN=pip_array       # static IR maps of both levels, every tile at its bump phase
@@ -269,18 +269,21 @@ content of its inputs changes. The tile's stages are synthesis, floorplan,
 grid, global placement, placement, clock tree, global route, detailed
 route, ECO and final; the top's add a fix stage after its ECO, which
 mends the hold endpoints and supply shorts that the ECO leaves. The top's
-stages up to detailed routing take the tile's abstract and timing models
-from its clock tree stage, so a make of the top with `-j` routes the tile
-beside them, and its ECO stage and later ones take the routed tile's
-views. The routed tile's LEF must equal the abstract in every pin and
+stages up to placement take the tile's abstract and timing models from
+its clock tree stage, so a make of the top with `-j` routes the tile
+beside them, and its clock tree stage and later ones take the routed
+tile's views, so that the top's tree and hold repair see the tile's
+routed timing. The routed tile's LEF must equal the abstract in every pin and
 obstruction: `make views` compares them (`scripts/abstract_diff.py`) and
 fails on any difference.
 
-The tile's flow runs on 8 threads and the top's on 7 (`THREADS`, part of
-every stage fingerprint), so that both fit the machine's 15 cores side by
-side. `make signoff` (`scripts/signoff.sh`) builds both levels that way,
-runs the tile's sign-off beside the top's last stages and the top's
-sign-off after it, and the own checks of both levels beside them, and
+The tile's flow runs on 8 threads and the top's on 7 up to placement
+(`THREADS`, part of every stage fingerprint), so that both fit the
+machine's 15 cores side by side; the top's stages from the clock tree to
+the final stage wait for the tile and run alone on 14 (`LATE_THREADS`).
+`make signoff` (`scripts/signoff.sh`) builds both levels that way, then
+runs the tile's sign-off and the top's after it, and the own checks of
+both levels beside them, and
 writes every step's and stage's time to `build/signoff_steps/times.rst`.
 From a clean checkout it took 3 h 14 min (run R1); R2's routing of both
 levels took 1 h 32 min, with the tile's route at 48 minutes, R4's

@@ -188,8 +188,11 @@ export ECO_SETUP_MARGIN = 3
 # SS stands for about 57 ps at TT.
 export ECO_CLOCK_SLEW = 60
 # Old cells within this many um of a new cell are free to move in the ECO's legalization, each reach
-# tried in turn until every new cell has a site (flow/pip_array_eco.tcl).
-export ECO_NEIGHBOUR = 2 3 4
+# tried in turn until every new cell has a site (flow/pip_array_eco.tcl). At a reach of 0 every old
+# cell stays and the new cells may go ECO_PLACE_DISPLACEMENT um across and up, as far as the clock
+# tree stage's legalizer reaches: a delay cell's place matters little on paths with 500 ps of setup.
+export ECO_NEIGHBOUR = 0 2 3 4
+export ECO_PLACE_DISPLACEMENT = 30 60
 export ECO_VIOLATION_REPORT = $(FLOW_BUILD)/route/drc.rpt
 export ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 

@@ -397,11 +397,16 @@ if {$part eq "route"} {
   # (DPL-0036). R2b's, with cells within 2 um free, failed there too: the east zone's rows between
   # y 30 and 120 um were 90% full. So the legalization is tried with each reach of ECO_NEIGHBOUR in
   # turn, nearest first, until it places every cell. Moved cells have their nets routed again with
-  # the new ones.
+  # the new ones. A reach of 0 locks every old cell and lets the new ones go as far as
+  # ECO_PLACE_DISPLACEMENT (um across and up). In R5, at a reach of 2 um, 1,604 cells were new or
+  # moved, and 3,137 nets lost their wires, ten clock nets among them, six of them egress leaves;
+  # the incremental global route took the non-default rule off three egress clock nets for
+  # congestion (GRT-0273), the egress clock came later, and hold into the egress fell to -13.9 ps
+  # at FF.
   proc free_neighbours {reach_um} {
     upvar before before
     set block [ord::get_db_block]
-    set step [expr {round($reach_um * [$block getDefUnits])}]
+    set step [expr {max(1, round($reach_um * [$block getDefUnits]))}]
     set near [dict create]
     foreach inst [$block getInsts] {
       if {![dict exists $before [$inst getName]]} {
@@ -429,7 +434,7 @@ if {$part eq "route"} {
             set free 0
           }
         }
-        if {$free} {
+        if {$free && $reach_um > 0} {
           incr neighbours
           continue
         }
@@ -443,7 +448,11 @@ if {$part eq "route"} {
   set placed 0
   foreach reach $::env(ECO_NEIGHBOUR) {
     set locked [free_neighbours $reach]
-    set failed [catch {detailed_placement} message]
+    if {$reach > 0} {
+      set failed [catch {detailed_placement} message]
+    } else {
+      set failed [catch {detailed_placement -max_displacement $::env(ECO_PLACE_DISPLACEMENT)} message]
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }

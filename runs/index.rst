@@ -626,6 +626,18 @@ is global-route overflow. Area is the placed standard-cell area.
      - 4,621.8 (tile)
      - :doc:`r5-core-reset-hold`
 
+   * - R6
+     - top
+     - ``37de47d`` from the clock tree stage, on R5's tile and placement, 14 threads
+     - top: ECO, fix, final, GDS, hand-off; SIGNOFF PASS (``--record``); flat timing hold -2.4 ps at SS and two clock hand-offs over 25 ps (own checks)
+     - +7.3
+     - 0
+     - +2.9
+     - 0
+     - 3 (route), 0 (ECO's router), 0 (fix stage's router)
+     - 3,818.2
+     - :doc:`r6-routed-tile-views`
+
 
 Hold is not repaired before the clock tree, so the small hold misses at
 placement are expected and are not a result.

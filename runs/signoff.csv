@@ -1,19 +1,19 @@
 name,figure,value
 pip_array,bench_array_latency_cycles,45
 pip_array,bench_packets_per_cycle,1
-pip_array,cell_area_um2,3772.87
-pip_array,core_area_um2,91182.2
-pip_array,die_area_um2,91611.1
-pip_array,excepted_endpoints,414
-pip_array,exceptions,16
-pip_array,hold_slack_ns,0.001836
+pip_array,cell_area_um2,3818.2
+pip_array,core_area_um2,91052.2
+pip_array,die_area_um2,91479.6
+pip_array,excepted_endpoints,432
+pip_array,exceptions,18
+pip_array,hold_slack_ns,0.002949
 pip_array,max_delays_ns,12.889
 pip_array,period_ns,0.889
-pip_array,power_mw,248.161
-pip_array,setup_slack_ns,0.005763
-pip_array,synth_cells,13391
-pip_array,timed_endpoints,39842
-pip_array,wire_length_um,243093
+pip_array,power_mw,243.288
+pip_array,setup_slack_ns,0.007264
+pip_array,synth_cells,13407
+pip_array,timed_endpoints,39855
+pip_array,wire_length_um,243306
 pip_tile,bench_packets_per_cycle,1
 pip_tile,bench_tile_latency_cycles,5
 pip_tile,cell_area_um2,4621.76

@@ -22,7 +22,10 @@ columns over and under tile 7 and in the east zone are the egress delay
 registers. The routed tile of the release (75.600 um by 119.880 um) is in
 `runs/pictures/pip_tile_final.png`, and the tile of the current flow
 (75.168 um by 120.420 um, run R4, signed off) in
-`runs/pictures/pip_tile_final_r4.png`.
+`runs/pictures/pip_tile_final_r4.png`. The top of the current flow, with
+the core reset hold (run R6), is below.
+
+<img src="runs/pictures/pip_array_final_r6.png" alt="Routed top of run R6, registers coloured by unit" width="480">
 
 ## Release 1.0
 
@@ -115,8 +118,10 @@ checkouts:
   top of the current flow is not signed off, and its sign-off, hand-offs,
   flat timing and IR maps were not reached.
 
-Release 1.0's figures stay those of R1 and R1b, save the tile's rows that
-R4 and R5 measured.
+The targets table shows the current flow's figures where a later run
+measured them: the tile's rows from R4 and R5, and the top's from R6,
+with the core reset hold; the other rows stay Release 1.0's, from R1
+and R1b.
 
 ## Core reset hold (run R5)
 
@@ -151,6 +156,31 @@ after ten passes (1 h 41 min) and was stopped, not converging and with
 the session ending. So the top with the hold is not signed off, and its
 sign-off, own checks and IR maps were not reached.
 
+## Top on the routed tile's views (run R6)
+
+R6 (`runs/r6-routed-tile-views.rst`) builds the top with the core reset
+hold again from its clock tree stage, on commit `37de47d`, with the
+tile and the top's stages up to placement taken from R5's build folder,
+whose inputs these commits leave alone. Two changes took it through:
+the top's stages from the clock tree on take the routed tile's views,
+so that its tree and hold repair see the tile's routed timing, and run
+alone on 14 threads (`b0517b7`); and the ECO legalizes its new cells with
+every old cell locked, so that only their nets lose their wires
+(`37de47d`). Hold at FF before the ECO read -9.7 ps (R5: -17.2 ps), and
+after its clock rounds -1.7 ps (R5: -6.3 ps). The ECO placed 548 new
+and resized cells (R5: 1,604 new or moved), its router met a pin without
+an access point once and, started again as the stage is written to,
+ended at 0 violations in 38 minutes. The fix stage gave 80 endpoints
+within the 5 ps hold margin a delay cell and routed to 0 violations. The
+final stage read setup +7.3 ps at SS and hold +2.9 ps at SS and +4.7 ps
+at FF, and the top's sign-off ended SIGNOFF PASS (29 items; setup +7.3 ps at
+SS, hold +2.9 ps), its figures recorded in `runs/signoff.csv`. The own checks pass
+the floorplan, scan shift in all 16 chains, unknowns after reset and the
+SLVT share (4.8%), and fail two of them: flat timing across both levels
+reads hold -2.4 ps at SS on one path from tile 4's outputs into the top
+(+1.4 ps at FF), and two clock hand-offs are over 25 ps apart (ingress to
+tile 0 38.3 ps, tile 6 to tile 7 26.3 ps).
+
 ## Targets
 
 Each figure names the run that measured it; the release's runs are R1 and
@@ -164,7 +194,7 @@ R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
 | Coverage, lines and branches | 90% | 100% at both levels | R1 |
 | Mutants caught | 85% and 70% | 100% at both levels | R1 |
 | Tile cells | about 26,000 | 26,056 synthesized, 31,259 placed with taps | R1 |
-| Top cells | about 15,000 of its own | 13,391 synthesized, 24,715 placed and routed | R1b |
+| Top cells | about 15,000 of its own | 13,407 synthesized (R6); R1b 13,391 synthesized, 24,715 placed and routed | R6, R1b |
 | Core clock, tile setup at SS | 889 ps | +9.9 ps (sign-off); R1 +16.7 ps | R4, R5 |
 | Tile hold | no violation | +3.2 ps at FF, the worst corner (sign-off); R1 +11.2 ps | R4, R5 |
 | Tile slew at SS | 320 ps | met (sign-off); 275.4 ps at most on T8's database, which R1 repeats | R1, T8 |
@@ -172,19 +202,19 @@ R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
 | Tile utilization | 54% routed | 53.97% on the 1.6 outline (final stage; sign-off cell area 4,621.8 um2); R2 56.4%, R1 56.1% | R4, R5 |
 | Tile aspect | 1.6 | die 1.602 (75.168 um by 120.420 um); R1's die 1.586 | R2 |
 | Tile DRC, LVS | clean | clean: the router ends at 0 violations, DRC in the windows that the deck ran on, LVS (sign-off) | R1 |
-| Top setup at SS | 889 ps | +4.5 ps (sign-off); R1 +4.4 ps | R1b |
-| Top hold | no violation | +0.23 ps at FF, the worst corner (sign-off); R1 -0.18 ps at one endpoint at FF | R1b |
-| Top insertion | 595 ps at most | 549.6 ps at SS, both levels (own check) | R1 |
-| Array skew | 100 ps | 82.4 ps at SS, both levels (own check); 67.6 ps (sign-off) | R1 |
-| Clock hand-offs | 25 ps | ingress to tile 0 52.4 ps, tile 0 to 1 27.3 ps, tile 1 to 2 28.3 ps, tile 3 to 4 35.9 ps apart (miss; own check); the other five within 25 | R1 |
-| Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 35.3 ps (sign-off) | R1 |
-| Top global-route overflow, router | none | none at the first global route; the detailed route leaves 5 violations, the ECO's router 2 shorts, the fix stage's router 0 | R1, R1b |
-| Top DRC, LVS | clean | clean: the fix stage's router ends at 0 violations, DRC in the 185 of 924 windows that the deck ran on, LVS (sign-off) | R1b |
-| Region utilization | 60% at most after global placement | 58.6% at most, the east zone after placement (own floorplan check); R1b 59.9% | R2 |
+| Top setup at SS | 889 ps | +7.3 ps (sign-off); R1b +4.5 ps | R6 |
+| Top hold | no violation | +2.9 ps (sign-off); R1b +0.23 ps | R6 |
+| Top insertion | 595 ps at most | 512.1 ps at SS, both levels (own check); R1 549.6 ps | R6 |
+| Array skew | 100 ps | 70.7 ps at SS, both levels (own check); R1 82.4 ps | R6 |
+| Clock hand-offs | 25 ps | ingress to tile 0 38.3 ps, tile 6 to 7 26.3 ps apart (miss; own check); the other seven within 25; R1 four over 25 (ingress to tile 0 52.4 ps) | R6 |
+| Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 43.7 ps at SS (sign-off); R1 35.3 ps | R6 |
+| Top global-route overflow, router | none | none at the global route; the detailed route leaves 3 violations, the ECO's router 0, the fix stage's router 0 | R6 |
+| Top DRC, LVS | clean | clean: the fix stage's router ends at 0 violations, DRC (258 rules) and LVS pass (sign-off) | R6 |
+| Region utilization | 60% at most after global placement | 59.5% at most, the east zone after placement (own floorplan check, on R5's placement); R2 58.6% | R6 |
 | Context output pins | level with their egress rows | every pin level with its register's row (own floorplan check); R1b 5 pins a row off | R2 |
-| Flat timing, both levels | no violation | setup +4.5 ps at SS; hold -1.7 ps at SS and -3.3 ps at FF across a tile's boundary, in func and shift (miss; own check) | R1b |
-| SLVT share | 32% of cells at most | tile 7.8%, top 4.7% | R1 |
-| Top static IR drop | 1.6% at the workload | 1.38% at worst (sign-off); R1 1.38% | R1b |
+| Flat timing, both levels | no violation | setup +7.3 ps at SS; hold -2.4 ps at SS in func and shift, from tile 4's outputs into the top (miss; own check), +1.4 ps at FF; R1b -1.7 ps at SS and -3.3 ps at FF | R6 |
+| SLVT share | 32% of cells at most | tile 7.8% (R1), top 4.8% (R6) | R1, R6 |
+| Top static IR drop | 1.6% at the workload | 1.49% at worst, VSS (sign-off); R1b 1.38% | R6 |
 | Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.756% at most (tile 7, VSS), the top's part 1.17% and the tile's own 0.785% at most; every tile at its own bump phase (`make ir-maps`) | R1 |
 | Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.785% at most; 2.553% from the bumps against 3.0% (own check) | R1 |
 
@@ -202,7 +232,7 @@ after it; both benches with every run passing, 100% line and branch
 coverage and no surviving mutant;
 constraints for both levels and modes; both levels from RTL to GDS by
 `make`, with ECO stages for the last violations, and SIGNOFF PASS at
-both (R1, R1b); the tile's views for the top (LEF equal to its abstract,
+both (R1, R1b; with the core reset hold, R5's tile and R6's top); the tile's views for the top (LEF equal to its abstract,
 Liberty at SS, TT and FF checked against its own timing, netlist); the
 hand-off files of both levels under a manifest of checksums (`make
 handoff`), the hand-off timing at SS and FF (`make timing-handoff`) and
@@ -214,16 +244,17 @@ phases, which pass; `make signoff` from a clean checkout in one session
 (3 h 14 min).
 
 Open, each with its figure and cause in `signoff/pending`: the clock
-hand-offs (four over 25 ps in R1) and flat timing across both levels
-(hold -1.7 ps at SS and -3.3 ps at FF across the tiles' boundary in
-R1b). R2 closed the floorplan check's context pins and the tile's
-aspect, and R4 the tile's utilization, clock slew and port skew, with
-the tile signed off (R5 repeats it); but the top of the current flow
-stopped in its ECO in R2, R2b and R4, and R5's ECO routed to 24
-violations, setup -114.4 ps and hold -13.9 ps (the fix stage stopped at 884 router violations), so the top with
-the core reset hold is not signed off, and its hand-offs and flat timing
-are not measured. On this top each of the ECO's and the fix stage's
-detailed routes costs as much as a full route (about two hours). In test mode the core reset hold is bypassed,
+hand-offs (two over 25 ps in R6: ingress to tile 0 38.3 ps, tile 6 to
+tile 7 26.3 ps) and flat timing across both levels (hold -2.4 ps at SS
+on one path from tile 4's outputs into the top in R6; +1.4 ps at FF).
+R2 closed the floorplan check's context pins and the tile's aspect, R4
+the tile's utilization, clock slew and port skew, with the tile signed
+off (R5 repeats it), and R6 took the top with the core reset hold
+through its ECO, fix and final stages to SIGNOFF PASS. R6's top was
+built on R5's placement and tile, not from a clean checkout in one
+`make signoff`. Its IR maps (`make ir-maps`) pass (the tile with the
+least margin keeps 1.32% of the 3%), but the IR map rows of the targets
+table are still R1's. In test mode the core reset hold is bypassed,
 so a short core reset there can still let a write land after it, and a
 pulse between two fabric edges leaves a write waiting until a fabric
 reset (the specification's core reset). The tile's hold at FF (+3.2 ps in R4) is
@@ -232,7 +263,10 @@ worse in earlier runs. The top's placement does not repeat from the same inputs,
 so its later figures move from run to run (A26 and R1 differ from the
 placement on). The ECO's repair sessions still load both corners, so
 their port budgets count from one reference register, about 1.5 ps
-pessimistic for setup on port paths (run V4).
+pessimistic for setup on port paths (run V4). On this top the router's
+later passes take about 10 minutes each, so each ECO-style detailed
+route costs 30 to 40 minutes on 14 threads even when it converges, and
+a pin without an access point (DRT-1231) starts the ECO's route again.
 
 ## Layout of the repository
 
@@ -288,7 +322,9 @@ writes every step's and stage's time to `build/signoff_steps/times.rst`.
 From a clean checkout it took 3 h 14 min (run R1); R2's routing of both
 levels took 1 h 32 min, with the tile's route at 48 minutes, R4's
 1 h 53 min (tile 63 minutes, top 89) with trials and a CI run beside it,
-and R5's 3 h 9 min (tile 118 minutes, top 152). The tile's stages
+and R5's 3 h 9 min (tile 118 minutes, top 152). R6's top, from its
+clock tree stage to its layout on 14 threads, took 4 h 3 min: detailed
+route 99 minutes, ECO 88 (its router started twice) and fix stage 35. The tile's stages
 repeat exactly at their thread count (R1 printed T8's figures); the
 top's placement does not, so a top run can differ from the last one
 from its placement on.

@@ -204,11 +204,14 @@ beside the sign-off:
 
   The other seven hand-offs lie within 25 ps (R1: four over 25).
 
-The checks' bad-input cases (``-cases``) ran after them. When this
-record was written, 16 had failed as expected (scan shift, unknowns,
-SLVT share, flat timing and floorplan cases among them), none had passed
-a bad input, and the rest were still running; they are not reported
-here.
+The checks' bad-input cases (``-cases``) ran after them: 16 of the 17
+failed as expected (floorplan, scan shift, unknowns, SLVT share, flat
+timing, clock skew and hand-off cases), and none passed a bad input. One
+is a miss: ``flat_timing_tile_reference`` failed, but not with its
+expected line (``setup in func at ss``): on R6's layout the check read
+setup on boundary paths at +55.3 ps with that case's SDC and failed on
+the design's own hold miss (-2.4 ps at SS) instead, so the case did not
+show the failure it is written for.
 
 IR maps
 =======

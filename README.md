@@ -179,7 +179,10 @@ the floorplan, scan shift in all 16 chains, unknowns after reset and the
 SLVT share (4.8%), and fail two of them: flat timing across both levels
 reads hold -2.4 ps at SS on one path from tile 4's outputs into the top
 (+1.4 ps at FF), and two clock hand-offs are over 25 ps apart (ingress to
-tile 0 38.3 ps, tile 6 to tile 7 26.3 ps).
+tile 0 38.3 ps, tile 6 to tile 7 26.3 ps). Of the top's 17 bad-input
+cases, 16 failed as expected; `flat_timing_tile_reference` failed on
+the design's own hold miss instead of its expected setup line, a listed
+miss.
 
 ## Targets
 

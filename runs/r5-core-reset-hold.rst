@@ -131,6 +131,17 @@ in all 16 chains, unknowns after reset, the SLVT share (8.4%), and the IR
 check in the eight bump phases (from the bumps 2.973% against 3.0%). The
 layout equals R4's, so its picture is ``pictures/pip_tile_final_r4.png``.
 
+Further figures of the tile's sign-off, read from its report
+(``build/signoff/pip_tile/report.json``) for the README's targets
+table::
+
+    bench_packets_per_cycle 1.0     bench_tile_latency_cycles 5
+    lines_percent 100.0             branches_percent 100.0
+    mutants_percent 100.0           control_mutants_percent 100.0
+    synth_cells 26056               placed_cells 29466
+    utilisation_pct 53.97           router_violations 0
+    clock_skew_ns 0.0389            port_skew_ns 0.0212
+
 Top
 ---
 

@@ -222,6 +222,51 @@ margin keeps 1.32% of it, and the worst place in the top's bands reads
 1.83% (north band, VSS). Its bad-input case with four times the power
 failed as expected (tile 0 VDD 3.768%).
 
+From its table (``build/pip_array/ir_maps/ir_maps.rst``), the worst drop
+over each tile, whole and split into the top's part and the tile's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over
+     - Worst whole drop
+     - Top's part at most
+     - Tile's own at most
+   * - tile 7 (the worst tile)
+     - 1.68% on VDD (1.02 + 0.67), 1.68% on VSS (1.14 + 0.53)
+     - 1.15% (VSS)
+     - 0.79%
+   * - tiles 0 to 6
+     - 1.36% to 1.62%
+     - 0.92% (tile 0, VSS)
+     - 0.79%
+   * - the top's own cells (limit 2.0%)
+     - 1.83% (north band, VSS); east zone 1.41%, south band 1.68%
+     -
+     -
+
+The R1 maps read 1.756% at most (tile 7, VSS), the top's part 1.17% and
+the tile's own 0.785%.
+
+.. image:: pictures/pip_array_ir_tile7_vdd_r6.png
+   :width: 200
+
+VDD drop over tile 7 at its bump phase (9.38 um, 10.22 um), 1.25 times
+the workload; the scale runs to 21 mV (3%).
+
+.. image:: pictures/pip_array_ir_top_vss_r6.png
+   :width: 600
+
+VSS drop over the top's own cells.
+
+The top's sign-off report (``build/signoff/pip_array/report.json``) also
+gives, for the README's targets table::
+
+    bench_packets_per_cycle 1.0     bench_array_latency_cycles 45
+    lines_percent 100.0             branches_percent 100.0
+    mutants_percent 100.0           control_mutants_percent 100.0
+    synth_cells 13407               placed_cells 24702
+
 What stays open
 ===============
 

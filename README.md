@@ -13,19 +13,17 @@ slave on its own clock that writes the tables and constants.
 It is built in ASAP7 at 1.125 GHz as two levels: `pip_tile`, hardened once and
 placed eight times, and `pip_array`.
 
-<img src="runs/pictures/pip_array_final.png" alt="Routed top, registers coloured by unit" width="480">
-
-The routed top of the release (run R1b), 655.020 um by 139.860 um: the
-eight tiles as outlines, the top's registers coloured by unit in the bands
-over and under the tiles and in the west and east zones; the orange
-columns over and under tile 7 and in the east zone are the egress delay
-registers. The routed tile of the release (75.600 um by 119.880 um) is in
-`runs/pictures/pip_tile_final.png`, and the tile of the current flow
-(75.168 um by 120.420 um, run R4, signed off) in
-`runs/pictures/pip_tile_final_r4.png`. The top of the current flow, with
-the core reset hold (run R6), is below.
-
 <img src="runs/pictures/pip_array_final_r6.png" alt="Routed top of run R6, registers coloured by unit" width="480">
+
+The routed top that is handed off (run R6, commit `37de47d`), 651.564 um
+by 140.400 um: the eight tiles as outlines, the top's registers coloured
+by unit in the bands over and under the tiles and in the west and east
+zones; the orange columns over and under tile 7 and in the east zone are
+the egress delay registers. The routed tile that is handed off (runs R4
+and R5, 75.168 um by 120.420 um) is in
+`runs/pictures/pip_tile_final_r4.png`. The release's layouts (run R1b)
+are in `runs/pictures/pip_array_final.png` and
+`runs/pictures/pip_tile_final.png`.
 
 ## Release 1.0
 
@@ -48,9 +46,8 @@ Release 1.0 is declared on commit `c95fec9`. Its figures come from two runs:
   1.38% against 1.6%, DRC clean in the 185 of 924 windows that the deck
   ran on, routing and LVS clean.
 
-Both levels are signed off by `signoff`. The design is not signed off as
-a whole, since the project's own checks miss on these items, each
-listed with its cause in `signoff/pending`:
+In the release both levels were signed off by `signoff`, but not the
+design as a whole, since the project's own checks missed on these items:
 
 - clock hand-offs between neighbouring tiles and from the ingress to
   tile 0, 27.3 to 52.4 ps apart against 25 ps (R1): the tiles' clock pins
@@ -67,7 +64,7 @@ listed with its cause in `signoff/pending`:
 
 ## After release 1.0
 
-The flow has changed since the release, and its one full run so far, R2
+The flow has changed since the release. Its first full run, R2
 (`runs/r2-second-clean-run.rst`), did not reach sign-off at the top:
 
 - The tile is 1.6 times as tall as wide with its die margins (75.168 um
@@ -90,7 +87,7 @@ on one clock pin (77.0 ps at TT against 60), a register 68 um from its
 leaf buffer, and passed every other item. The tile's ECO now splits such
 pins; taken on from R2's build (R2b), that passed the slew but the
 register then missed the port skew (60.7 ps from the mean at SS against
-44.45), so the tile of the current flow is not signed off. The top's ECO
+44.45), so R2b's tile was not signed off. The top's ECO
 stopped in R2 and R2b: 80 hold cells on paths into the egress found no
 site in the east zone (DPL-0036), also with the old cells around them set
 free.
@@ -114,47 +111,19 @@ checkouts:
   The top routed to 17 violations; its ECO legalized at 2 um but stopped
   in its detailed route on a pin without an access point (DRT-1231),
   whose name the stage looked up without its escapes. That lookup is
-  fixed in the following commit and has not run on a full build; the
-  top of the current flow is not signed off, and its sign-off, hand-offs,
-  flat timing and IR maps were not reached.
+  fixed in the following commit.
 
-The targets table shows the current flow's figures where a later run
-measured them: the tile's rows from R4 and R5, and the top's from R6,
-with the core reset hold; the other rows stay Release 1.0's, from R1
-and R1b.
-
-## Core reset hold (run R5)
-
-A core reset pulse shorter than about two `fab_clk` cycles, falling just
-after a tile write's address phase, let the write land after the reset
-although its transfer ended with ERROR: the fabric side raised the request
-before its synchronizer passed the core reset flag, and the core side,
-already out of its short reset, took it. Since commit `f0b4e4f` the
-configuration pipeline stays in reset until a core reset hold, released two
-`fab_clk` edges after the flag, has passed a `core_clk` reset synchronizer
-of its own. The array bench's run `short_core_reset` sweeps pulses of 0.2
-to 5 ns falling 0 to 6 ns after the address edge: without the hold the
-write landed at 54 of 132 points, with it at none, and its test mode phase
-catches the one mutant that the first mutation run left. Test mode
-bypasses the hold, so there a short core reset can still let a write land;
-the specification says so.
+## Run R5
 
 R5 (`runs/r5-core-reset-hold.rst`) is `make signoff` from a clean checkout
-of `831760f`, with the checkout moved to `8767bc0` (bench and documents
-only) before its sign-off steps. The tile repeats R4's figures and ends
-with SIGNOFF PASS (28 items) and its own checks passing. The top routed
-to 8 violations, and its ECO legalized 1,604 new and moved cells at 2 um.
-Its detailed route ran on when the session ended, and was run again in
-the next from the stage's own checkpoint: it took 2 h 9 min, as long as
-the route stage, and left 24 violations (21 shorts to a supply), setup
--114.4 ps at SS on the egress clock gates' enables, whose feed it laid
-again at nearly three times its resistance, and hold -13.9 ps at FF into
-the egress. The fix stage first stopped on an escaped net name in the
-router's report (mended in `84df066`, with the ECO's own reading of it).
-Its detailed route, with thousands of violations after its first pass as in the ECO, had come down to 884 violations
-after ten passes (1 h 41 min) and was stopped, not converging and with
-the session ending. So the top with the hold is not signed off, and its
-sign-off, own checks and IR maps were not reached.
+of `831760f`, with the core reset hold, and with the checkout moved to
+`8767bc0` (bench and documents only) before its sign-off steps. The tile repeats R4's figures, ends with SIGNOFF PASS (28
+items) and passes its own checks; it is the tile that is handed off. The
+top's ECO freed the old cells within 2 um of its new ones, so that 1,604
+cells were new or moved, and its detailed route left 24 violations,
+setup -114.4 ps at SS and hold -13.9 ps at FF; the fix stage's route was
+stopped at 884 violations, not converging. R6 builds the top again from
+its clock tree stage.
 
 ## Top on the routed tile's views (run R6)
 
@@ -173,38 +142,35 @@ an access point once and, started again as the stage is written to,
 ended at 0 violations in 38 minutes. The fix stage gave 80 endpoints
 within the 5 ps hold margin a delay cell and routed to 0 violations. The
 final stage read setup +7.3 ps at SS and hold +2.9 ps at SS and +4.7 ps
-at FF, and the top's sign-off ended SIGNOFF PASS (29 items; setup +7.3 ps at
-SS, hold +2.9 ps), its figures recorded in `runs/signoff.csv`. The own checks pass
-the floorplan, scan shift in all 16 chains, unknowns after reset and the
-SLVT share (4.8%), and fail two of them: flat timing across both levels
-reads hold -2.4 ps at SS on one path from tile 4's outputs into the top
-(+1.4 ps at FF), and two clock hand-offs are over 25 ps apart (ingress to
-tile 0 38.3 ps, tile 6 to tile 7 26.3 ps). Of the top's 17 bad-input
-cases, 16 failed as expected; `flat_timing_tile_reference` failed on
-the design's own hold miss instead of its expected setup line, a listed
-miss.
+at FF. Its sign-off figures are recorded in `runs/signoff.csv`; the
+targets table gives them, and "Closed and open" what the run leaves
+open.
 
 ## Targets
 
-Each figure names the run that measured it; the release's runs are R1 and
-R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
+The figures are those of the layouts that are handed off: the tile of
+runs R4 (commit `bda85f2`) and R5 (commit `831760f`), whose tile stages
+gave the same layout, and the top of run R6 (commit `37de47d`), each
+figure with the run that measured it. The release's figures (R1, R1b,
+`runs/r1-release.rst`) follow some for comparison; every run is in
+`runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 packet per cycle | 1.0 (sign-off's bench) | R1 |
-| Tile latency | 6 cycles at most | 5 | R1 |
-| Array latency | 52 cycles at most | 45 | R1 |
-| Coverage, lines and branches | 90% | 100% at both levels | R1 |
-| Mutants caught | 85% and 70% | 100% at both levels | R1 |
-| Tile cells | about 26,000 | 26,056 synthesized, 31,259 placed with taps | R1 |
-| Top cells | about 15,000 of its own | 13,407 synthesized (R6); R1b 13,391 synthesized, 24,715 placed and routed | R6, R1b |
+| Throughput | 1 packet per cycle | 1.0 at both levels (sign-off's bench) | R5, R6 |
+| Tile latency | 6 cycles at most | 5 (sign-off's bench) | R5 |
+| Array latency | 52 cycles at most | 45 (sign-off's bench) | R6 |
+| Coverage, lines and branches | 90% | 100% at both levels (sign-off) | R5, R6 |
+| Mutants caught | 85% and 70% | 100% at both levels (sign-off) | R5, R6 |
+| Tile cells | about 26,000 | 26,056 synthesized, 29,466 placed and routed (sign-off's counts) | R5 |
+| Top cells | about 15,000 of its own | 13,407 synthesized, 24,702 placed and routed (sign-off's counts) | R6 |
 | Core clock, tile setup at SS | 889 ps | +9.9 ps (sign-off); R1 +16.7 ps | R4, R5 |
 | Tile hold | no violation | +3.2 ps at FF, the worst corner (sign-off); R1 +11.2 ps | R4, R5 |
-| Tile slew at SS | 320 ps | met (sign-off); 275.4 ps at most on T8's database, which R1 repeats | R1, T8 |
+| Tile slew at SS | 320 ps | met at every pin (sign-off) | R4, R5 |
 | Tile insertion and skew | 350 ps; part of 100 ps | mean arrival 226.5 ps at SS (final stage), skew 38.9 ps, port skew 21.2 ps (sign-off); R1 227.1 ps, 34.8 ps | R4, R5 |
-| Tile utilization | 54% routed | 53.97% on the 1.6 outline (final stage; sign-off cell area 4,621.8 um2); R2 56.4%, R1 56.1% | R4, R5 |
-| Tile aspect | 1.6 | die 1.602 (75.168 um by 120.420 um); R1's die 1.586 | R2 |
-| Tile DRC, LVS | clean | clean: the router ends at 0 violations, DRC in the windows that the deck ran on, LVS (sign-off) | R1 |
+| Tile utilization | 54% routed | 53.97% on the 1.6 outline (final stage; sign-off cell area 4,621.8 um2); R1 56.1% | R4, R5 |
+| Tile aspect | 1.6 | die 1.602 (75.168 um by 120.420 um; own floorplan check); R1's die 1.586 | R4, R5 |
+| Tile DRC, LVS | clean | clean: the router ends at 0 violations, DRC and LVS pass (sign-off) | R4, R5 |
 | Top setup at SS | 889 ps | +7.3 ps (sign-off); R1b +4.5 ps | R6 |
 | Top hold | no violation | +2.9 ps (sign-off); R1b +0.23 ps | R6 |
 | Top insertion | 595 ps at most | 512.1 ps at SS, both levels (own check); R1 549.6 ps | R6 |
@@ -213,63 +179,74 @@ R1b (`runs/r1-release.rst`), and the earlier runs are in `runs/index.rst`.
 | Port registers against the mean clock arrival | 44.5 ps (5% of the period) | 43.7 ps at SS (sign-off); R1 35.3 ps | R6 |
 | Top global-route overflow, router | none | none at the global route; the detailed route leaves 3 violations, the ECO's router 0, the fix stage's router 0 | R6 |
 | Top DRC, LVS | clean | clean: the fix stage's router ends at 0 violations, DRC (258 rules) and LVS pass (sign-off) | R6 |
-| Region utilization | 60% at most after global placement | 59.5% at most, the east zone after placement (own floorplan check, on R5's placement); R2 58.6% | R6 |
-| Context output pins | level with their egress rows | every pin level with its register's row (own floorplan check); R1b 5 pins a row off | R2 |
+| Region utilization | 60% at most after global placement | 59.5% at most, the east zone after placement (own floorplan check, on R5's placement, which R6 kept) | R6 |
+| Context output pins | level with their egress rows | every pin level with its register's row (own floorplan check, on R5's placement); R1b 5 pins a row off | R6 |
 | Flat timing, both levels | no violation | setup +7.3 ps at SS; hold -2.4 ps at SS in func and shift, from tile 4's outputs into the top (miss; own check), +1.4 ps at FF; R1b -1.7 ps at SS and -3.3 ps at FF | R6 |
-| SLVT share | 32% of cells at most | tile 7.8% (R1), top 4.8% (R6) | R1, R6 |
+| SLVT share | 32% of cells at most | tile 8.4% (R5), top 4.8% (R6); own check | R5, R6 |
 | Top static IR drop | 1.6% at the workload | 1.49% at worst, VSS (sign-off); R1b 1.38% | R6 |
-| Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.756% at most (tile 7, VSS), the top's part 1.17% and the tile's own 0.785% at most; every tile at its own bump phase (`make ir-maps`) | R1 |
-| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.785% at most; 2.553% from the bumps against 3.0% (own check) | R1 |
+| Static IR drop, both levels | 3% at 1.25 times the workload, 2.0% of it the top's and 1.0% the tile's own | 1.68% at most (tile 7, VDD), the top's part 1.15% at most over a tile and 1.83% in its own cells (north band, VSS), the tile's own 0.79% at most; every tile at its own bump phase (`make ir-maps`); R1 1.756% | R6 |
+| Static IR drop, tile in eight bump phases | 1.0% of the tile's own at 1.25 times the workload | 0.792% at most; 2.973% from the bumps against 3.0% (own check); R1 0.785%, 2.553% | R4, R5 |
 
-<img src="runs/pictures/pip_array_ir_tile7_vss_r1.png" alt="Static VSS drop over tile 7, the worst of the IR maps" width="200">
+<img src="runs/pictures/pip_array_ir_tile7_vdd_r6.png" alt="Static VDD drop over tile 7, the worst of the IR maps" width="200">
 
-The worst of the static IR maps of the release: VSS drop over tile 7 at
-its bump phase, 1.25 times the workload (run R1); the dots are the
-rail's bumps, and the scale runs to the 3% limit (21 mV).
+The worst of the static IR maps of the layout that is handed off: VDD
+drop over tile 7 at its bump phase, 1.25 times the workload (run R6,
+`make ir-maps`); the dots are the rail's bumps, and the scale runs to
+the 3% limit (21 mV). The map of the top's own cells on VSS, whose worst
+place is in the north band, is `runs/pictures/pip_array_ir_top_vss_r6.png`.
 
 ## Closed and open
 
 Closed: the specification, the interface and the review table; the RTL at
 full size and its freeze (`ALU_SLOTS = 5`), with the core reset hold added
 after it; both benches with every run passing, 100% line and branch
-coverage and no surviving mutant;
-constraints for both levels and modes; both levels from RTL to GDS by
-`make`, with ECO stages for the last violations, and SIGNOFF PASS at
-both (R1, R1b; with the core reset hold, R5's tile and R6's top); the tile's views for the top (LEF equal to its abstract,
-Liberty at SS, TT and FF checked against its own timing, netlist); the
-hand-off files of both levels under a manifest of checksums (`make
-handoff`), the hand-off timing at SS and FF (`make timing-handoff`) and
-the chip integration guide (`doc/integration.rst`); static IR maps of
-both levels with every tile at its own bump phase (`make ir-maps`,
-1.76% at most against 3%); the own checks of the scan chains, unknowns
+coverage and no surviving mutant; constraints for both levels and modes;
+both levels from RTL to GDS by `make`, with ECO stages for the last
+violations. Both levels of the layout that is handed off end with
+SIGNOFF PASS: the tile of R4 and R5 (28 items in R5) and the top with
+the core reset hold of R6 (29 items). Also closed: the tile's views for
+the top (LEF equal to its abstract, Liberty at SS, TT and FF checked
+against its own timing, netlist); the hand-off files of both levels under
+a manifest of checksums (`make handoff`), the hand-off timing at SS and
+FF (`make timing-handoff`) and the chip integration guide
+(`doc/integration.rst`, written for release 1.0); static IR maps of both levels with every tile at
+its own bump phase (`make ir-maps`, R6: 1.68% at most against 3%, the
+top's part 1.83% at most against 2.0%, the tile's own 0.79% against
+1.0%); and the own checks of the floorplan, the scan chains, unknowns
 after reset, the SLVT share and the tile's IR drop in the eight bump
-phases, which pass; `make signoff` from a clean checkout in one session
-(3 h 14 min).
+phases, which pass (R4, R5, R6).
 
-Open, each with its figure and cause in `signoff/pending`: the clock
-hand-offs (two over 25 ps in R6: ingress to tile 0 38.3 ps, tile 6 to
-tile 7 26.3 ps) and flat timing across both levels (hold -2.4 ps at SS
-on one path from tile 4's outputs into the top in R6; +1.4 ps at FF).
-R2 closed the floorplan check's context pins and the tile's aspect, R4
-the tile's utilization, clock slew and port skew, with the tile signed
-off (R5 repeats it), and R6 took the top with the core reset hold
-through its ECO, fix and final stages to SIGNOFF PASS. R6's top was
-built on R5's placement and tile, not from a clean checkout in one
-`make signoff`. Its IR maps (`make ir-maps`) pass (the tile with the
-least margin keeps 1.32% of the 3%), but the IR map rows of the targets
-table are still R1's. In test mode the core reset hold is bypassed,
-so a short core reset there can still let a write land after it, and a
-pulse between two fabric edges leaves a write waiting until a fabric
-reset (the specification's core reset). The tile's hold at FF (+3.2 ps in R4) is
-thinner than the 4 to 6 ps by which flat timing read the tiles' paths
-worse in earlier runs. The top's placement does not repeat from the same inputs,
-so its later figures move from run to run (A26 and R1 differ from the
-placement on). The ECO's repair sessions still load both corners, so
-their port budgets count from one reference register, about 1.5 ps
-pessimistic for setup on port paths (run V4). On this top the router's
-later passes take about 10 minutes each, so each ECO-style detailed
-route costs 30 to 40 minutes on 14 threads even when it converges, and
-a pin without an access point (DRT-1231) starts the ECO's route again.
+Open: the design is not signed off as a whole, for two reasons. Two of
+the top's own checks miss on R6's layout, each with its figure and cause
+in `signoff/pending`: the clock hand-offs (ingress to tile 0 38.3 ps
+and tile 6 to tile 7 26.3 ps apart, against 25 ps) and flat timing
+across both levels (hold -2.4 ps at SS on one path from tile 4's outputs
+into the top; +1.4 ps at FF). And the current flow has not run `make
+signoff` from a clean checkout in one session: R6's top was built from
+its clock tree stage on R5's tile and placement, and its steps after the
+GDS were run by hand. The last `make signoff` from a clean checkout that
+reached both levels' sign-off in one session is R1's, of the release flow
+(commit `d1d2552`, 3 h 14 min); R4's and R5's stopped in the top's ECO
+and fix stages.
+
+Also open or weak: the chip integration guide describes release 1.0 and
+gives R1's and R1b's figures, not those of the layouts handed off now.
+One of the top's 17 bad-input cases is a listed miss,
+since `flat_timing_tile_reference` failed on the design's own hold miss
+instead of its expected setup line (R6). In test mode the core reset
+hold is bypassed, so a short core reset there can still let a write land
+after it, and a pulse between two fabric edges leaves a write waiting
+until a fabric reset (the specification's core reset). The tile's hold
+at FF (+3.2 ps in R4) is thinner than the 4 to 6 ps by which flat timing
+read the tiles' paths worse in earlier runs. The top's placement does
+not repeat from the same inputs, so its later figures move from run to
+run (A26 and R1 differ from the placement on). The ECO's repair sessions
+still load both corners, so their port budgets count from one reference
+register, about 1.5 ps pessimistic for setup on port paths (run V4). On
+this top the router's later passes take about 10 minutes each, so each
+ECO-style detailed route costs 30 to 40 minutes on 14 threads even when
+it converges, and a pin without an access point (DRT-1231) starts the
+ECO's route again.
 
 ## Layout of the repository
 

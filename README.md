@@ -117,13 +117,13 @@ checkouts:
 
 R5 (`runs/r5-core-reset-hold.rst`) is `make signoff` from a clean checkout
 of `831760f`, with the core reset hold, and with the checkout moved to
-`8767bc0` (bench and documents only) before its sign-off steps. The tile repeats R4's figures, ends with SIGNOFF PASS (28
-items) and passes its own checks; it is the tile that is handed off. The
-top's ECO freed the old cells within 2 um of its new ones, so that 1,604
-cells were new or moved, and its detailed route left 24 violations,
-setup -114.4 ps at SS and hold -13.9 ps at FF; the fix stage's route was
-stopped at 884 violations, not converging. R6 builds the top again from
-its clock tree stage.
+`8767bc0` (bench and documents only) before its sign-off steps. The tile
+repeats R4's figures, ends with SIGNOFF PASS (28 items) and passes its own
+checks; it is the tile that is handed off. The top's ECO freed the old
+cells within 2 um of its new ones, so that 1,604 cells were new or moved,
+and its detailed route left 24 violations, setup -114.4 ps at SS and hold
+-13.9 ps at FF; the fix stage's route was stopped at 884 violations, not
+converging. R6 builds the top again from its clock tree stage.
 
 ## Top on the routed tile's views (run R6)
 

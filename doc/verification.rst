@@ -61,7 +61,10 @@ Array runs
        packet uses a whole old or a whole new entry.
    * - ``core_reset``
      - Core resets in traffic, status reads during reset, an access in the
-       first fabric cycle after it, and a phase in test mode.
+       first fabric cycle after it, and a phase in test mode. In each mode
+       one core reset has no tile write near it, and status reads run back
+       to back from before its fall until 24 fabric cycles after status bit
+       0 reads 0, each expecting ``write_pending`` at 0.
    * - ``fab_reset``
      - HREADYOUT low at once and high after the second edge, the first
        access taken at the first edge out of reset, packets unaffected.
@@ -93,8 +96,12 @@ Known weaknesses
 
 * The core reset flag is checked only inside windows with one fabric cycle
   of margin, and accesses near its edges accept OKAY or ERROR. The status
-  bit ``write_pending`` is checked only right after an OKAY and after 16
-  idle cycles.
+  bit ``write_pending`` is checked at 1 only right after an OKAY, and at 0
+  only once 16 fabric cycles have passed since the last write ended and
+  since a fabric reset, whether or not a core reset is near. The return
+  of the handshake after a write is therefore not checked, and one that
+  ends up to 16 cycles late would not be seen. Only ``core_reset`` reads
+  the bit through core resets with no write near them.
 * In the array, a write may be in use from its address phase until six
   core edges after its OKAY. A write abandoned by a reset is settled by
   writing the same value again, so its late landing would not be seen.

@@ -350,12 +350,12 @@ module tb_pip_array;
           t.checked_bits[0] = 1'b1;
           t.expected_data[0] = flag == 1;
         end
+        // a core reset only clears the core side's acknowledge and busy, so it needs no quiet time of its own
         if (write_okay_now) begin
           t.checked_bits[1] = 1'b1;
           t.expected_data[1] = 1'b1;
         end else if (absent(data_phase) && $realtime - last_write_end >= 16 * FAB_PERIOD
-                     && $realtime - fab_reset_rise >= 16 * FAB_PERIOD
-                     && !core_reset_near($realtime - 16 * FAB_PERIOD, $realtime)) begin
+                     && $realtime - fab_reset_rise >= 16 * FAB_PERIOD) begin
           t.checked_bits[1] = 1'b1;
           t.expected_data[1] = 1'b0;
         end
@@ -784,6 +784,51 @@ module tb_pip_array;
     coverage.require("write_taken", 120);
   endtask
 
+  // status reads back to back from a core reset until 24 fabric cycles after status bit 0 reads 0 again
+  task automatic status_across_core_reset(input int low_cycles);
+    ahb_transfer reads[$];
+    int rises;
+    int polls;
+    int after_clear;
+
+    // no write within 16 fabric cycles
+    wait_bus_idle();
+    while ($realtime - last_write_end < 16 * FAB_PERIOD)
+      @(posedge fab_clk);
+
+    rises = reset_rise.size();
+    polls = 0;
+    after_clear = -1;
+    fork
+      begin
+        // reads already running at the fall
+        wait_fab(2);
+        core_reset_assert();
+        wait_core(low_cycles);
+        core_reset_release(null);
+      end
+      while (after_clear < 24 && polls < 100) begin
+        if (ahb_queue.size() == 0)
+          reads.push_back(issue(1'b0, 12'h800, 0));
+        @(posedge fab_clk);
+        while (reads.size() > 0 && reads[0].done) begin
+          ahb_transfer read;
+          read = reads.pop_front();
+          polls++;
+          if (read.checked_bits[1])
+            coverage.count(test_mode ? "pending_checked_reset_test_mode" : "pending_checked_reset");
+          if (after_clear >= 0)
+            after_clear++;
+          else if (reset_rise.size() > rises && read.taken_time > reset_rise[$] && read.read_data[0] === 1'b0)
+            after_clear = 0;
+        end
+      end
+    join
+    if (after_clear < 24)
+      mismatch("fab", "ahb_hrdata", "core_reset clear", "still set");
+    wait_bus_idle();
+  endtask
+
   task automatic test_core_reset();
     traffic(STYLE_RANDOM, 100, 100, 60, 10, 10);
     for (int n = 0; n < 4; n++) begin
@@ -815,14 +860,13 @@ module tb_pip_array;
       wait_flag_clear();
       wait_core(50);
     end
+    status_across_core_reset(1 + random.below(8));
     drain();
 
     // in test mode the reset port acts directly; no packet is near the release, as its edges differ
     test_mode = 1'b1;
     wait_core(4);
-    core_reset_assert();
-    wait_core(3);
-    core_reset_release(null);
+    status_across_core_reset(3);
     wait_fab(8);
     for (int t = 0; t < 8; t++)
       void'(issue(1'b1, action_address(t, 0), 32'hFF));
@@ -835,6 +879,8 @@ module tb_pip_array;
     coverage.require("status_1", 1);
     coverage.require("status_0", 1);
     coverage.require("first_access_error", 2);
+    coverage.require("pending_checked_reset", 27);
+    coverage.require("pending_checked_reset_test_mode", 27);
   endtask
 
   task automatic test_fab_reset();

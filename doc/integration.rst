@@ -13,23 +13,20 @@ over an AHB-Lite slave on ``fab_clk``.
 Status
 ======
 
-This guide describes release 1.0. Both levels end with SIGNOFF PASS from
-the sign-off command: the tile in run R1, one ``make signoff`` from a
-clean checkout (28 items passed, setup +16.7 ps, hold +11.2 ps), and the
-array in run R1b, which took R1's build on through the array's fix stage
-after its ECO (30 items passed, setup +4.5 ps, hold +0.23 ps, static drop 1.38% against 1.6%). The design is not signed off as a
-whole: the project's own checks miss on the items listed under open
-items below. Figures in this document are of runs R1 and R1b where they
-are named, and development figures of earlier runs elsewhere. The
-hand-off files below were built in R1b and checked against their
-manifest.
-
-The flow after release 1.0 draws the tile 1.6 times as tall as wide, die
-margins included: the tile at 75.168 um by 120.420 um, the array at
-651.564 um by 140.400 um with a tile pitch of 79.488 um, and the bump
-map centred on that die (south-west bump at 25.782 um and 20.20 um). No
-hand-off has been built at that outline yet (runs R2 and R2b stopped in
-the array's ECO), so the sizes below are release 1.0's.
+This guide describes the layouts that are handed off: the top of run R6
+on the tile of runs R4 and R5, whose tile stages gave the same layout.
+Both levels end with SIGNOFF PASS from the sign-off command: the tile in
+R5, one ``make signoff`` from a clean checkout (28 items passed, setup
++9.9 ps at SS, hold +3.2 ps at FF, as in R4), and the top in R6 (29
+items passed, setup +7.3 ps at SS, hold +2.9 ps at SS, the worst corner,
+static drop 1.49% against 1.6%). R6 built the top from its clock tree
+stage on R5's tile and placement: the current flow has not run ``make
+signoff`` from a clean checkout through both levels' sign-off in one
+session. The design is not signed off as a whole: two of the project's
+own checks miss on R6's layout (see Open items). The hand-off files
+below were built in R6 and passed their manifest check. Each figure in
+this document names its run; a figure of an earlier layout is given only
+as a comparison, and named as such.
 
 Outline and pins
 ================
@@ -42,16 +39,16 @@ Outline and pins
      - Pins
      - Layers
    * - ``pip_array``
-     - 655.020 x 139.860
+     - 651.564 x 140.400
      - M4 on the west and east edges, M5 on the north and south edges
      - Signals on M1 to M7. M8 and M9 carry the supply mesh over the whole
        die, and the M9 straps are the supply pins.
    * - ``pip_tile``
-     - 75.600 x 119.880
+     - 75.168 x 120.420
      - M4 on the west and east edges, M5 on the north and south edges
      - Signals on M1 to M6. The M6 straps are the supply pins.
 
-The tiles stand in one row, unflipped, at a pitch of 79.920 um, with a
+The tiles stand in one row, unflipped, at a pitch of 79.488 um, with a
 zone of 9.99 um at each end, a channel of 4.32 um between tiles, and a
 band of 9.99 um over and under the row. The array's pins lie on its edges
 as follows.
@@ -116,65 +113,77 @@ extracted wires in the func mode.
      - Run
    * - Array, insertion to the latest register
      - 595 ps
-     - 549.6 ps
+     - 512.1 ps (own check); R1, for comparison, 549.6 ps
      - not measured
      - not measured
-     - R1
-   * - Array, mean arrival at the registers (sign-off)
+     - R6
+   * - Array, mean arrival at the registers
      -
-     - 502.5 ps
-     - 384.7 ps
-     - 321.1 ps
-     - R1
+     - not recorded
+     - not recorded
+     - not recorded
+     - R6
    * - Array, skew between any two registers
      - 100 ps
-     - 82.4 ps (own check), 67.6 ps (sign-off)
+     - 70.7 ps (own check); R1, for comparison, 82.4 ps
      - not measured
      - not measured
-     - R1
+     - R6
    * - Array, port registers from the mean arrival
      - 44.5 ps
-     - 35.3 ps at the worst corner (sign-off)
+     - 43.7 ps (sign-off)
      -
      -
-     - R1
+     - R6
    * - Array, tile clock pins
      - 310 ps
-     - 272.3 to 294.4 ps at the pins, 244.4 to 257.0 ps of insertion below them
+     - 267.6 to 278.7 ps at the clock tree stage; after routing and the
+       ECO not recorded
      - not measured
      - not measured
-     - R1
+     - R6
    * - Tile, insertion to the latest register
      - 350 ps
-     - 250.2 ps
+     - not recorded; T6, for comparison, 250.2 ps
      - not measured
      - not measured
-     - T6
-   * - Tile, mean arrival at the registers (sign-off)
+     - R4, R5
+   * - Tile, mean arrival at the registers
      -
-     - 227.1 ps
-     - 174.2 ps
-     - 146.1 ps
-     - R1
+     - 226.5 ps (final stage)
+     - not recorded
+     - not recorded
+     - R4, R5
    * - Tile, skew (sign-off)
      -
-     - 34.8 ps
+     - 38.9 ps at the worst corner; port skew 21.2 ps
      -
      -
-     - R1
+     - R4, R5
 
-The insertion and mean arrival of ``fab_clk`` have not been measured.
+The tile clock pins' arrival was read at the clock tree stage, on
+estimated wires, before the ECO turned 278 delay cells of the top's tree
+slower; on the final layout it was not recorded. The insertion and mean
+arrival of ``fab_clk`` have not been measured.
 
 Every ``core_clk`` port budget of the array counts from the mean clock
 arrival at the array's registers, not from the clock port. The parser, the
-program store, the engine and the traffic manager must therefore clock
-the registers that drive and capture the array's ports at that mean
-arrival, which lies 502.5 ps after the edge at the array's ``core_clk``
-port at SS, 384.7 ps at TT and 321.1 ps at FF (R1). Any difference between their clock and the array's mean arrival
-comes out of the budgets below. Inside the array the top's registers are
-balanced to the tiles' boundary registers, so the figure applies to every
-core port alike, within the port register spread above. The ``ahb_``
-ports count from the mean arrival of ``fab_clk`` in the same way.
+program store, the engine and the traffic manager must therefore clock the
+registers that drive and capture the array's ports at that mean arrival.
+R6's final stage printed it at SS and FF, but its record did not keep the
+figures, nor does any other record of R6, so this guide gives no mean
+arrival for the layout that is handed off. Timing the hand-off's netlist,
+parasitics and SDC at a corner gives the clock arrival at the port delays'
+reference pin, the register nearest the mean arrival (see Hand-off files).
+For comparison only, release 1.0's layout (R1) had it 502.5 ps after the
+edge at the array's ``core_clk`` port at SS, 384.7 ps at TT and 321.1 ps
+at FF; R6's tree is another (insertion 512.1 ps against 549.6 ps), so
+these are not the figures to clock to. Any difference between their clock
+and the array's mean arrival comes out of the budgets below. Inside the
+array the top's registers are balanced to the tiles' boundary registers,
+so the figure applies to every core port alike, within the port register
+spread above. The ``ahb_`` ports count from the mean arrival of
+``fab_clk`` in the same way.
 
 Resets
 ======
@@ -235,8 +244,8 @@ Power and bumps
 ===============
 
 The array runs from one supply of 0.7 V, on the rails VDD and VSS. Its
-sign-off power at the workload is 248.30 mW (R1b), and the tile's own
-sign-off reads 27.99 mW (R1).
+sign-off power at the workload is 243.29 mW (R6), and the tile's own
+sign-off reads 27.35 mW (R4, R5).
 
 The grid is fed from flip-chip bumps. The array assumes the following map
 over its die, and the package must place each of the six arrays so that
@@ -255,7 +264,7 @@ its bumps fall as below.
      - VDD and VSS alternate along every row and column, VDD at the
        south-west bump, 20 VDD and 19 VSS bumps
    * - South-west bump's centre from the die's west and south edges
-     - 8.0 to 47.02 um in x, 8.0 to 31.86 um in y (27.51 and 19.93 um
+     - 8.0 to 43.564 um in x, 8.0 to 32.40 um in y (25.782 and 20.20 um
        centres the map)
 
 The static IR drop limit is 1.6% of the supply in the array and 0.8% in
@@ -267,39 +276,28 @@ the tile, at the workload's power.
    * - Case
      - Worst drop
      - Run
-   * - Array, sign-off, on its routed grid and the map above
-     - 1.38% at worst
-     - R1b
+   * - Array, sign-off, on its routed grid and the map above, centred
+     - 1.17% on VDD, 1.49% on VSS
+     - R6
    * - Both levels at 1.25 times the workload, every tile at its own
        bump phase (``make ir-maps``), against 3%
-     - 1.76% (tile 7, VSS); the top's part 1.17%, the tile's own 0.785%
-     - R1
+     - 1.68% (tile 7, VDD and VSS); the top's part 1.15% at most over a
+       tile and 1.83% in its own cells (north band, VSS) against 2.0%,
+       the tile's own 0.79% at most
+     - R6
    * - Tile in the eight bump phases of the array (own check), the
        tile's own part against 1.0%
-     - 0.785%; 2.553% from the bumps
-     - R1
+     - 0.792%; 2.973% from the bumps against 3.0%
+     - R4, R5
    * - Tile, sign-off
-     - 0.384%
-     - T6
-   * - Array, sign-off, on the grid and bump map of its run (rows of one
-       rail)
-     - 3.78% on VDD, 6.55% on VSS (miss)
-     - A12
-   * - Array, current grid and map on A12's placement, estimate, map
-       centred
-     - 1.24% on VSS
-     - G1
-   * - Array, the same, worst position of the map (x 8.0, y 31.86 um)
-     - 1.40% on VSS
-     - G1
-   * - Array, sign-off's ir check on the same database, map centred
-       (not recorded)
-     - 1.16% on VDD, 1.24% on VSS
-     - G1
+     - 0.435%
+     - R4
 
-The G1 figures come from a development estimate and a scratch run of
-sign-off's ir check, both on A12's wires with the current grid laid over
-them. Runs A24, A26, R1 and R1b are routed with the current grid.
+Sign-off and the maps feed the grid from the map centred on the die.
+Its other positions in the range above have not been analysed on this
+die. For comparison only: on release 1.0's die and the placement of
+run A12, a development estimate (run G1) read 1.24% on VSS with the map
+centred and 1.40% at its worst position.
 
 Port budgets
 ============
@@ -383,10 +381,13 @@ shifts. ``test_mode`` bypasses the reset synchronizers, so the reset ports
 act directly, and they must be held inactive while the chains shift. In
 mission mode the chip ties ``scan_en`` and ``test_mode`` to 0.
 
-The shift simulation of run A12 through both levels' final netlists
-shifted 3,053 cycles through the 17 chains (48,296 flops) and passed. The
-constraints time the two modes above only, so capture with ``test_mode``
-at 1 and ``scan_en`` at 0 is not timed.
+The own scan shift check (``make check-scan-shift DESIGN=pip_array``), a
+shift simulation through both levels' final netlists, passed on R6's
+layout; R6's record gives no cycle or flop count. For comparison only, the
+shift simulation of run A12, an earlier layout, shifted 3,053 cycles
+through the 17 chains (48,296 flops). The constraints time the two modes
+above only, so capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not
+timed.
 
 Configuration port
 ==================
@@ -470,15 +471,19 @@ nearest the mean arrival at that corner, so the file must be read with the
 array's netlist and parasitics. The hand-off holds no abstract or timing
 model of the whole array.
 
-The tile's timing models carry its extracted parasitics and match its
-own timing at each corner on the compared arcs, to 0.01 ps on setup,
-hold and insertion and 4.1 ps on clock to output (run V1). They
-hold the late clock to output only: the early one is up to 17.0 ps
-shorter at SS and 8.9 ps at FF, so hold on paths from a tile output
-should be judged flat, with the tile's netlist and SPEF.
+The tile's timing models carry its extracted parasitics. They hold the
+late clock to output only, so hold on paths from a tile output should be
+judged flat, with the tile's netlist and SPEF. The models of the tile
+that is handed off have not been compared with its own timing: ``make
+check-liberty`` was not run on R4's or R5's tile. For comparison only,
+on the tile of run V1, an earlier layout, they matched its own timing at
+each corner on the compared arcs to 0.01 ps on setup, hold and
+insertion and 4.1 ps on clock to output, and the early clock to output
+was up to 17.0 ps shorter than the late one at SS and 8.9 ps at FF.
 
-The hand-off of both levels was built in run R1b from its final
-databases, and its manifest checked (``make check-handoff``).
+The hand-off that goes out was built in run R6 by ``make handoff
+DESIGN=pip_array``, from the top's final database of R6 and the tile's
+of R5, and passed its manifest check.
 
 Open items
 ==========
@@ -490,24 +495,19 @@ Open items
      - Figure
      - Limit
      - Run
-   * - Hand-offs between neighbours
-     - ingress to tile 0 52.4 ps, tile 0 to 1 27.3 ps, tile 1 to 2 28.3
-       ps, tile 3 to 4 35.9 ps (the others within 25 ps; array skew 82.4
-       ps against 100)
+   * - Clock hand-offs between neighbours
+     - ingress to tile 0 38.3 ps and tile 6 to tile 7 26.3 ps apart
+       (the other seven within 25 ps; array insertion 512.1 ps against
+       595 and skew 70.7 ps against 100), at SS on both levels'
+       extracted netlists
      - 25 ps
-     - R1
+     - R6
    * - Flat timing of both levels
-     - hold -1.7 ps at SS and -3.3 ps at FF on paths across a tile's
-       boundary, where sign-off with the tiles' Liberty passes
+     - hold -2.4 ps at SS in func and shift on one path across a tile's
+       boundary, from tile 4's ``eng_req_key[24]`` into the top's
+       ``eng_req_key[536]``, where sign-off with the tiles' Liberty
+       passes; hold +1.4 ps at FF and setup +7.3 ps at SS
      - 0
-     - R1b
-   * - Context output pins against their egress rows
-     - 5 pins not level with their register's row (floorplan check)
-     - level
-     - R1b
-   * - Tile utilization and aspect
-     - 56.1%; 1.586
-     - 54%; 1.6
-     - R1
+     - R6
 
 Every open item is listed with its full figure in ``signoff/pending``.

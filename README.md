@@ -202,19 +202,19 @@ full size and its freeze (`ALU_SLOTS = 5`), with the core reset hold added
 after it; both benches with every run passing, 100% line and branch
 coverage and no surviving mutant; constraints for both levels and modes;
 both levels from RTL to GDS by `make`, with ECO stages for the last
-violations. Both levels of the layout that is handed off end with
-SIGNOFF PASS: the tile of R4 and R5 (28 items in R5) and the top with
-the core reset hold of R6 (29 items). Also closed: the tile's views for
-the top (LEF equal to its abstract, Liberty at SS, TT and FF checked
-against its own timing, netlist); the hand-off files of both levels under
-a manifest of checksums (`make handoff`), the hand-off timing at SS and
-FF (`make timing-handoff`) and the chip integration guide
-(`doc/integration.rst`, written for release 1.0); static IR maps of both levels with every tile at
-its own bump phase (`make ir-maps`, R6: 1.68% at most against 3%, the
-top's part 1.83% at most against 2.0%, the tile's own 0.79% against
-1.0%); and the own checks of the floorplan, the scan chains, unknowns
-after reset, the SLVT share and the tile's IR drop in the eight bump
-phases, which pass (R4, R5, R6).
+violations. Both levels of the layout that is handed off end with SIGNOFF
+PASS: the tile of R4 and R5 (28 items in R5) and the top with the core
+reset hold of R6 (29 items). Also closed: the tile's views for the top
+(LEF equal to its abstract, Liberty at SS, TT and FF checked against its
+own timing, netlist); the hand-off files of both levels under a manifest
+of checksums (`make handoff`), the hand-off timing at SS and FF (`make
+timing-handoff`) and the chip integration guide (`doc/integration.rst`,
+with the figures of the layouts handed off); static IR maps of both levels
+with every tile at its own bump phase (`make ir-maps`, R6: 1.68% at most
+against 3%, the top's part 1.83% at most against 2.0%, the tile's own
+0.79% against 1.0%); and the own checks of the floorplan, the scan chains,
+unknowns after reset, the SLVT share and the tile's IR drop in the eight
+bump phases, which pass (R4, R5, R6).
 
 Open: the design is not signed off as a whole, for two reasons. Two of
 the top's own checks miss on R6's layout, each with its figure and cause
@@ -229,24 +229,27 @@ reached both levels' sign-off in one session is R1's, of the release flow
 (commit `d1d2552`, 3 h 14 min); R4's and R5's stopped in the top's ECO
 and fix stages.
 
-Also open or weak: the chip integration guide describes release 1.0 and
-gives R1's and R1b's figures, not those of the layouts handed off now.
-One of the top's 17 bad-input cases is a listed miss,
-since `flat_timing_tile_reference` failed on the design's own hold miss
-instead of its expected setup line (R6). In test mode the core reset
-hold is bypassed, so a short core reset there can still let a write land
-after it, and a pulse between two fabric edges leaves a write waiting
-until a fabric reset (the specification's core reset). The tile's hold
-at FF (+3.2 ps in R4) is thinner than the 4 to 6 ps by which flat timing
-read the tiles' paths worse in earlier runs. The top's placement does
-not repeat from the same inputs, so its later figures move from run to
-run (A26 and R1 differ from the placement on). The ECO's repair sessions
-still load both corners, so their port budgets count from one reference
-register, about 1.5 ps pessimistic for setup on port paths (run V4). On
-this top the router's later passes take about 10 minutes each, so each
-ECO-style detailed route costs 30 to 40 minutes on 14 threads even when
-it converges, and a pin without an access point (DRT-1231) starts the
-ECO's route again.
+Also open or weak: R6's record kept no mean clock arrival of the top,
+which the chip must clock the array's neighbours to, so the integration
+guide gives none for the layout handed off; timing the hand-off's files
+gives the clock arrival at the SDCs' reference pins. The timing models of
+the tile handed off were not compared with its own timing (`make
+check-liberty` last ran in V2, on an earlier tile). One of the top's 17
+bad-input cases is a listed miss, since `flat_timing_tile_reference`
+failed on the design's own hold miss instead of its expected setup line
+(R6). In test mode the core reset hold is bypassed, so a short core reset
+there can still let a write land after it, and a pulse between two fabric
+edges leaves a write waiting until a fabric reset (the specification's
+core reset). The tile's hold at FF (+3.2 ps in R4) is thinner than the 4
+to 6 ps by which flat timing read the tiles' paths worse in earlier runs.
+The top's placement does not repeat from the same inputs, so its later
+figures move from run to run (A26 and R1 differ from the placement on).
+The ECO's repair sessions still load both corners, so their port budgets
+count from one reference register, about 1.5 ps pessimistic for setup on
+port paths (run V4). On this top the router's later passes take about 10
+minutes each, so each ECO-style detailed route costs 30 to 40 minutes on
+14 threads even when it converges, and a pin without an access point
+(DRT-1231) starts the ECO's route again.
 
 ## Layout of the repository
 
